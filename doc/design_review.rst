@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan, and who reported faults with a failing case. A second reading of the plan and the
+requirements added five more cases. Each fault that held for the plan is listed below with its
+fix and the test or run that covers it. The review of later architecture changes is added here
+in the same form.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Credits taken at first send let channels 2 and 3 send cells s+2 and s+3 of a class with
+       limit 2, so cells s and s+1 never get a credit and the far side holds s+2 and s+3 for ever.
+       With ``sw_rx_ready`` low and one channel held back, channel 0 reaches s+128 and overwrites
+       the undelivered slot s mod 128.
+     - serious
+     - Credits are taken when the segmenter numbers a cell, in sequence order.
+     - Message model (two classes, small limits); testbench run ``low_credit``.
+   * - 2
+     - The credit loop through delivery takes 160 to 167 cycles against a 148.5-cycle window,
+       so a total bound of 128 credits gives 1.25 to 1.47 cycles per cell.
+     - serious
+     - Reorder slots are protected at the receiver (a cell is accepted only while it lies less
+       than 128 after the next cell to deliver). The total bound is dropped, class limits reach
+       255, the reported class is offset by channel, and the credit loop is budgeted.
+     - Message model (no slot overwritten); testbench runs ``single_class`` and ``workload``
+       (throughput figures).
+   * - 3
+     - A send time in the descriptor bank needs 1.72 writes a cycle on one port, and a timer on
+       the oldest cell's age restarts a replay every cycle until the acknowledgement returns.
+     - serious
+     - No send time in the descriptor. One replay timer per channel in flops, restarted when the
+       oldest unacknowledged cell advances, on a send into an empty window and when a replay
+       starts.
+     - Scheduler pipeline model; testbench run ``bit_errors`` (replays per lost cell).
+   * - 4
+     - ``rx_rst_n_1`` moves lane 0's write pointer from 5 to 0 in one edge, the core side reads
+       stale blocks, keeps its old alignment, and channel 1 fails its CRC for good.
+     - serious
+     - The lane FIFOs of a partition are one reset unit: resets are cross-synchronized, both
+       pointer sets are held until both domains are released, transmit lanes restart together
+       and the marker wait is repeated.
+     - Testbench runs ``reset_rx``, ``reset_tx``, ``reset_core`` and ``reset_cfg``, each with an
+       access in the first cycle after the reset.
+   * - 5
+     - At elastic depth 3 a reflected Gray pointer wraps from 111 to 000, three bits at once;
+       depths 5 and 6 fail the same way.
+     - moderate
+     - Pointers are Johnson counters with 2 x depth states and one bit changing per step.
+     - Elastic FIFO unit test at depths 3, 4, 5 and 6.
+   * - 6
+     - With one feed point per bump, a sheet model of M8 and M9 gives 2.0 to 3.2% of drop at the
+       top alone.
+     - serious
+     - Each bump is a 16 um pad feeding every M9 strap under it, the bump grid lies over the
+       macro row, strap width and pitch follow from the load, and the limit is split 0.5% for the
+       partition and 2.5% for the top.
+     - Sign-off IR at each level and the sum of both levels (first routed run).
+   * - 7
+     - Top flops at 350 ps and 100 ps of skew across the hierarchy leave partition flops at most
+       450 ps, so the 590 ps figure cannot be used.
+     - moderate
+     - The partition's own insertion is budgeted separately and the top's tree is balanced to the
+       partition's timing view (tightened further by case 5 below).
+     - Clock script on the routed levels and flat timing (first routed run).
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 8
+     - A bit error in lane 2's marker lets it pass as an ordinary block while the other lanes drop
+       theirs, so lane 2 is one block late in every row, every cell fails its CRC, lock holds and
+       the marker wait never runs again.
+     - serious
+     - Once aligned, markers are dropped by their counted row position whatever their contents.
+       A marker missing at its row in two successive intervals on any lane restarts the marker
+       wait on all four lanes.
+     - Testbench run ``marker_error``.
+   * - 9
+     - After a core reset of both dies, blocks still in the PHYs can hold a marker, so the
+       receiver aligns at once and passes an old control block whose acknowledgement moves the
+       restarted transmitter past cells that were never received.
+     - serious
+     - After a core reset the receiver discards blocks for 256 cycles before the marker wait, and
+       the integration notes require the two dies' core resets to overlap.
+     - Testbench run ``stale_blocks``.
+   * - 10
+     - In scan capture every domain is pulsed by ``test_clk`` at once. An elastic FIFO flop
+       launched early on the short ``rx_clk`` tree reaches a ``core_clk`` flop clocked 290 ps
+       later, and neither mode times the path.
+     - serious
+     - Mode ``shift`` holds only ``test_mode`` and leaves ``scan_en`` free, so capture paths on
+       ``test_clk`` are timed for setup and hold within and across domains and levels.
+     - Sign-off timing of mode ``shift`` at SS and FF, and flat timing of the whole block
+       (first routed run).
+   * - 11
+     - ``tx_rst_n`` asserted just before a ``core_clk`` edge reaches flops that use the reset
+       synchronously through their data inputs with no timing check, so the framer's counters
+       can split.
+     - moderate
+     - Each reset synchronizer is followed by two plain flops in the receiving domain, and logic
+       uses only the last one, so both reset edges are synchronous and timed.
+     - Sign-off crossings (reset scheme) and timing of the reset nets; testbench reset runs.
+   * - 12
+     - Partition flops at 450 ps and top flops at exactly 350 ps leave no room for skew at the
+       top, where macros clocked 40 ps early already spread 140 ps.
+     - moderate
+     - The partition's insertion from its ``core_clk`` pin to its latest flop is at most 250 ps
+       (370 ps from the top port), and top flops and macros lie between 270 and 350 ps.
+     - Clock script on the routed levels (first routed run).
