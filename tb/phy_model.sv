@@ -1,0 +1,29 @@
+// PHY loop of one partition: transmit lanes back to its receive lanes
+`timescale 1ns/1ps
+module phy_model #(
+  parameter int CHANNEL = 0
+) (
+  input  logic         tx_clk,
+  input  logic         rx_clk,
+  input  logic [127:0] tx_data,
+  output logic [127:0] rx_data,
+  output logic [3:0]   rx_valid
+);
+  import lichen_ref_pkg::*;
+
+  initial begin
+    rx_data = '0;
+    rx_valid = 4'hf;
+  end
+
+  // captured on tx_clk
+  always @(posedge tx_clk)
+    if (links[CHANNEL] != null)
+      links[CHANNEL].transmit(tx_data);
+
+  // launched on rx_clk
+  always @(posedge rx_clk)
+    if (links[CHANNEL] != null)
+      rx_data <= links[CHANNEL].receive();
+
+endmodule
