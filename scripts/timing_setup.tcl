@@ -1,0 +1,81 @@
+# Flat timing session: both levels linked, one corner, one mode
+# Environment: CORNER (ss or ff), MODE, SDC (the mode's top constraints), TOP_NETLIST,
+# PARTITION_NETLIST, TOP_SPEF and PARTITION_SPEF (the corner's), optional EXTRA_SDC (more constraints,
+# read last).
+
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set partition_master [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "chan"}]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# libraries of the corner
+set corner_tag [dict get {ss SS ff FF} $corner]
+foreach flavour {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner_tag}_nldm_2*.lib*]] 0]
+  }
+}
+# The register file has a typical view only, derated in the constraints.
+read_liberty $lib_dir/fakeregfile_128x64.lib
+
+# physical views, where the timer keeps a database
+if {[info commands read_lef] ne ""} {
+  set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  read_lef $lef_dir/fakeregfile_128x64.lef
+}
+
+# netlists and parasitics
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(PARTITION_NETLIST)
+# A timer with a database keeps the partitions as instances only when linked with -hier.
+if {[info commands read_lef] ne ""} {
+  link_design -hier lichen
+} else {
+  link_design lichen
+}
+set partitions [get_cells -filter "ref_name == $partition_master" *]
+if {[llength $partitions] == 0} {
+  puts "error: no instance of $partition_master in the top netlist"
+  exit 1
+}
+read_spef $::env(TOP_SPEF)
+foreach partition $partitions {
+  # Brackets in a generated instance name must be escaped in a path.
+  read_spef -path [string map {[ \\[ ] \\]} [get_full_name $partition]] $::env(PARTITION_SPEF)
+}
+
+# constraints, with port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+}
+if {[info exists ::env(EXTRA_SDC)]} {
+  foreach file $::env(EXTRA_SDC) {
+    read_sdc $file
+  }
+}
+
+# Clock arrival at a pin, midway between early and late, in ps; empty where the clock does not reach it
+proc clock_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Timed paths from some ports, as {slack capture-clock-pin} of each endpoint's worst, slack in ps
+proc capture_ends {ports side} {
+  set found {}
+  foreach end [find_timing_paths -from $ports -path_delay $side -group_path_count 1000 -endpoint_path_count 1] {
+    lappend found [list [get_property $end slack] [get_property $end endpoint_clock_pin]]
+  }
+  return $found
+}
