@@ -75,3 +75,4 @@ $(BUILD)/chan/equiv/pass: $(CHAN_EQUIV_NETLIST) $(BUILD)/chan/synth/chan.v tools
 	cd "$$(realpath $(@D))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
 	grep -h "Verdict" $(@D)/eqcheck.log
 	touch $@
+include tools/checks.mk
