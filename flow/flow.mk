@@ -1,0 +1,161 @@
+# Layout of the partition and the top, from the netlist to GDS and hand-off views
+
+PD_DIR ?= build/pd
+PNR ?= openroad
+PNR_THREADS ?= 8
+PNR_CPUS ?= 0-7
+PICTURE ?= openroad
+CHAN_NETLIST ?= build/synth/chan/chan.v
+LICHEN_NETLIST ?= build/synth/lichen/lichen.v
+CHAN_SDC ?= sdc/chan_func.sdc
+LICHEN_SDC ?= sdc/lichen_func.sdc
+
+KLAYOUT ?= klayout
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR ?= build/signoff
+SLOW_SPEF ?= SS.spef
+FAST_SPEF ?= FF.spef
+
+PD_RUN = taskset -c $(PNR_CPUS) $(PNR) -threads $(PNR_THREADS) -exit
+PD_COMMON = flow/common.tcl flow/scan_insert.tcl
+CHAN_DIR = $(PD_DIR)/chan
+LICHEN_DIR = $(PD_DIR)/lichen
+CHAN_VIEWS = $(CHAN_DIR)/views
+LICHEN_VIEWS = $(LICHEN_DIR)/views
+PARTITION_LEF = $(CHAN_VIEWS)/chan.lef
+CORNERS = slow typical fast
+
+# GDS merge with the platform's layer map; the register file has no layout of its own.
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_ALLOW_EMPTY ?= fake.*
+STREAM = $(KLAYOUT) -zz -r flow/stream_gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "allow_empty=$(GDS_ALLOW_EMPTY)"
+
+.PHONY: pd pd-chan pd-lichen pd-pictures floorplan-check floorplan-check-bad
+.PHONY: gds gds-chan gds-lichen views-chan views-lichen eco-chan eco-lichen
+
+pd: pd-chan pd-lichen pd-pictures floorplan-check
+
+pd-chan: $(CHAN_DIR)/3_place.odb
+
+pd-lichen: $(LICHEN_DIR)/3_place.odb
+
+gds: gds-chan gds-lichen
+
+gds-chan: $(CHAN_DIR)/final.gds views-chan
+
+gds-lichen: $(LICHEN_DIR)/final.gds views-lichen
+
+views-chan: $(foreach corner,$(CORNERS),$(CHAN_VIEWS)/chan_$(corner).lib) $(CHAN_VIEWS)/chan.lef $(CHAN_VIEWS)/chan.gds
+
+views-lichen: $(foreach corner,$(CORNERS),$(LICHEN_VIEWS)/lichen_$(corner).lib) $(LICHEN_VIEWS)/lichen.lef $(LICHEN_DIR)/power_sources.toml
+
+# partition
+$(CHAN_DIR)/1_floorplan.odb: $(CHAN_NETLIST) $(PD_COMMON) flow/chan/setup.tcl flow/chan/floorplan.tcl flow/chan/pins.tcl
+	mkdir -p $(CHAN_DIR)
+	RESULTS=$(CHAN_DIR) NETLIST=$(CHAN_NETLIST) $(PD_RUN) flow/chan/floorplan.tcl > $(CHAN_DIR)/1_floorplan.log 2>&1 || (tail -20 $(CHAN_DIR)/1_floorplan.log; exit 1)
+
+$(CHAN_DIR)/2_pdn.odb: $(CHAN_DIR)/1_floorplan.odb flow/chan/pdn.tcl
+	RESULTS=$(CHAN_DIR) $(PD_RUN) flow/chan/pdn.tcl > $(CHAN_DIR)/2_pdn.log 2>&1 || (tail -20 $(CHAN_DIR)/2_pdn.log; exit 1)
+
+$(CHAN_DIR)/3_place.odb $(CHAN_DIR)/chan.lef &: $(CHAN_DIR)/2_pdn.odb flow/chan/place.tcl flow/scan_stitch.tcl
+	RESULTS=$(CHAN_DIR) SDC=$(CHAN_SDC) $(PD_RUN) flow/chan/place.tcl > $(CHAN_DIR)/3_place.log 2>&1 || (tail -20 $(CHAN_DIR)/3_place.log; exit 1)
+
+$(CHAN_DIR)/4_cts.odb: $(CHAN_DIR)/3_place.odb flow/chan/cts.tcl flow/chan/capture.tcl
+	RESULTS=$(CHAN_DIR) SDC=$(CHAN_SDC) $(PD_RUN) flow/chan/cts.tcl > $(CHAN_DIR)/4_cts.log 2>&1 || (tail -20 $(CHAN_DIR)/4_cts.log; exit 1)
+
+$(CHAN_DIR)/5_route.odb: $(CHAN_DIR)/4_cts.odb flow/chan/route.tcl
+	RESULTS=$(CHAN_DIR) SDC=$(CHAN_SDC) $(PD_RUN) flow/chan/route.tcl > $(CHAN_DIR)/5_route.log 2>&1 || (tail -20 $(CHAN_DIR)/5_route.log; exit 1)
+
+$(CHAN_DIR)/6_final.odb $(CHAN_DIR)/final.def $(CHAN_DIR)/final.v &: $(CHAN_DIR)/5_route.odb flow/chan/finish.tcl
+	RESULTS=$(CHAN_DIR) SDC=$(CHAN_SDC) $(PD_RUN) flow/chan/finish.tcl > $(CHAN_DIR)/6_final.log 2>&1 || (tail -20 $(CHAN_DIR)/6_final.log; exit 1)
+
+$(CHAN_DIR)/final.gds: $(CHAN_DIR)/final.def flow/stream_gds.py
+	$(STREAM) -rd def_file=$< -rd out_file=$@ -rd "lef_files=$(CELL_LEFS)" -rd "gds_files=$(CELL_GDS)" > $(CHAN_DIR)/gds.log 2>&1 || (tail -20 $(CHAN_DIR)/gds.log; exit 1)
+
+# partition views, each corner in a session of its own, from an SDC without the driving cells
+$(CHAN_VIEWS)/chan_views.sdc: $(CHAN_SDC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(CHAN_VIEWS)/chan_%.lib: $(CHAN_DIR)/6_final.odb $(CHAN_VIEWS)/chan_views.sdc flow/chan/views.tcl
+	RESULTS=$(CHAN_DIR) SDC=$(CHAN_VIEWS)/chan_views.sdc CORNER=$* $(PD_RUN) flow/chan/views.tcl > $(CHAN_VIEWS)/$*.log 2>&1 || (tail -20 $(CHAN_VIEWS)/$*.log; exit 1)
+
+$(CHAN_VIEWS)/chan.lef: $(CHAN_VIEWS)/chan_slow.lib
+
+$(CHAN_VIEWS)/chan.gds: $(CHAN_DIR)/final.gds
+	cp $< $@
+
+# partition ECO on sign-off's parasitics
+eco-chan: $(CHAN_DIR)/eco.gds
+
+$(CHAN_DIR)/7_eco.odb: $(CHAN_DIR)/6_final.odb $(SIGNOFF_DIR)/chan/parasitics/$(SLOW_SPEF) $(SIGNOFF_DIR)/chan/parasitics/$(FAST_SPEF) flow/chan/eco.tcl
+	RESULTS=$(CHAN_DIR) SDC=$(CHAN_SDC) SPEF_DIR=$(SIGNOFF_DIR)/chan/parasitics SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF) \
+	  $(PD_RUN) flow/chan/eco.tcl > $(CHAN_DIR)/7_eco.log 2>&1 || (tail -20 $(CHAN_DIR)/7_eco.log; exit 1)
+
+$(CHAN_DIR)/eco.gds: $(CHAN_DIR)/7_eco.odb flow/stream_gds.py
+	$(STREAM) -rd def_file=$(CHAN_DIR)/7_eco.def -rd out_file=$@ -rd "lef_files=$(CELL_LEFS)" -rd "gds_files=$(CELL_GDS)" > $(CHAN_DIR)/eco_gds.log 2>&1 || (tail -20 $(CHAN_DIR)/eco_gds.log; exit 1)
+
+# top, on the routed partition's abstract and timing views
+$(LICHEN_DIR)/1_floorplan.odb: $(LICHEN_NETLIST) $(PARTITION_LEF) $(PD_COMMON) flow/lichen/setup.tcl flow/lichen/floorplan.tcl flow/lichen/pins.tcl
+	mkdir -p $(LICHEN_DIR)
+	RESULTS=$(LICHEN_DIR) NETLIST=$(LICHEN_NETLIST) PARTITION_LEF=$(PARTITION_LEF) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/floorplan.tcl > $(LICHEN_DIR)/1_floorplan.log 2>&1 || (tail -20 $(LICHEN_DIR)/1_floorplan.log; exit 1)
+
+$(LICHEN_DIR)/2_pdn.odb: $(LICHEN_DIR)/1_floorplan.odb flow/lichen/pdn.tcl
+	RESULTS=$(LICHEN_DIR) $(PD_RUN) flow/lichen/pdn.tcl > $(LICHEN_DIR)/2_pdn.log 2>&1 || (tail -20 $(LICHEN_DIR)/2_pdn.log; exit 1)
+
+$(LICHEN_DIR)/3_place.odb: $(LICHEN_DIR)/2_pdn.odb flow/lichen/place.tcl flow/scan_stitch.tcl
+	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/place.tcl > $(LICHEN_DIR)/3_place.log 2>&1 || (tail -20 $(LICHEN_DIR)/3_place.log; exit 1)
+
+$(LICHEN_DIR)/4_cts.odb: $(LICHEN_DIR)/3_place.odb flow/lichen/cts.tcl
+	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/cts.tcl > $(LICHEN_DIR)/4_cts.log 2>&1 || (tail -20 $(LICHEN_DIR)/4_cts.log; exit 1)
+
+$(LICHEN_DIR)/5_route.odb: $(LICHEN_DIR)/4_cts.odb flow/lichen/route.tcl
+	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/route.tcl > $(LICHEN_DIR)/5_route.log 2>&1 || (tail -20 $(LICHEN_DIR)/5_route.log; exit 1)
+
+$(LICHEN_DIR)/6_final.odb $(LICHEN_DIR)/final.def $(LICHEN_DIR)/final.v $(LICHEN_DIR)/power_sources.toml &: $(LICHEN_DIR)/5_route.odb flow/lichen/finish.tcl flow/lichen/bumps.tcl
+	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/finish.tcl > $(LICHEN_DIR)/6_final.log 2>&1 || (tail -20 $(LICHEN_DIR)/6_final.log; exit 1)
+
+$(LICHEN_DIR)/final.gds: $(LICHEN_DIR)/final.def $(CHAN_VIEWS)/chan.gds flow/stream_gds.py
+	$(STREAM) -rd def_file=$< -rd out_file=$@ -rd "lef_files=$(CELL_LEFS) $(PARTITION_LEF)" -rd "gds_files=$(CELL_GDS) $(CHAN_VIEWS)/chan.gds" > $(LICHEN_DIR)/gds.log 2>&1 || (tail -20 $(LICHEN_DIR)/gds.log; exit 1)
+
+# top views
+$(LICHEN_VIEWS)/lichen_views.sdc: $(LICHEN_SDC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(LICHEN_VIEWS)/lichen_%.lib: $(LICHEN_DIR)/6_final.odb $(LICHEN_VIEWS)/lichen_views.sdc flow/lichen/views.tcl
+	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_VIEWS)/lichen_views.sdc PARTITION_VIEWS=$(CHAN_VIEWS) CORNER=$* $(PD_RUN) flow/lichen/views.tcl > $(LICHEN_VIEWS)/$*.log 2>&1 || (tail -20 $(LICHEN_VIEWS)/$*.log; exit 1)
+
+$(LICHEN_VIEWS)/lichen.lef: $(LICHEN_VIEWS)/lichen_slow.lib
+
+# top ECO on sign-off's parasitics
+eco-lichen: $(LICHEN_DIR)/eco.gds
+
+$(LICHEN_DIR)/7_eco.odb: $(LICHEN_DIR)/6_final.odb $(SIGNOFF_DIR)/lichen/parasitics/$(SLOW_SPEF) $(SIGNOFF_DIR)/lichen/parasitics/$(FAST_SPEF) flow/lichen/eco.tcl
+	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) SPEF_DIR=$(SIGNOFF_DIR)/lichen/parasitics SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF) \
+	  $(PD_RUN) flow/lichen/eco.tcl > $(LICHEN_DIR)/7_eco.log 2>&1 || (tail -20 $(LICHEN_DIR)/7_eco.log; exit 1)
+
+$(LICHEN_DIR)/eco.gds: $(LICHEN_DIR)/7_eco.odb $(CHAN_VIEWS)/chan.gds flow/stream_gds.py
+	$(STREAM) -rd def_file=$(LICHEN_DIR)/7_eco.def -rd out_file=$@ -rd "lef_files=$(CELL_LEFS) $(PARTITION_LEF)" -rd "gds_files=$(CELL_GDS) $(CHAN_VIEWS)/chan.gds" > $(LICHEN_DIR)/eco_gds.log 2>&1 || (tail -20 $(LICHEN_DIR)/eco_gds.log; exit 1)
+
+# pictures
+pd-pictures: $(CHAN_DIR)/place.png $(LICHEN_DIR)/place.png
+
+$(CHAN_DIR)/place.png: $(CHAN_DIR)/3_place.odb flow/picture.tcl
+	RESULTS=$(CHAN_DIR) DEF=$(CHAN_DIR)/3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(PNR_CPUS) $(PICTURE) -threads $(PNR_THREADS) -exit flow/picture.tcl > $(CHAN_DIR)/picture.log 2>&1
+
+$(LICHEN_DIR)/place.png: $(LICHEN_DIR)/3_place.odb flow/picture.tcl
+	RESULTS=$(LICHEN_DIR) DEF=$(LICHEN_DIR)/3_place.def PARTITION_LEF=$(PARTITION_LEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(PNR_CPUS) $(PICTURE) -threads $(PNR_THREADS) -exit flow/picture.tcl > $(LICHEN_DIR)/picture.log 2>&1
+
+# floorplan and scan plan
+floorplan-check: $(CHAN_DIR)/3_place.odb $(LICHEN_DIR)/3_place.odb
+	python3 flow/check_floorplan.py chan $(CHAN_DIR)/3_place.def
+	python3 flow/check_floorplan.py lichen $(LICHEN_DIR)/3_place.def --partition-lef $(PARTITION_LEF)
+
+# The bad case must fail, so this target passes only when the check rejects it.
+floorplan-check-bad:
+	! python3 flow/check_floorplan.py lichen tests/cases/floorplan_bad_lichen.def --partition-lef tests/cases/floorplan_bad_chan.lef

@@ -1,0 +1,55 @@
+# Top settings by stage
+
+# floorplan
+set design lichen
+set partition_master chan
+set tap_distance 25
+set macro_halo 1.0
+set memory_master fakeregfile_128x64
+set retransmit_pattern {*u_top_tx.*}
+set reorder_pattern {*u_top_rx.*}
+set descriptor_pattern {*descriptor*}
+set pair_channel 7.0
+set strip_end_reserve 30.0
+
+# chip-level buses: a third of the M7 tracks, in north-south stripes
+set fabric_layer M7
+set fabric_stripe_width 8.0
+set fabric_stripe_pitch 24.0
+set fabric_stripe_offset 8.0
+
+# pins
+set edge_pin_layer M5
+set side_pin_layer M4
+set pin_margin 1.0
+
+# power
+set bump_size 16.0
+set bump_pitch 40.0
+
+# placement
+set min_routing_layer M2
+set max_routing_layer M7
+set placement_density 0.6
+
+# scan
+set scan_ports {48 49 50 51 52 53 54 55 56 57 58 59}
+set scan_chain_limit 1000
+
+# clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 25
+set clock_ports {core_clk cfg_clk}
+set straight_clock_ports {rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 tx_clk_0 tx_clk_1 tx_clk_2 tx_clk_3}
+set memory_clock_pins {wclk rclk}
+set setup_margin 5
+set hold_margin 15
+
+# routing
+set clock_min_layer M4
+set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25}
+set filler_cells {DECAP* FILLER*}
+
+# bumps: a VDD row and a VSS row over the macro row, then alternating every pitch
+set bump_row_offset 20.0
