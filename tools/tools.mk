@@ -5,6 +5,9 @@ EQCHECK := eqcheck
 LAYPNR := laypnr
 POPPY := poppy
 
+# the layout flow's scripts run in the place-and-route tool
+PNR := $(LAYPNR)
+
 # versions the scripts were written against
 GATESYN_VERSION := 0.19.0
 EQCHECK_VERSION := 0.14.0
