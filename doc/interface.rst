@@ -105,6 +105,18 @@ channel ``s`` mod 4. Each channel is go-back-N on its own.
 * Cells leave the reorder store in sequence order. ``sw_rx_start`` is set on the first cell after
   a cell with ``last`` set, and on the first cell after a core reset.
 
+The transmit scheduler keeps these rules, which the protocol models fixed:
+
+* The segmenter's window check is made per channel: the distance from the channel's oldest
+  unacknowledged cell to the next sequence number must be below 128. A channel with nothing
+  outstanding may have its oldest cell up to three numbers ahead of the segmenter, which counts as
+  no distance at all.
+* An acknowledgement that passes the channel's next cell to send moves that pointer up to it,
+  also in the cycle in which a replay starts.
+* When a replay and a send fall in one cycle, the replay wins and the send waits a cycle.
+* The cell that a channel is reading from the retransmit store keeps its slot until the read ends,
+  so the segmenter never writes a slot in the cycle that it is read.
+
 The receive side of every lane finds block lock by sync fields (32 valid sync fields in a row
 lock a lane; 8 invalid ones within 32 blocks lose it), waits for a marker row on all four lanes,
 and then drops the markers by their counted position. A marker missing at its counted row on any

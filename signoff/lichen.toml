@@ -22,9 +22,9 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "chan"
-lef = "build/pd/chan/chan.lef"
+lef = "build/pd/chan/views/chan.lef"
 gds = "build/pd/chan/final.gds"
-lib = { slow = "build/pd/chan/chan_slow.lib", typical = "build/pd/chan/chan_typical.lib", fast = "build/pd/chan/chan_fast.lib" }
+lib = { slow = "build/pd/chan/views/chan_slow.lib", typical = "build/pd/chan/views/chan_typical.lib", fast = "build/pd/chan/views/chan_fast.lib" }
 report = "build/signoff/chan/report.json"
 
 # scan

@@ -1,0 +1,64 @@
+# Lichen-D2D: partition chan and top lichen
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci
+
+BUILD := build
+THREADS := 8
+
+# sources, as each level's design description lists them
+design_files = $(foreach pattern,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),$(or $(wildcard $(pattern)),$(pattern)))
+CHAN_RTL := $(call design_files,chan)
+TOP_RTL := $(call design_files,lichen)
+
+# netlists into the layout flow, and the placed partition out of it
+PD_DIR := $(BUILD)/pd
+CHAN_NETLIST := $(BUILD)/chan/synth/chan.v
+LICHEN_NETLIST := $(BUILD)/lichen/synth/lichen.v
+CHAN_PLACED_DEF := $(PD_DIR)/chan/3_place.def
+CHAN_PLACED_NETLIST := $(PD_DIR)/chan/3_place.v
+CHAN_EQUIV_NETLIST ?= $(CHAN_PLACED_NETLIST)
+
+include tools/tools.mk
+include flow/flow.mk
+
+$(CHAN_PLACED_DEF) $(CHAN_PLACED_NETLIST): $(PD_DIR)/chan/3_place.odb ;
+
+# synthesis
+.PHONY: synth synth-chan synth-lichen
+synth: synth-chan synth-lichen
+synth-chan: $(BUILD)/chan/synth/chan.v
+synth-lichen: $(BUILD)/lichen/synth/lichen.v
+
+# equivalence
+.PHONY: equiv-chan
+equiv-chan: $(BUILD)/chan/equiv/pass
+
+# sign-off
+.PHONY: lock function-chan function-lichen early-chan early-lichen
+lock:
+	signoff lock
+
+function-chan:
+	signoff run signoff/chan.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/chan.function
+
+function-lichen:
+	signoff run signoff/lichen.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/lichen.function
+
+early-chan: $(CHAN_PLACED_DEF)
+	signoff run signoff/chan.toml --early $(CHAN_PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/chan.early
+
+# The top is not placed in CI, so its constraints are judged on its netlist.
+early-lichen: $(BUILD)/lichen/synth/lichen.v
+	signoff run signoff/lichen.toml --early $(BUILD)/lichen/synth/lichen.v -j $(THREADS) --out $(BUILD)/ci/lichen.early
+
+# continuous integration
+.PHONY: ci
+ci: lock function-chan function-lichen synth-chan pd-chan equiv-chan early-chan synth-lichen early-lichen
+
+# protocol models, outside CI
+.PHONY: model
+model:
+	$(MAKE) -C model model
