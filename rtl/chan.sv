@@ -10,8 +10,8 @@ module chan
   input  logic                          tx_rst_n,
   input  logic                          test_clk,
   input  logic                          test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                          scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [CHAN_SCAN_CHAINS-1:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [CHAN_SCAN_CHAINS-1:0]   scan_out,
@@ -53,8 +53,7 @@ module chan
   output logic [3:0]                    lane_locked,
   output logic                          rx_aligned,
   output logic                          rx_crc_error,
-  output logic                          rx_seq_drop,
-  output logic                          rx_cell_accepted
+  output logic                          rx_seq_drop
 );
 
   // clock roots
@@ -147,6 +146,7 @@ module chan
   rx_path u_rx_path (
     .core_clk          (core_clk_root),
     .rx_clk            (rx_clk_root),
+    .scan_en           (scan_en),
     .core_rst_n_core   (core_rst_n_core),
     .rx_rst_n_rx       (rx_rst_n_rx),
     .rx_rst_n_core     (rx_rst_n_core),
@@ -172,7 +172,6 @@ module chan
     .rx_aligned        (rx_aligned),
     .rx_crc_error      (rx_crc_error),
     .rx_seq_drop       (rx_seq_drop),
-    .rx_cell_accepted  (rx_cell_accepted),
     .local_ack         (local_ack)
   );
 
@@ -180,6 +179,7 @@ module chan
   tx_path u_tx_path (
     .core_clk        (core_clk_root),
     .tx_clk          (tx_clk_root),
+    .scan_en         (scan_en),
     .core_rst_n_core (core_rst_n_core),
     .tx_rst_n_tx     (tx_rst_n_tx),
     .tx_rst_n_core   (tx_rst_n_core),

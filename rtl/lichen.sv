@@ -150,7 +150,6 @@ module lichen
   logic [3:0]     rx_aligned;
   logic [3:0]     rx_crc_error;
   logic [3:0]     rx_seq_drop;
-  logic [3:0]     rx_cell_accepted;
 
   // top to registers
   logic [15:0]    replay_timeout;
@@ -203,8 +202,7 @@ module lichen
     .lane_locked       (lane_locked[3:0]),
     .rx_aligned        (rx_aligned[0]),
     .rx_crc_error      (rx_crc_error[0]),
-    .rx_seq_drop       (rx_seq_drop[0]),
-    .rx_cell_accepted  (rx_cell_accepted[0])
+    .rx_seq_drop       (rx_seq_drop[0])
   );
 
   chan u_chan_1 (
@@ -249,8 +247,7 @@ module lichen
     .lane_locked       (lane_locked[7:4]),
     .rx_aligned        (rx_aligned[1]),
     .rx_crc_error      (rx_crc_error[1]),
-    .rx_seq_drop       (rx_seq_drop[1]),
-    .rx_cell_accepted  (rx_cell_accepted[1])
+    .rx_seq_drop       (rx_seq_drop[1])
   );
 
   chan u_chan_2 (
@@ -295,8 +292,7 @@ module lichen
     .lane_locked       (lane_locked[11:8]),
     .rx_aligned        (rx_aligned[2]),
     .rx_crc_error      (rx_crc_error[2]),
-    .rx_seq_drop       (rx_seq_drop[2]),
-    .rx_cell_accepted  (rx_cell_accepted[2])
+    .rx_seq_drop       (rx_seq_drop[2])
   );
 
   chan u_chan_3 (
@@ -341,8 +337,7 @@ module lichen
     .lane_locked       (lane_locked[15:12]),
     .rx_aligned        (rx_aligned[3]),
     .rx_crc_error      (rx_crc_error[3]),
-    .rx_seq_drop       (rx_seq_drop[3]),
-    .rx_cell_accepted  (rx_cell_accepted[3])
+    .rx_seq_drop       (rx_seq_drop[3])
   );
 
   assign scan_out[SCAN_PORTS-1:4*CHAN_SCAN_CHAINS] = '0;
@@ -351,6 +346,7 @@ module lichen
   top_tx u_top_tx (
     .core_clk              (core_clock),
     .rst_n                 (core_rst_n_core),
+    .scan_en               (scan_en),
     .sw_tx_valid           (sw_tx_valid),
     .sw_tx_ready           (sw_tx_ready),
     .sw_tx_data            (sw_tx_data),
@@ -381,6 +377,7 @@ module lichen
   top_rx u_top_rx (
     .core_clk              (core_clock),
     .rst_n                 (core_rst_n_core),
+    .scan_en               (scan_en),
     .rxc_phase             (rxc_phase),
     .rxc_valid             (rxc_valid),
     .rxc_pair              (rxc_pair),

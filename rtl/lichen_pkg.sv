@@ -7,7 +7,7 @@ package lichen_pkg;
   localparam int          AM_INTERVAL  = 512;
 
   // elastic FIFO depth per lane, in blocks (3 to 6)
-  localparam int ELASTIC_DEPTH = 4;
+  localparam int ELASTIC_DEPTH = 6;
 
   // block lock
   localparam int LOCK_GOOD_HEADERS = 32;

@@ -9,6 +9,7 @@
 module rx_cell_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   chan_id,
   input  logic [7:0]   deliver_next,
 
@@ -43,7 +44,6 @@ module rx_cell_buffer (
 
   output logic         rx_crc_error,
   output logic         rx_seq_drop,
-  output logic         rx_cell_accepted,
   output logic [5:0]   local_ack
 );
 
@@ -55,16 +55,32 @@ module rx_cell_buffer (
   logic [1:0]   beat;
   logic         sending;
   logic [7:0]   deliver_next_q;
+  logic [1:0]   chan_id_q;
   logic         in_window;
   logic         sequence_good;
   logic         accept;
   logic         peer_from_idle;
   logic [2:0]   class_base;
 
-  // cell slots
-  always_ff @(posedge clk) begin
-    if (word_valid)
-      slots[fill_slot][word_index] <= word;
+  // cell slots, one clock gate per word pair
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+      logic         pair_clk;
+      logic [127:0] stored;
+
+      lib_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (word_valid && fill_slot == 1'(slot) && word_index == 2'(pair)),
+        .scan_en   (scan_en),
+        .gated_clk (pair_clk)
+      );
+
+      always_ff @(posedge pair_clk) begin
+        stored <= word;
+      end
+
+      assign slots[slot][pair] = stored;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -77,23 +93,22 @@ module rx_cell_buffer (
   // sequence check
   assign end_seq       = end_header[7:0];
   assign in_window     = 8'(end_seq - deliver_next_q) < 8'd128;
-  assign sequence_good = (end_seq == {local_ack, chan_id}) & in_window;
+  assign sequence_good = (end_seq == {local_ack, chan_id_q}) & in_window;
   assign accept        = end_crc_good & sequence_good;
 
   always_ff @(posedge clk) begin
     deliver_next_q <= deliver_next;
+    chan_id_q      <= chan_id;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       local_ack        <= '0;
-      rx_cell_accepted <= 1'b0;
       rx_seq_drop      <= 1'b0;
       rx_crc_error     <= 1'b0;
     end else begin
       if (accept)
         local_ack <= local_ack + 1'b1;
-      rx_cell_accepted <= accept;
       rx_seq_drop      <= end_crc_good & ~sequence_good;
       rx_crc_error     <= (end_check & ~end_crc_good) | check_error;
     end
@@ -157,7 +172,7 @@ module rx_cell_buffer (
   always_ff @(posedge clk) begin
     peer_ack          <= peer_from_idle ? idle_ack : end_header[13:8];
     peer_credit       <= peer_from_idle ? idle_credit : end_header[31:24];
-    peer_credit_class <= class_base + {chan_id, 1'b0};
+    peer_credit_class <= class_base + {chan_id_q, 1'b0};
   end
 
 endmodule

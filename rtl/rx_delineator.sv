@@ -1,12 +1,12 @@
 // Cell delineation of the descrambled block stream
 //
 // Two blocks arrive per cycle, and a cell is eight data blocks and a control
-// block, so cells start on either block of a pair. We keep the last payload of
-// the previous pair and build each word pair of the cell from the right two
-// payloads after the output register. A control block after eight data blocks
-// ends a cell, one after a control block is an idle, and any other is a framing
-// error. After a restart everything up to and including the first control block
-// is discarded.
+// block, so cells start on either block of a pair. Each word pair of the cell
+// is built from the right two payloads ahead of its register, taking the last
+// payload of the previous pair where the cell started on a second block. A
+// control block after eight data blocks ends a cell, one after a control block
+// is an idle, and any other is a framing error. After a restart everything up
+// to and including the first control block is discarded.
 module rx_delineator (
   input  logic         clk,
   input  logic         rst_n,
@@ -40,8 +40,6 @@ module rx_delineator (
   logic       use_second;
   logic       complete_first;
   logic       complete_second;
-  logic       word_from_first;
-  logic [63:0] held;
 
   function automatic logic [3:0] count_data(input logic [3:0] value);
     return (value == COUNT_OVERRUN) ? COUNT_OVERRUN : value + 4'd1;
@@ -85,9 +83,8 @@ module rx_delineator (
   end
 
   always_ff @(posedge clk) begin
-    word_index      <= count[2:1];
-    word_from_first <= complete_first;
-    end_second      <= control_second & (count_middle == COUNT_FULL);
+    word_index <= count[2:1];
+    end_second <= control_second & (count_middle == COUNT_FULL);
   end
 
   // payloads
@@ -95,10 +92,13 @@ module rx_delineator (
     if (in_valid) begin
       payload_first  <= in_payload[63:0];
       payload_second <= in_payload[127:64];
-      held           <= payload_second;
     end
   end
 
-  assign word = word_from_first ? {payload_first, held} : {payload_second, payload_first};
+  // The word select sits ahead of the register, so the CRC data term starts
+  // from a flop. The register loads every cycle and is read only with word_valid.
+  always_ff @(posedge clk) begin
+    word <= complete_first ? {in_payload[63:0], payload_second} : in_payload;
+  end
 
 endmodule

@@ -106,12 +106,16 @@ module rx_deskew (
       second_half <= 1'b0;
       row         <= (row == ROW_WIDTH'(AM_INTERVAL - 1)) ? '0 : row + 1'b1;
     end else if (row_ready) begin
-      second_half <= 1'b1;
-      if (marker_row) begin
-        marker_missed <= ~row_markers;
-        if (marker_missed && !row_markers)
-          aligned <= 1'b0;
+      // Leave for the marker wait with second_half clear. Otherwise lanes 2-3
+      // are read one entry behind in the wait and align one block ahead.
+      if (marker_row && marker_missed && !row_markers) begin
+        aligned     <= 1'b0;
+        second_half <= 1'b0;
+      end else begin
+        second_half <= 1'b1;
       end
+      if (marker_row)
+        marker_missed <= ~row_markers;
     end
   end
 

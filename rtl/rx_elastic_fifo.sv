@@ -11,6 +11,8 @@ module rx_elastic_fifo #(
   parameter int DEPTH = 4,
   parameter int WIDTH = 66
 ) (
+  input  logic             scan_en,
+
   input  logic             write_clk,
   input  logic             write_rst_n,
   input  logic             write_valid,
@@ -67,10 +69,23 @@ module rx_elastic_fifo #(
       write_pointer <= johnson_next(write_pointer);
   end
 
-  always_ff @(posedge write_clk) begin
-    for (int k = 0; k < DEPTH; k++)
-      if (write_enable && write_slot[k])
-        entries[k] <= write_data;
+  // storage, one clock gate per entry
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    lib_clock_gate u_gate (
+      .clk       (write_clk),
+      .enable    (write_enable && write_slot[k]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= write_data;
+    end
+
+    assign entries[k] = stored;
   end
 
   // overflow flag, three write cycles long

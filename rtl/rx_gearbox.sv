@@ -29,6 +29,8 @@ module rx_gearbox (
   logic [96:0]          window;
   logic [6:0]           start;
   logic [6:0]           start_step;
+  logic [6:0]           start_held;
+  logic [6:0]           start_word;
   logic                 emit;
   logic                 header_good;
   logic                 slip;
@@ -49,25 +51,22 @@ module rx_gearbox (
   // block extraction
   assign emit = word_valid & (start[6:5] == 2'b00);
 
-  always_comb begin
-    if (emit)
-      start_step = 7'd34;
-    else if (word_valid)
-      start_step = 7'd96;
-    else
-      start_step = 7'd0;
-  end
-
   always_ff @(posedge clk) begin
     block <= 66'(window >> start[4:0]);
   end
+
+  // Both next offsets are summed from flops alone, and word_valid, which has
+  // a large fan-out, only picks one at the end.
+  assign start_held = start + 7'(slip);
+  assign start_step = (start[6:5] == 2'b00) ? 7'd34 : 7'd96;
+  assign start_word = start_held + start_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start       <= START_RESET;
       block_valid <= 1'b0;
     end else begin
-      start       <= start + start_step + 7'(slip);
+      start       <= word_valid ? start_word : start_held;
       block_valid <= emit;
     end
   end

@@ -7,6 +7,7 @@
 module rx_lane #(
   parameter int DEPTH = 4
 ) (
+  input  logic        scan_en,
   input  logic        rx_clk,
   input  logic        rx_rst_n,
   input  logic        write_rst_n,
@@ -56,6 +57,7 @@ module rx_lane #(
     .DEPTH (DEPTH),
     .WIDTH (66)
   ) u_fifo (
+    .scan_en       (scan_en),
     .write_clk     (rx_clk),
     .write_rst_n   (write_rst_n),
     .write_valid   (block_valid & locked),

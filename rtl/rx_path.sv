@@ -7,6 +7,7 @@
 module rx_path (
   input  logic         core_clk,
   input  logic         rx_clk,
+  input  logic         scan_en,
   input  logic         core_rst_n_core,
   input  logic         rx_rst_n_rx,
   input  logic         rx_rst_n_core,
@@ -37,7 +38,6 @@ module rx_path (
   output logic         rx_aligned,
   output logic         rx_crc_error,
   output logic         rx_seq_drop,
-  output logic         rx_cell_accepted,
   output logic [5:0]   local_ack
 );
 
@@ -85,6 +85,7 @@ module rx_path (
     rx_lane #(
       .DEPTH (ELASTIC_DEPTH)
     ) u_lane (
+      .scan_en     (scan_en),
       .rx_clk      (rx_clk),
       .rx_rst_n    (rx_rst_n_rx),
       .write_rst_n (write_rst_n),
@@ -172,6 +173,7 @@ module rx_path (
   rx_cell_buffer u_cell_buffer (
     .clk               (core_clk),
     .rst_n             (core_rst_n_core),
+    .scan_en           (scan_en),
     .chan_id           (chan_id),
     .deliver_next      (deliver_next),
     .word_valid        (word_valid),
@@ -201,7 +203,6 @@ module rx_path (
     .peer_credit       (peer_credit),
     .rx_crc_error      (rx_crc_error),
     .rx_seq_drop       (rx_seq_drop),
-    .rx_cell_accepted  (rx_cell_accepted),
     .local_ack         (local_ack)
   );
 

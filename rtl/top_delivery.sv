@@ -6,6 +6,7 @@
 module top_delivery (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // completed cells from the write crossbar
   input  logic [3:0]   write_valid,
@@ -116,16 +117,40 @@ module top_delivery (
   end
 
   // The skid register takes the macro's word whenever the word cannot go straight to the output.
-  always_ff @(posedge clk) begin
-    if (macro_valid && (skid_valid == output_load)) begin
-      skid_data       <= read_data;
-      skid_descriptor <= read_descriptor;
-    end
+  logic skid_clk;
+  logic output_clk;
+
+  lib_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (macro_valid && (skid_valid == output_load)),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data       <= read_data;
+    skid_descriptor <= read_descriptor;
   end
 
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      sw_rx_data  <= next_data;
+  // The beat's fields load only with a new cell, and the control fields start known.
+  lib_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    ((output_load && next_valid) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    sw_rx_data <= next_data;
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      sw_rx_start <= 1'b0;
+      sw_rx_end   <= 1'b0;
+      sw_rx_bytes <= 7'd0;
+      sw_rx_class <= 3'd0;
+    end else begin
       sw_rx_start <= after_last;
       sw_rx_end   <= next_descriptor[3];
       sw_rx_bytes <= {1'b0, next_descriptor[9:4]} + 7'd1;

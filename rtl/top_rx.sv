@@ -2,6 +2,7 @@
 module top_rx (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // partitions, channel c in slice c
   output logic [7:0]   rxc_phase,
@@ -73,6 +74,7 @@ module top_rx (
   top_delivery u_delivery (
     .clk                   (core_clk),
     .rst_n                 (rst_n),
+    .scan_en               (scan_en),
     .write_valid           (write_valid),
     .write_end             (write_end),
     .write_address         (write_address),

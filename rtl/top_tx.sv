@@ -5,6 +5,7 @@
 module top_tx (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // switch core
   input  logic         sw_tx_valid,
@@ -66,6 +67,7 @@ module top_tx (
   top_tx_input u_input (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .sw_tx_valid (sw_tx_valid),
     .sw_tx_ready (sw_tx_ready),
     .sw_tx_data  (sw_tx_data),

@@ -5,6 +5,7 @@
 module top_tx_input (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         sw_tx_valid,
   output logic         sw_tx_ready,
@@ -83,10 +84,22 @@ module top_tx_input (
   assign skid_pop        = head_take & (skid_count != 2'd0);
   assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
 
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid[skid_write_pointer] <= port_beat;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_skid
+    logic  entry_clk;
+    beat_t stored;
+
+    lib_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (skid_push && skid_write_pointer == 1'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= port_beat;
     end
+
+    assign skid[entry] = stored;
   end
 
   always_ff @(posedge clk) begin

@@ -7,6 +7,7 @@ module tx_cell_buffer
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
 
   // beats from the top
   input  logic                             txc_valid,
@@ -88,9 +89,24 @@ module tx_cell_buffer
   // cell words
   logic [127:0] words [TX_CELL_SLOTS][4];
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      words[write_slot][beat_pair] <= beat_data;
+  // one clock gate per slot word pair
+  for (genvar slot = 0; slot < TX_CELL_SLOTS; slot++) begin : g_slot
+    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+      logic         pair_clk;
+      logic [127:0] stored;
+
+      lib_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (beat_valid && write_slot == SLOT_BITS'(slot) && beat_pair == 2'(pair)),
+        .scan_en   (scan_en),
+        .gated_clk (pair_clk)
+      );
+
+      always_ff @(posedge pair_clk) begin
+        stored <= beat_data;
+      end
+
+      assign words[slot][pair] = stored;
     end
   end
 
@@ -102,13 +118,31 @@ module tx_cell_buffer
   logic       last_store     [TX_CELL_SLOTS];
   logic [2:0] class_store    [TX_CELL_SLOTS];
 
-  always_ff @(posedge clk) begin
-    if (beat_valid && beat_pair == 2'd0) begin
-      seq_store[write_slot]      <= beat_seq;
-      bytes_m1_store[write_slot] <= beat_bytes_m1;
-      last_store[write_slot]     <= beat_last;
-      class_store[write_slot]    <= beat_class;
+  for (genvar slot = 0; slot < TX_CELL_SLOTS; slot++) begin : g_descriptor
+    logic       descriptor_clk;
+    logic [7:0] stored_seq;
+    logic [5:0] stored_bytes_m1;
+    logic       stored_last;
+    logic [2:0] stored_class;
+
+    lib_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (beat_valid && beat_pair == 2'd0 && write_slot == SLOT_BITS'(slot)),
+      .scan_en   (scan_en),
+      .gated_clk (descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      stored_seq      <= beat_seq;
+      stored_bytes_m1 <= beat_bytes_m1;
+      stored_last     <= beat_last;
+      stored_class    <= beat_class;
     end
+
+    assign seq_store[slot]      = stored_seq;
+    assign bytes_m1_store[slot] = stored_bytes_m1;
+    assign last_store[slot]     = stored_last;
+    assign class_store[slot]    = stored_class;
   end
 
   assign descriptor_seq      = seq_store[descriptor_slot];

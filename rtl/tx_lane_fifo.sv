@@ -1,5 +1,7 @@
 // Lane FIFO from core_clk to tx_clk, four blocks deep with Gray pointers
 module tx_lane_fifo (
+  input  logic        scan_en,
+
   input  logic        write_clk,
   input  logic        write_rst_n,
   input  logic        write_enable,
@@ -41,10 +43,23 @@ module tx_lane_fifo (
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_enable) begin
-      entries[write_count[1:0]] <= write_block;
+  // storage, one clock gate per entry
+  for (genvar k = 0; k < 4; k++) begin : g_entry
+    logic        entry_clk;
+    logic [65:0] stored;
+
+    lib_clock_gate u_gate (
+      .clk       (write_clk),
+      .enable    (write_enable && write_count[1:0] == 2'(k)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= write_block;
     end
+
+    assign entries[k] = stored;
   end
 
   lib_sync_bus #(

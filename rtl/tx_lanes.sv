@@ -19,6 +19,7 @@ module tx_lanes
 
   // Bits held in each gearbox, in units of two bits, since 66-bit blocks keep every offset even.
   logic [5:0]           fill;
+  logic [5:0]           fill_next;
   logic                 running;
   logic [SLOT_BITS-1:0] slot;
   logic                 marker_due;
@@ -27,7 +28,6 @@ module tx_lanes
   logic                 underflow;
   logic                 sending;
 
-  assign need_block = fill < 6'd16;
   assign rows_ready = lane_empty == 4'b0000;
   assign underflow  = running && need_block && !marker_due && !rows_ready;
   assign lane_pop   = running && need_block && !marker_due && rows_ready;
@@ -45,26 +45,35 @@ module tx_lanes
   end
 
   // slot count and gearbox fill, shared by the lanes
+  always_comb begin
+    if (!rst_n || !running)
+      fill_next = 6'd0;
+    else if (need_block)
+      fill_next = fill + 6'd17;
+    else
+      fill_next = fill - 6'd16;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || !running) begin
       slot       <= '0;
       marker_due <= 1'b1;
-      fill       <= 6'd0;
     end else if (need_block) begin
       slot       <= (slot == LAST_SLOT) ? '0 : slot + 1'b1;
       marker_due <= slot == LAST_SLOT;
-      fill       <= fill + 6'd17;
-    end else begin
-      fill       <= fill - 6'd16;
     end
   end
 
   // Held bits above the fill level are stale, so the new block replaces them.
+  // The fill compares are registered with the fill, because need_block and the
+  // mask drive every bit of all four gearboxes.
   logic [29:0] held_mask;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    fill       <= fill_next;
+    need_block <= fill_next < 6'd16;
     for (int bit_index = 0; bit_index < 30; bit_index++) begin
-      held_mask[bit_index] = 6'(bit_index / 2) < fill;
+      held_mask[bit_index] <= 6'(bit_index / 2) < fill_next;
     end
   end
 

@@ -8,6 +8,7 @@ module tx_path
 (
   input  logic         core_clk,
   input  logic         tx_clk,
+  input  logic         scan_en,
   input  logic         core_rst_n_core,
   input  logic         tx_rst_n_tx,
   input  logic         tx_rst_n_core,
@@ -54,6 +55,7 @@ module tx_path
   logic                 slot_release;
 
   tx_cell_buffer u_cell_buffer (
+    .scan_en             (scan_en),
     .clk                 (core_clk),
     .rst_n               (core_rst_n_core),
     .txc_valid           (txc_valid),
@@ -175,6 +177,7 @@ module tx_path
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_fifo
     tx_lane_fifo u_fifo (
+      .scan_en      (scan_en),
       .write_clk    (core_clk),
       .write_rst_n  (write_rst_n),
       .write_enable (lane_write && write_phase == 1'(lane / 2)),

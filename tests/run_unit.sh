@@ -11,7 +11,7 @@ for depth in 3 4 5 6; do
   rm -rf "$folder"
   if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
       --top-module elastic_fifo_tb -GDEPTH=$depth -Mdir "$folder" \
-      "$root/rtl/lichen_pkg.sv" -y "$root/rtl" "$root/rtl/rx_elastic_fifo.sv" \
+      "$root/rtl/lichen_pkg.sv" -y "$root/rtl" -y "$root/tb/cells" "$root/rtl/rx_elastic_fifo.sv" \
       "$root/tests/unit/elastic_fifo_tb.sv" > "$folder.build.log" 2>&1; then
     echo "depth $depth: build failed, see $folder.build.log"
     status=1
