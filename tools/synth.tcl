@@ -55,6 +55,10 @@ if {[llength $blackboxes]} {
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# timing target
+# Placement and the tree take back what the estimate leaves, so synthesis aims at 90% of the period.
+set_layout_estimate -figures {aim 0.9}
+
 synthesize -stages $out/stages
 write_hints $out/stages
 
