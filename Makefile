@@ -56,7 +56,7 @@ early-lichen: $(BUILD)/lichen/synth/lichen.v
 
 # continuous integration
 .PHONY: ci
-ci: lock function-chan function-lichen synth-chan pd-chan equiv-chan early-chan synth-lichen early-lichen
+ci: lock function-chan function-lichen synth-chan pd-chan floorplan-check-chan floorplan-check-bad equiv-chan early-chan synth-lichen early-lichen
 
 # protocol models, outside CI
 .PHONY: model

@@ -18,9 +18,9 @@ FAST_SPEF ?= FF.spef
 
 PD_RUN = taskset -c $(PNR_CPUS) $(PNR) -threads $(PNR_THREADS) -exit
 PD_COMMON = flow/common.tcl flow/scan_insert.tcl
-CHAN_DIR = $(PD_DIR)/chan
+CHAN_DIR ?= $(PD_DIR)/chan
 LICHEN_DIR = $(PD_DIR)/lichen
-CHAN_VIEWS = $(CHAN_DIR)/views
+CHAN_VIEWS ?= $(CHAN_DIR)/views
 LICHEN_VIEWS = $(LICHEN_DIR)/views
 PARTITION_LEF = $(CHAN_VIEWS)/chan.lef
 CORNERS = slow typical fast
@@ -152,8 +152,13 @@ $(LICHEN_DIR)/place.png: $(LICHEN_DIR)/3_place.odb flow/picture.tcl
 	  taskset -c $(PNR_CPUS) $(PICTURE) -threads $(PNR_THREADS) -exit flow/picture.tcl > $(LICHEN_DIR)/picture.log 2>&1
 
 # floorplan and scan plan
-floorplan-check: $(CHAN_DIR)/3_place.odb $(LICHEN_DIR)/3_place.odb
+.PHONY: floorplan-check-chan floorplan-check-lichen
+floorplan-check: floorplan-check-chan floorplan-check-lichen
+
+floorplan-check-chan: $(CHAN_DIR)/3_place.odb
 	python3 flow/check_floorplan.py chan $(CHAN_DIR)/3_place.def
+
+floorplan-check-lichen: $(LICHEN_DIR)/3_place.odb
 	python3 flow/check_floorplan.py lichen $(LICHEN_DIR)/3_place.def --partition-lef $(PARTITION_LEF)
 
 # The bad case must fail, so this target passes only when the check rejects it.

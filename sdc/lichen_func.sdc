@@ -74,7 +74,9 @@ set_max_delay -ignore_clock_latency 1000 -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # test ports
-# The chains are stitched in functional mode too, but scan_out only carries data while shifting.
+# The chains are stitched in functional mode too, but scan_out only carries data while shifting, so the
+# ports get a nominal delay and no check.
+set_output_delay -clock core_clk 0 [get_ports scan_out*]
 set_false_path -to [get_ports scan_out*]
 
 # derates

@@ -73,7 +73,7 @@ spread_pins {core_rst_n core_clk} north [expr {$centre - 1.0}] [expr {$centre + 
 set receive_pins {}
 foreach pattern {rxc_phase* rxc_valid rxc_pair* rxc_end rxc_seq* rxc_bytes_m1* rxc_last rxc_class* rxc_data*
                  peer_valid peer_ack* peer_credit_class* peer_credit[[]* deliver_next* delivered_count* chan_id*
-                 lane_locked* rx_aligned rx_crc_error rx_seq_drop} {
+                 lane_locked* rx_aligned rx_crc_error rx_seq_drop rx_cell_accepted} {
   set receive_pins [concat $receive_pins [bus_bits $pattern]]
 }
 spread_pins $receive_pins north [expr {$centre + 1.0}] [expr {$width - $pin_margin}]

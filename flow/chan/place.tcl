@@ -32,6 +32,7 @@ optimize_mirroring
 check_placement -verbose
 
 save_stage 3_place
+write_verilog $results_dir/3_place.v
 write_abstract_lef -bloat_occupied_layers $results_dir/$design.lef
 report_stage 3_place
 if {$timed} {
