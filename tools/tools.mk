@@ -57,7 +57,7 @@ EQUIV_BUDGET_S := 1800
 $(BUILD)/chan/equiv/pass: $(CHAN_EQUIV_NETLIST) $(BUILD)/chan/synth/chan.v tools/drop_port.tcl $(CHAN_RTL)
 	rm -rf $(@D)
 	mkdir -p $(@D)/ref $(@D)/net
-	$(GATESYN) ref --top chan --remove-port scan_out --findings $(@D)/ref/findings.txt -o $(@D)/ref/chan.ref.v $(CHAN_RTL) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+	$(GATESYN) ref --top chan $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --findings $(@D)/ref/findings.txt -o $(@D)/ref/chan.ref.v $(CHAN_RTL) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
 	tclsh tools/drop_port.tcl scan_out $(CHAN_EQUIV_NETLIST) $(@D)/net/chan.v
 	cp -r $(BUILD)/chan/synth/stages $(@D)/stages
 	{ echo "input_paths:"; \
