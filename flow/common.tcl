@@ -15,7 +15,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 # Die outline shared by both levels
 # The partition's shape follows from a 4:1 die of four partitions side by side under the macro strip.
 set die_aspect 4.0
-set top_strip_height 46.0
+set top_strip_height 60.0
 set partition_channel 8.0
 set die_edge_margin 4.0
 set partition_grid 0.432

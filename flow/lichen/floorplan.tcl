@@ -50,9 +50,10 @@ foreach entry [lsort -integer -index 0 $partitions] {
 }
 
 # Memories in facing pairs
-# Retransmit banks stand west of the centre and reorder banks east, each store's descriptor
-# bank nearest the centre, so the two descriptors form the middle pair. Banks then go outward
-# in pairs: the western macro of a pair is mirrored, so both face the channel between them.
+# Retransmit banks stand west of the centre and reorder banks east. Each store's descriptor bank
+# is nearest the centre and faces the central channel, which stays free of macros for the wires
+# that cross between the stores. Banks then go outward in pairs: the western macro of a pair is
+# mirrored, so both face the channel between them.
 set retransmit {}
 set reorder {}
 foreach inst [$block getInsts] {
@@ -77,14 +78,22 @@ if {[llength $retransmit] != 9 || [llength $reorder] != 9} {
   exit 1
 }
 
+# The macro row sits below a band for the switch-side registers, and leaves the wider band
+# above the partitions for the crossbars. The central channel is one gap wide.
 set memory [$db findMaster $memory_master]
 set memory_width [expr {[$memory getWidth] / double($dbu)}]
 set memory_height [expr {[$memory getHeight] / double($dbu)}]
 set centre [snap [expr {$width / 2}] $site_width]
-set memory_y [expr {$strip_bottom + $row_height * round(($height - $strip_bottom - $memory_height) / 2 / $row_height)}]
+# The macro's M4 pins are on track only where its origin is on the M4 pitch as well as on a row, so
+# the row is snapped to both (2.16 um).
+set memory_grid [expr {8 * $row_height}]
+set memory_y [expr {$memory_grid * floor(($height - $memory_north_band - $memory_height) / $memory_grid)}]
 set pair_width [expr {2 * $memory_width + $pair_channel}]
-set pair_gap [expr {($centre - $memory_width - $pair_channel / 2 - $strip_end_reserve) / 4 - $pair_width}]
-puts [format "memory pairs %.2f um wide, %.2f um apart, macros at y %.2f um" $pair_width $pair_gap $memory_y]
+set pair_gap [expr {($centre - $strip_end_reserve - $memory_width - 4 * $pair_width) / 4.5}]
+puts [format "memory pairs %.2f um wide, %.2f um apart, central channel %.2f um, macros at y %.2f um" \
+  $pair_width $pair_gap $pair_gap $memory_y]
+puts [format "bands: %.2f um above the partitions, %.2f um under the north edge" \
+  [expr {$memory_y - $strip_bottom}] [expr {$height - $memory_y - $memory_height}]]
 
 proc place_memory {inst x y orient} {
   global dbu site_width
@@ -93,10 +102,10 @@ proc place_memory {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-place_memory [lindex $retransmit 0] [expr {$centre - $pair_channel / 2 - $memory_width}] $memory_y MY
-place_memory [lindex $reorder 0] [expr {$centre + $pair_channel / 2}] $memory_y R0
-set west_edge [expr {$centre - $pair_channel / 2 - $memory_width}]
-set east_edge [expr {$centre + $pair_channel / 2 + $memory_width}]
+set west_edge [expr {$centre - $pair_gap / 2 - $memory_width}]
+set east_edge [expr {$centre + $pair_gap / 2 + $memory_width}]
+place_memory [lindex $retransmit 0] $west_edge $memory_y MY
+place_memory [lindex $reorder 0] [expr {$east_edge - $memory_width}] $memory_y R0
 for {set pair 0} {$pair < 4} {incr pair} {
   set outer [expr {$west_edge - $pair_gap - $pair * ($pair_width + $pair_gap)}]
   place_memory [lindex $retransmit [expr {2 * $pair + 1}]] [expr {$outer - $memory_width}] $memory_y R0
@@ -125,6 +134,83 @@ foreach row [$block getRows] {
   if {[[$row getBBox] yMin] < round($strip_bottom * $dbu)} {
     odb::dbRow_destroy $row
   }
+}
+
+# Store sides
+# The placer spreads each store's logic along the whole strip and doubles the traffic across the
+# centre. Registers of the transmit side are held west of the central channel's far edge and those
+# of the receive side east of its near edge, with the gates whose every grouped neighbour is on one
+# side. The placer keeps the cells of no region out of all regions, so the gates left over join the
+# side of most of their neighbours, and the register block and test logic the transmit side. The
+# sides guide global placement only and are dropped after it.
+proc store_side {name pattern left right} {
+  global block dbu strip_bottom height
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($strip_bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($height * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+    }
+  }
+  return $group
+}
+set sides [list [store_side transmit_side $retransmit_pattern 0 [expr {$centre + $pair_gap / 2}]] \
+  [store_side receive_side $reorder_pattern [expr {$centre - $pair_gap / 2}] $width]]
+
+for {set pass 0} {$pass < $side_passes} {incr pass} {
+  set joined {}
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set votes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > $side_fanout_limit} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if {$group ne "NULL"} {
+          dict incr votes [$group getName]
+        }
+      }
+    }
+    if {[dict size $votes] == 1} {
+      lappend joined [list $inst [lindex [dict keys $votes] 0]]
+    }
+  }
+  foreach entry $joined {
+    lassign $entry inst name
+    [$block findGroup $name] addInst $inst
+  }
+  puts "sides: pass $pass joined [llength $joined] gates"
+}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set votes [dict create transmit_side 0 receive_side 0]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if {$group ne "NULL"} {
+        dict incr votes [$group getName]
+      }
+    }
+  }
+  set name [expr {[dict get $votes receive_side] > [dict get $votes transmit_side] ? "receive_side" : "transmit_side"}]
+  [$block findGroup $name] addInst $inst
+}
+foreach group $sides {
+  puts "[$group getName]: [llength [$group getInsts]] cells"
 }
 
 # Taps and end caps

@@ -2,6 +2,7 @@ source [file dirname [info script]]/../common.tcl
 source $flow_dir/lichen/setup.tcl
 
 load_stage 2_pdn
+set block [ord::get_db_block]
 set_wire_values
 set timed [file exists $::env(SDC)]
 if {$timed} {
@@ -11,7 +12,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Global placement
-set placer_options [list -density $placement_density -routability_driven]
+# The first pass keeps each store's logic on its side and runs without timing, whose buffers would
+# belong to no side. The sides are then dropped, so that buffers from timing, repair and the clock
+# tree can go anywhere, and a second pass goes on from these places with timing.
+global_placement -density $placement_density -routability_driven
+
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+set placer_options [list -incremental -density $placement_density -routability_driven]
 if {$timed} {
   lappend placer_options -timing_driven
 }

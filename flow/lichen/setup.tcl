@@ -11,6 +11,11 @@ set reorder_pattern {*u_top_rx.*}
 set descriptor_pattern {*descriptor*}
 set pair_channel 7.0
 set strip_end_reserve 30.0
+set memory_north_band 8.1
+
+# store sides: gates join the side of all their neighbours on nets of this fanout or less
+set side_passes 4
+set side_fanout_limit 16
 
 # chip-level buses: a third of the M7 tracks, in north-south stripes
 set fabric_layer M7
@@ -40,6 +45,8 @@ set scan_chain_limit 1000
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 25
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set trunk_height 8.1
 set clock_ports {core_clk cfg_clk}
 set straight_clock_ports {rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 tx_clk_0 tx_clk_1 tx_clk_2 tx_clk_3}
 set memory_clock_pins {wclk rclk}
