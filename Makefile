@@ -42,10 +42,10 @@ lock:
 	signoff lock
 
 function-chan:
-	signoff run signoff/chan.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/chan.function
+	signoff run signoff/chan.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/chan.function
 
 function-lichen:
-	signoff run signoff/lichen.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/lichen.function
+	signoff run signoff/lichen.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/lichen.function
 
 early-chan: $(CHAN_PLACED_DEF)
 	signoff run signoff/chan.toml --early $(CHAN_PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/chan.early
@@ -56,9 +56,27 @@ early-lichen: $(BUILD)/lichen/synth/lichen.v
 
 # continuous integration
 .PHONY: ci
-ci: lock function-chan function-lichen synth-chan pd-chan floorplan-check-chan floorplan-check-bad equiv-chan early-chan synth-lichen early-lichen
+# The three chains (each level's function checks, and the partition's layout steps) run side by side
+# on five cores each.
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-steps THREADS=5
+
+.PHONY: ci-steps
+ci-steps: lock function-chan function-lichen synth-chan pd-chan floorplan-check-chan floorplan-check-bad equiv-chan early-chan synth-lichen early-lichen
 
 # protocol models, outside CI
 .PHONY: model
 model:
 	$(MAKE) -C model model
+
+# whole sign-off, outside CI
+# Every level is rebuilt to GDS first. The partition runs whole before the top, whose levels check
+# reads the partition's report; then the project's own checks run on the routed levels.
+.PHONY: signoff signoff-chan signoff-lichen
+signoff: signoff-lichen checks
+
+signoff-chan: gds-chan
+	signoff run signoff/chan.toml -j $(THREADS)
+
+signoff-lichen: signoff-chan gds-lichen
+	signoff run signoff/lichen.toml -j 4

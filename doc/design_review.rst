@@ -128,3 +128,41 @@ Second reading
      - The partition's insertion from its ``core_clk`` pin to its latest flop is at most 250 ps
        (370 ps from the top port), and top flops and macros lie between 270 and 350 ps.
      - Clock script on the routed levels (first routed run).
+
+Changes after the plan
+----------------------
+
+Work that changed the plan is listed here with the case that forced it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - With the planned 46 um strip and the descriptor pair at the die centre, only 823 east-west
+       tracks remain where the macros stand, and the first global route of the top found 1,981
+       nets crossing the centre against 1,408 tracks (189% demand).
+     - serious
+     - The strip is 60 um tall with a macro-free channel between the two descriptor banks, and
+       each store's logic is placed on its own half. The partitions become wider and lower, so
+       the die stays at 4:1 (:doc:`floorplan`).
+     - Global route of the top with no overflow.
+   * - 14
+     - At the planned elastic depth of 4, the receiver absorbs only about 55 bits of lane skew,
+       and two blocks of skew between lanes leave the channel unaligned for good.
+     - moderate
+     - ``ELASTIC_DEPTH`` is 6, the deepest accepted depth, which absorbs about 180 bits. It is
+       also the depth whose partition comes nearest the planned 26,000 cells.
+     - Testbench run ``lane_skew``.
+   * - 15
+     - Reading lanes 0-1 and 2-3 on alternate cycles, as planned, lets lanes 2-3 overflow at depth
+       3 even with no skew, because their entry stays taken for a cycle longer.
+     - moderate
+     - The reader pops a whole row once all four lanes hold a block, and reads lanes 2-3 in the
+       next cycle from the entry just released.
+     - Elastic FIFO unit test at depths 3 to 6; testbench run ``lane_skew``.

@@ -126,11 +126,40 @@ parameter of the design (planned 4, 3 to 6 accepted). Its pointers are Johnson c
 change one bit per step at every depth.
 
 In ``core_clk`` the reader waits for a marker at the head of all four FIFOs, drops the marker
-row, and then reads lanes 0 and 1 in one cycle and lanes 2 and 3 in the next, giving two blocks
-a cycle. From then on markers are dropped by their counted row position. A marker missing at its
+row, and then pops a whole row once all four lanes hold a block. It passes lanes 0 and 1 on in
+that cycle and lanes 2 and 3 in the next, read from the entry just released, which the writer
+cannot reuse for two more ``rx_clk`` edges. That gives two blocks a cycle. From then on markers are dropped by their counted row position. A marker missing at its
 row on any lane in two successive intervals, a FIFO overflow, a lost lane lock or a receive reset
 restarts the marker wait. After a core reset the reader discards all blocks for 256 cycles first,
 because blocks sent before the reset may still be in the PHYs.
+
+The elastic FIFO is also the deskew buffer: an early lane holds its blocks until the late lanes'
+marker arrives, so the lane skew that the receiver absorbs grows with the depth, by about 64 bit
+times an entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ELASTIC_DEPTH``
+     - Lane skew absorbed
+     - Partition cells at synthesis
+   * - 3
+     - none that could be relied on (13 bits lost alignment)
+     - 22,896
+   * - 4
+     - 55 bits (89 failed)
+     - 23,299
+   * - 5
+     - 138 bits (179 failed)
+     - 23,756
+   * - 6
+     - 179 bits (207 failed)
+     - 24,180
+
+The design uses depth 6, so the receiver takes two blocks (132 bit times) of skew between any two
+lanes of a partition with room to spare. Depth 6 is also the one whose partition comes nearest the
+planned 26,000 cells. The skew figures come from a receive-path bench that sweeps the skew of one
+lane, and the cell counts from synthesis at the slow corner with clock gates (see the run records).
 
 Then follow the descrambler, the delineator, the CRC check, a receive buffer of two cells and the
 sequence check. The delineator realigns data blocks into word pairs of their cell, so that the
@@ -183,6 +212,14 @@ credit manager keeps, for eight classes, the limits, the cells taken and the cou
 
 The register block runs on ``cfg_clk`` and crosses into ``core_clk`` with a request and
 acknowledge pair of synchronizers and held data. The registers themselves are in ``core_clk``.
+
+Floorplan
+---------
+
+The die is a 4:1 rectangle with the PHY on the long south edge. The four partitions stand side by
+side along that edge, and the top's strip runs above them over the whole width, with the 18
+memories in one row and the switch-core pins on the north edge over their stores. The sizes are
+derived in :doc:`floorplan`, and the power grid in :doc:`power`.
 
 Memories
 --------

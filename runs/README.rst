@@ -1,0 +1,101 @@
+Runs
+====
+
+Every run that decided something has a short record in this folder. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, from the layout tool's own
+timer unless a record says otherwise. Placement slack uses ideal clocks and estimated wires.
+Hold is the worse of SS and FF. Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`01_first_synthesis`
+     - chan
+     - uncommitted, before 3596ab8
+     - synthesis
+     - -453 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 5,642
+   * - :doc:`02_first_placement`
+     - chan
+     - uncommitted, before 3596ab8
+     - placement
+     - -316
+     - -23.7
+     - 
+     - 
+     - 
+     - 6,117
+   * - :doc:`03_first_gds`
+     - chan
+     - uncommitted, before 3596ab8
+     - GDS
+     - -304
+     - -41.4
+     - +7.6
+     - 0
+     - 0
+     - 
+   * - :doc:`04_depth_and_clock_gates`
+     - chan
+     - 94c7a2d
+     - synthesis
+     - +100 (estimate)
+     - 0
+     - 
+     - 
+     - 
+     - 4,381
+   * - :doc:`05_placement`
+     - chan
+     - 679b652
+     - placement
+     - +45.7
+     - 0
+     - 
+     - 
+     - 
+     - 5,163
+   * - :doc:`06_top_congestion`
+     - lichen
+     - uncommitted, before 3596ab8
+     - global route
+     - 
+     - 
+     - 
+     - 1,981 nets on 1,408 tracks
+     - 
+     - 
+   * - :doc:`07_top_strip`
+     - lichen
+     - ff3e2f9
+     - detailed route
+     - +5.5 (global route)
+     - 0
+     - +11.9
+     - 0
+     - 5,270
+     - 
+   * - :doc:`08_bench_marker_restart`
+     - RTL
+     - f081639
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
