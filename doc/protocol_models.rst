@@ -140,16 +140,17 @@ channel 0 never gets a credit for s. The far die holds s+1 and s+3 and waits for
 which is never sent. The testbench run sets ``CLASS_LIMIT_0`` to 2, sends mostly
 class-0 packets and holds channel 0 back with bit errors so that the other channels
 run ahead, then checks that every packet arrives and every credit returns.
+This is the last phase of the ``low_credit`` run.
 
 Replay storm. Two cells are numbered and channel 0 sends the first. No
 acknowledgement comes back, the timer expires and a replay starts, and in the next
 cycle a second replay starts. The testbench run drops single cells by bit errors
 with acknowledgements otherwise flowing and checks that ``REPLAYS_c`` grows by one
-per lost cell per timeout.
+per lost cell per timeout. This is the ``bit_errors`` run.
 
 Descriptor writes. The segmenter writes cell 1 in the cycle that channel 0 first
 sends cell 0. Only the structure of the store covers this, so no run is needed
-beyond the sustained workload.
+beyond the sustained workload (the ``workload`` run).
 
 Replay read against an acknowledgement (found while writing the pipeline model).
 Cells 0 to 2 are numbered and channel 0 sends cell 0. The timer expires and the
@@ -158,6 +159,7 @@ acknowledgement of cell 0 arrives. Slot 0 is freed while it is read, and without
 decision 5 below the segmenter may write cell 4 into it during the read. The testbench
 run sets ``REPLAY_TIMEOUT`` just under the loop time with a full window, so that
 replays overlap acknowledgements, and checks every packet.
+This is the last phase of the ``bit_errors`` run.
 
 Stale credit report (found while writing the message model). A class-0 report is
 built on channel 1 and held while more than half the credit range of class-0 cells
@@ -165,7 +167,11 @@ is delivered. It then reads as ahead and returns credits that were never taken. 
 the design's sizes the report would have to be 128 deliveries old, which the link's
 latency rules out, so the model now takes control blocks without delay. The
 credit manager's RTL should assert that a report taken is never ahead by more than
-the credits outstanding.
+the credits outstanding. The nearest the testbench comes is the last phase of the
+``stale_blocks`` run. It sends one class at full rate through that run's long PHY
+delay, where a report can be nearly half the credit range old when it is taken, and
+then checks that exactly the class limit is numbered while the switch core takes
+nothing.
 
 Decisions for the specification
 -------------------------------

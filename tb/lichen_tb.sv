@@ -24,6 +24,10 @@ module lichen_tb;
 
   localparam real CELL_CYCLES_GOAL = 1.165;
 
+  // A replay timeout a few cycles short of the time from a send into an empty window to its
+  // acknowledgement, which is 70 to 77 cycles through the PHY model.
+  localparam int SHORT_TIMEOUT = 62;
+
   // Run steps drive the ports this long after a clock edge, so that no checker
   // sampling on the same edge sees the new value.
   localparam real DRIVE_NS = 0.1;
@@ -529,6 +533,32 @@ module lichen_tb;
     end
   endfunction
 
+  // With the switch core taking nothing, a class gets exactly its limit of cells numbered. That holds
+  // only if every credit of the class came back and no report returned credits never taken.
+  task automatic expect_class_credits(int class_id, int limit, string stretch);
+    logic [31:0] sent_first;
+    logic [31:0] sent_last;
+    int          ready_mode;
+    int          ready_percent;
+
+    ready_mode = rx_ready_mode;
+    ready_percent = rx_ready_percent;
+    cfg_read(CELLS_SENT_ADDRESS, sent_first);
+    rx_ready_mode = 1;
+    rx_ready_percent = 0;
+    tx_classes = {class_id};
+    tx_enabled = 1;
+    wait_core(1500);
+    cfg_read(CELLS_SENT_ADDRESS, sent_last);
+    if (sent_last - sent_first != 32'(limit))
+      fail($sformatf("class %0d numbered %0d cells with the switch core holding off %s, limit %0d",
+                     class_id, sent_last - sent_first, stretch, limit));
+
+    rx_ready_mode = ready_mode;
+    rx_ready_percent = ready_percent;
+    drain(6000);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Runs
 
@@ -596,6 +626,7 @@ module lichen_tb;
   task automatic run_low_credit();
     int limits[8];
     counters_t counters;
+    counters_t held;
 
     // one class can fill the whole window while the others starve on credits
     limits = '{1, 2, 3, 4, 1, 2, 3, 200};
@@ -619,6 +650,30 @@ module lichen_tb;
     for (int channel = 0; channel < CHANNELS; channel++)
       $display("channel %0d: seq drops %0d, replays %0d", channel, counters.seq_drops[channel],
                counters.replays[channel]);
+
+    // Credits are taken in sequence order when a cell is numbered. Class 0 at a limit of 2 carries
+    // most packets, and bursts of bit errors hold channel 0 back while the other channels run ahead.
+    cfg_write_word(CLASS_LIMIT_ADDRESS, 32'd2);
+    cfg_write_word(REPLAY_TIMEOUT_ADDRESS, 32'd256);
+    tx_classes = {0, 0, 1, 0};
+    tx_beats_max = 4;
+    tx_stall_percent = 0;
+    rx_ready_percent = 95;
+    tx_enabled = 1;
+    for (int burst = 0; burst < 6; burst++) begin
+      links[0].data_error_lane = random.range(0, LANES - 1);
+      links[0].data_error_bit = random.range(2, 65);
+      links[0].data_errors_wanted = 40;
+      wait_core(600);
+    end
+    drain(6000);
+    read_counters(held);
+    if (held.replays[0] == counters.replays[0])
+      fail("bit error bursts did not hold channel 0 back");
+    $display("channel 0 held back: %0d bit errors, %0d replays", links[0].injected_data_errors,
+             held.replays[0] - counters.replays[0]);
+    expect_class_credits(0, 2, "after channel 0 was held back");
+    cfg_write_word(REPLAY_TIMEOUT_ADDRESS, 32'd512);
   endtask
 
   task automatic run_bit_errors();
@@ -678,6 +733,30 @@ module lichen_tb;
     $display("FIGURE crc_errors %0d", crc_total);
     $display("FIGURE replays %0d", replay_total);
     $display("FIGURE replays_per_crc_error %0.3f", crc_total > 0 ? real'(replay_total) / real'(crc_total) : 0.0);
+
+    // Replays against acknowledgements. A timeout just under the loop time, with long stretches in
+    // which the switch core takes nothing, keeps the window full and starts replays as acknowledgements
+    // come in, so a slot can be freed while its cell is being read.
+    read_counters(first);
+    tx_classes = {0, 1, 2, 3, 4, 5, 6, 7};
+    tx_stall_percent = 0;
+    rx_ready_mode = 2;
+    rx_ready_percent = 90;
+    tx_enabled = 1;
+    cfg_write_word(REPLAY_TIMEOUT_ADDRESS, 32'(SHORT_TIMEOUT));
+    wait_core(2500);
+    cfg_write_word(REPLAY_TIMEOUT_ADDRESS, 32'(SHORT_TIMEOUT + 4));
+    wait_core(2500);
+    rx_ready_mode = 1;
+    drain(6000);
+    read_counters(last);
+    replay_total = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      replay_total += last.replays[channel] - first.replays[channel];
+      if (last.replays[channel] == first.replays[channel])
+        fail($sformatf("no replay on channel %0d with a timeout under the loop time", channel));
+    end
+    $display("FIGURE short_timeout_replays %0d", replay_total);
   endtask
 
   task automatic run_reset_core();
@@ -962,6 +1041,17 @@ module lichen_tb;
     wait_core(1500);
     drain(4000);
     cfg_expect(CELLS_DELIVERED_ADDRESS, 32'(board.delivered), "CELLS_DELIVERED since the core reset");
+
+    // Stale credit reports. One class at full rate through the long PHY delay, so that a report can
+    // be over 120 deliveries old when it is taken, then exactly the limit must be numbered.
+    cfg_write_word(CLASS_LIMIT_ADDRESS + 16'd16, 32'd255);
+    tx_classes = {4};
+    rx_ready_percent = 100;
+    tx_enabled = 1;
+    wait_core(3000);
+    drain(4000);
+    cfg_write_word(CLASS_LIMIT_ADDRESS + 16'd16, 32'd120);
+    expect_class_credits(4, 120, "after reports through the long delay");
   endtask
 
   task automatic run_lane_skew();
