@@ -79,3 +79,4 @@ $(BUILD)/chan/equiv/pass: $(CHAN_EQUIV_NETLIST) $(BUILD)/chan/synth/chan.v tools
 	grep -h "Verdict" $(@D)/eqcheck.log
 	touch $@
 include tools/checks.mk
+include tools/probe.mk
