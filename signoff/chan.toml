@@ -115,6 +115,13 @@ modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester drives the resets in step with test_clk"
 
 [[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["func"]
+reason = "a chain's last flop drives its scan_out port, which carries data only while shifting; in mode func the port has a nominal delay and a false path"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["*"]
 to = ["*meta"]

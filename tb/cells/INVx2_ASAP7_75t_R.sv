@@ -1,0 +1,9 @@
+// Behaviour of the kit's inverter, from its Liberty function
+module INVx2_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = !A;
+
+endmodule
