@@ -242,6 +242,16 @@ package lichen_ref_pkg;
     bit           idle_seq_valid;
     logic [7:0]   idle_seq;
 
+    // receive bubbles: each event stalls every lane, each at its own cycle
+    int           bubble_gap_min;
+    int           bubble_gap_max;
+    int           bubble_spread;
+    int           bubble_length_max;
+    int           bubble_countdown;
+    int           bubble_due[LANES];
+    int           bubble_length[LANES];
+    random_source bubble_random;
+
     // error requests
     int           marker_errors_wanted[LANES];
     int           data_errors_wanted;
@@ -255,6 +265,7 @@ package lichen_ref_pkg;
     int           injected_data_errors;
     int           injected_marker_errors;
     int           unknown_words;
+    int           bubbles;
 
     function new(int channel_index, scoreboard shared_board, int delay_words, int skew_bits[LANES]);
       channel = channel_index;
@@ -265,7 +276,10 @@ package lichen_ref_pkg;
           line[lane].push_back(32'h0);
         bit_shift[lane] = skew_bits[lane] % 32;
         previous[lane] = 0;
+        bubble_due[lane] = -1;
+        bubble_length[lane] = 0;
       end
+      bubble_random = new(64'(channel_index) + 64'h6C69_6368);
       excused = 1;
       rearm = 1;
     endfunction
@@ -313,12 +327,49 @@ package lichen_ref_pkg;
       end
     endfunction
 
-    // one rx_clk cycle of phy_rx_data
-    function logic [127:0] receive();
-      logic [127:0] word;
-      for (int lane = 0; lane < LANES; lane++)
-        word[32*lane +: 32] = line[lane].size() > 0 ? line[lane].pop_front() : 32'h0;
-      return word;
+    // Bubbles are off while bubble_gap_max is 0
+    function void enable_bubbles(int gap_min, int gap_max, int spread, int length_max, logic [63:0] seed);
+      bubble_gap_min = gap_min;
+      bubble_gap_max = gap_max;
+      bubble_spread = spread;
+      bubble_length_max = length_max;
+      bubble_random = new(seed);
+      bubble_countdown = bubble_random.range(gap_min, gap_max);
+    endfunction
+
+    // One rx_clk cycle of phy_rx_data. A lane with valid low holds its word stream and shows
+    // random bits, which the receiver must not take in.
+    function void receive(output logic [127:0] word, output logic [3:0] valid);
+      if (bubble_gap_max > 0) begin
+        // Every lane stalls for the same number of cycles, or the lanes would drift apart.
+        if (bubble_countdown == 0) begin
+          int length;
+          length = bubble_random.chance(75) ? 1 : bubble_random.range(2, bubble_length_max);
+          for (int lane = 0; lane < LANES; lane++) begin
+            bubble_due[lane] = bubble_random.range(0, bubble_spread);
+            bubble_length[lane] = length;
+          end
+          bubble_countdown = bubble_random.range(bubble_gap_min, bubble_gap_max);
+        end
+        else
+          bubble_countdown--;
+      end
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        valid[lane] = 1'b1;
+        if (bubble_due[lane] == 0 && bubble_length[lane] > 0) begin
+          valid[lane] = 1'b0;
+          bubble_length[lane]--;
+          bubbles++;
+        end
+        else if (bubble_due[lane] > 0)
+          bubble_due[lane]--;
+
+        if (valid[lane])
+          word[32*lane +: 32] = line[lane].size() > 0 ? line[lane].pop_front() : 32'h0;
+        else
+          word[32*lane +: 32] = bubble_random.next();
+      end
     endfunction
 
     // Flip one payload bit (position 2 to 65 of the block) in a marker or an ordinary block

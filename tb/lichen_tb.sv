@@ -24,6 +24,11 @@ module lichen_tb;
 
   localparam real CELL_CYCLES_GOAL = 1.165;
 
+  // One marker interval is 512 block slots of 2.0625 cycles. A receiver that restarts its
+  // marker wait is aligned again within one interval after its lanes lock.
+  localparam int MARKER_INTERVAL_CYCLES = 1056;
+  localparam int REALIGN_CYCLES         = MARKER_INTERVAL_CYCLES + 400;
+
   // A replay timeout a few cycles short of the time from a send into an empty window to its
   // acknowledgement, which is 70 to 77 cycles through the PHY model.
   localparam int SHORT_TIMEOUT = 62;
@@ -527,11 +532,49 @@ module lichen_tb;
       if (last.crc_errors[channel] != first.crc_errors[channel])
         fail($sformatf("%0d crc errors on channel %0d %s", last.crc_errors[channel] - first.crc_errors[channel],
                        channel, stretch));
+      if (last.seq_drops[channel] != first.seq_drops[channel])
+        fail($sformatf("%0d seq drops on channel %0d %s", last.seq_drops[channel] - first.seq_drops[channel],
+                       channel, stretch));
       if (last.replays[channel] != first.replays[channel])
         fail($sformatf("%0d replays on channel %0d %s", last.replays[channel] - first.replays[channel],
                        channel, stretch));
     end
   endfunction
+
+  // CRC errors of one channel between two counter reads, at most limit
+  function automatic void check_crc_errors(counters_t first, counters_t last, int channel, int limit,
+                                           string stretch);
+    int errors;
+    errors = last.crc_errors[channel] - first.crc_errors[channel];
+    $display("channel %0d: %0d crc errors %s", channel, errors, stretch);
+    if (errors > limit)
+      fail($sformatf("%0d crc errors on channel %0d %s, at most %0d expected", errors, channel, stretch, limit));
+  endfunction
+
+  // The receivers discard everything before their first marker row and their first control
+  // block after it, so bringing the link up costs no CRC error.
+  function automatic void check_clean_start(counters_t counters);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (counters.crc_errors[channel] != 0)
+        fail($sformatf("%0d crc errors on channel %0d while the link came up", counters.crc_errors[channel],
+                       channel));
+  endfunction
+
+  // poll STATUS until the channel's lanes are locked and aligned
+  task automatic wait_aligned(int channel, int timeout_cycles, string stretch);
+    logic [31:0] status;
+    longint      start;
+    logic [31:0] want;
+    start = core_cycles;
+    want = (32'hF << (4 * channel)) | (32'h1 << (16 + channel));
+    do
+      cfg_read(STATUS_ADDRESS, status);
+    while ((status & want) != want && core_cycles - start < timeout_cycles);
+    if ((status & want) != want)
+      fail($sformatf("channel %0d not aligned %0d cycles %s: STATUS %h", channel, timeout_cycles, stretch, status));
+    else
+      $display("channel %0d aligned %0d cycles %s", channel, core_cycles - start, stretch);
+  endtask
 
   // With the switch core taking nothing, a class gets exactly its limit of cells numbered. That holds
   // only if every credit of the class came back and no report returned credits never taken.
@@ -579,6 +622,7 @@ module lichen_tb;
     wait_link_up(4000);
     wait_core(500);
     read_counters(first);
+    check_clean_start(first);
 
     start_ns = $time;
     measure_rate(4000, tx_rate, rx_rate);
@@ -612,6 +656,7 @@ module lichen_tb;
     wait_link_up(4000);
     wait_core(500);
     read_counters(first);
+    check_clean_start(first);
     measure_rate(3000, tx_rate, rx_rate);
     $display("FIGURE single_class_tx_cycles_per_cell %0.4f", tx_rate);
     $display("FIGURE single_class_rx_cycles_per_cell %0.4f", rx_rate);
@@ -650,6 +695,7 @@ module lichen_tb;
     for (int channel = 0; channel < CHANNELS; channel++)
       $display("channel %0d: seq drops %0d, replays %0d", channel, counters.seq_drops[channel],
                counters.replays[channel]);
+    check_clean_start(counters);
 
     // Credits are taken in sequence order when a cell is numbered. Class 0 at a limit of 2 carries
     // most packets, and bursts of bit errors hold channel 0 back while the other channels run ahead.
@@ -693,6 +739,7 @@ module lichen_tb;
     wait_link_up(4000);
     wait_core(200);
     read_counters(first);
+    check_clean_start(first);
 
     for (int error = 0; error < 14; error++) begin
       int channel;
@@ -796,10 +843,13 @@ module lichen_tb;
     drain(3000);
     cfg_expect(CELLS_SENT_ADDRESS, 32'(board.sent), "CELLS_SENT since the last core reset");
     cfg_expect(CELLS_DELIVERED_ADDRESS, 32'(board.delivered), "CELLS_DELIVERED since the last core reset");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      cfg_expect(CRC_ERRORS_ADDRESS + 16'(4 * channel), 0, $sformatf("CRC_ERRORS_%0d since the last core reset", channel));
   endtask
 
   task automatic run_reset_rx();
-    counters_t counters;
+    counters_t first;
+    counters_t last;
     tx_classes = {1, 3, 4, 6};
     tx_beats_max = 4;
     rx_ready_mode = 1;
@@ -807,21 +857,37 @@ module lichen_tb;
     tx_enabled = 1;
     wait_link_up(4000);
     wait_core(1000);
+    read_counters(first);
+    check_clean_start(first);
 
-    // a beat and a register read offered in the first cycle after the reset
+    // A receive reset loses what is in flight, but the lanes take nothing until the marker row
+    // and the delineator nothing until a control block, so no CRC error is counted.
     tx_stall_percent = 0;
     rx_reset_pulse(1, 20);
     cfg_read_first_cycle(REPLAY_TIMEOUT_ADDRESS, 32'd512, "REPLAY_TIMEOUT");
-    wait_core(3500);
+    wait_aligned(1, REALIGN_CYCLES, "after the first receive reset");
+    wait_core(2500);
+    wait_link_up(3000);
+    read_counters(last);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      check_crc_errors(first, last, channel, 0, "across the first receive reset");
+
+    // second pulse, in a quiet stretch of the switch-core traffic
+    tx_stall_percent = 40;
+    rx_reset_pulse(1, 30);
+    wait_aligned(1, REALIGN_CYCLES, "after the second receive reset");
     wait_link_up(3000);
     drain(4000);
     expect_status_up();
-    read_counters(counters);
-    $display("FIGURE reset_rx_replays %0d", counters.replays[1]);
+    read_counters(first);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      check_crc_errors(last, first, channel, 0, "across the second receive reset");
+    $display("FIGURE reset_rx_replays %0d", first.replays[1]);
   endtask
 
   task automatic run_reset_tx();
-    counters_t counters;
+    counters_t first;
+    counters_t last;
     tx_classes = {0, 2, 5, 7};
     tx_beats_max = 4;
     rx_ready_mode = 1;
@@ -829,17 +895,23 @@ module lichen_tb;
     tx_enabled = 1;
     wait_link_up(4000);
     wait_core(1000);
+    read_counters(first);
+    check_clean_start(first);
 
-    // a beat and a register read offered in the first cycle after the reset
+    // A transmit reset cuts the far receiver's stream, which counts CRC errors only until its
+    // lanes lose lock (8 bad sync fields, a few cells), and realigns on the restarted lanes.
     tx_stall_percent = 0;
     tx_reset_pulse(2, 20);
     cfg_read_first_cycle(REPLAY_TIMEOUT_ADDRESS, 32'd512, "REPLAY_TIMEOUT");
-    wait_core(3500);
+    wait_aligned(2, REALIGN_CYCLES, "after the transmit reset");
+    wait_core(2500);
     wait_link_up(3000);
     drain(4000);
     expect_status_up();
-    read_counters(counters);
-    $display("FIGURE reset_tx_replays %0d", counters.replays[2]);
+    read_counters(last);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      check_crc_errors(first, last, channel, channel == 2 ? 4 : 0, "across the transmit reset");
+    $display("FIGURE reset_tx_replays %0d", last.replays[2]);
   endtask
 
   task automatic run_reset_cfg();
@@ -856,6 +928,7 @@ module lichen_tb;
     cfg_write_word(CLASS_LIMIT_ADDRESS + 16'd8, 32'h77);
     wait_core(300);
     read_counters(first);
+    check_clean_start(first);
     delivered = board.total_delivered;
 
     // first pulse: the request stays up through the reset and is served after it
@@ -983,6 +1056,8 @@ module lichen_tb;
     cfg_expect(FRAMING_ERRORS_ADDRESS, 32'(board.framing_errors), "FRAMING_ERRORS");
     cfg_write_word(CELLS_SENT_ADDRESS, 32'h0);
     cfg_expect(CELLS_SENT_ADDRESS, 32'(beats), "CELLS_SENT after a write");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      cfg_expect(CRC_ERRORS_ADDRESS + 16'(4 * channel), 0, $sformatf("CRC_ERRORS_%0d after traffic", channel));
     foreach (unmapped[i])
       cfg_expect(unmapped[i], 0, "unmapped address after traffic");
     $display("FIGURE registers_beats %0d", beats);
@@ -999,6 +1074,7 @@ module lichen_tb;
     tx_enabled = 1;
     wait_link_up(4000);
     read_counters(first);
+    check_clean_start(first);
 
     // one bad marker: the reader drops it by position
     links[0].marker_errors_wanted[2] = 1;
@@ -1006,6 +1082,8 @@ module lichen_tb;
     if (links[0].injected_marker_errors != 1)
       fail("marker error on channel 0 not injected");
     read_counters(last);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      check_crc_errors(first, last, channel, 0, "after one bad marker");
     for (int channel = 0; channel < CHANNELS; channel++)
       if (last.replays[channel] - first.replays[channel] > 1)
         fail($sformatf("one bad marker cost %0d replays on channel %0d",
@@ -1021,10 +1099,13 @@ module lichen_tb;
     drain(4000);
     expect_status_up();
     read_counters(first);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      check_crc_errors(last, first, channel, 0, "after two bad markers");
     $display("FIGURE marker_error_replays %0d", first.replays[3]);
   endtask
 
   task automatic run_stale_blocks();
+    counters_t counters;
     tx_classes = {0, 1, 2, 3, 4, 5, 6, 7};
     tx_beats_max = 4;
     rx_ready_mode = 1;
@@ -1033,14 +1114,34 @@ module lichen_tb;
     wait_link_up(5000);
     wait_core(1000);
 
-    // the delay line still holds cells and acknowledgements from before the reset
+    // The delay line still holds cells and acknowledgements from before the reset. The reset
+    // starts 16 rows after channel 0 sent a marker row, which then reaches the receiver after
+    // the reset ends but well inside its 256 discard cycles. New packets wait for the realigned
+    // link, so no cell is lost and every count below must stay 0.
     tx_stall_percent = 0;
+    do
+      @(posedge core_clk);
+    while (!(links[0].locked && links[0].slot >= 16 && links[0].slot < 20));
+    tx_enabled = 0;
     core_reset_pulse(45);
     cfg_read_first_cycle(ID_ADDRESS, ID_VALUE, "ID");
+    for (int channel = 0; channel < CHANNELS; channel++)
+      wait_aligned(channel, 2 * REALIGN_CYCLES, "after the core reset");
+    read_counters(counters);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (counters.crc_errors[channel] != 0 || counters.seq_drops[channel] != 0 || counters.replays[channel] != 0)
+        fail($sformatf("channel %0d counted %0d crc errors, %0d seq drops and %0d replays from stale blocks",
+                       channel, counters.crc_errors[channel], counters.seq_drops[channel], counters.replays[channel]));
+    tx_enabled = 1;
     wait_link_up(5000);
     wait_core(1500);
     drain(4000);
     cfg_expect(CELLS_DELIVERED_ADDRESS, 32'(board.delivered), "CELLS_DELIVERED since the core reset");
+    read_counters(counters);
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (counters.crc_errors[channel] != 0 || counters.seq_drops[channel] != 0 || counters.replays[channel] != 0)
+        fail($sformatf("channel %0d counted %0d crc errors, %0d seq drops and %0d replays after the core reset",
+                       channel, counters.crc_errors[channel], counters.seq_drops[channel], counters.replays[channel]));
 
     // Stale credit reports. One class at full rate through the long PHY delay, so that a report can
     // be over 120 deliveries old when it is taken, then exactly the limit must be numbered.
@@ -1072,8 +1173,9 @@ module lichen_tb;
     $display("summary: %0d beats taken, %0d delivered, %0d left", board.total_sent, board.total_delivered,
              board.outstanding());
     for (int channel = 0; channel < CHANNELS; channel++)
-      $display("channel %0d transmit: %0d cells, %0d idles, %0d marker locks, %0d words with unknown bits", channel,
-               links[channel].cells, links[channel].idles, links[channel].locks, links[channel].unknown_words);
+      $display("channel %0d transmit: %0d cells, %0d idles, %0d marker locks, %0d words with unknown bits, %0d bubbles",
+               channel, links[channel].cells, links[channel].idles, links[channel].locks, links[channel].unknown_words,
+               links[channel].bubbles);
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -1085,6 +1187,10 @@ module lichen_tb;
     int delay_words;
     int skew_max;
     int skew[LANES];
+    bit bubble_run;
+    int bubble_gap;
+    int bubble_spread;
+    int bubble_length_max;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1096,6 +1202,18 @@ module lichen_tb;
     $timeformat(-9, 1, " ns", 12);
     board = new();
     self_check();
+
+    // PHY receive bubbles, in the runs that neither measure the rate nor time the loop
+    bubble_run = test_name inside {"low_credit", "reset_core", "reset_rx", "reset_tx", "reset_cfg", "registers",
+                                   "marker_error"} || $test$plusargs("bubbles");
+    if ($test$plusargs("no_bubbles"))
+      bubble_run = 0;
+    if (!$value$plusargs("bubble_gap=%d", bubble_gap))
+      bubble_gap = 150;
+    if (!$value$plusargs("bubble_spread=%d", bubble_spread))
+      bubble_spread = 7;
+    if (!$value$plusargs("bubble_length=%d", bubble_length_max))
+      bubble_length_max = 3;
 
     // PHY delay line
     delay_words = test_name == "stale_blocks" ? 120 : 3;
@@ -1112,6 +1230,9 @@ module lichen_tb;
         skew[(channel + 1) % LANES] = skew_max;
       end
       links[channel] = new(channel, board, delay_words, skew);
+      if (bubble_run)
+        links[channel].enable_bubbles(bubble_gap, 2 * bubble_gap, bubble_spread, bubble_length_max,
+                                      {32'(seed), 32'(channel)} ^ 64'h0062_7562_626C_6573);
       $display("channel %0d lane skew in bits: %0d %0d %0d %0d", channel, skew[0], skew[1], skew[2], skew[3]);
     end
 

@@ -22,8 +22,14 @@ module phy_model #(
       links[CHANNEL].transmit(tx_data);
 
   // launched on rx_clk
-  always @(posedge rx_clk)
-    if (links[CHANNEL] != null)
-      rx_data <= links[CHANNEL].receive();
+  always @(posedge rx_clk) begin
+    logic [127:0] word;
+    logic [3:0]   valid;
+    if (links[CHANNEL] != null) begin
+      links[CHANNEL].receive(word, valid);
+      rx_data <= word;
+      rx_valid <= valid;
+    end
+  end
 
 endmodule
