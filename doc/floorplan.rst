@@ -101,10 +101,70 @@ buffers from timing repair and the clock tree can go anywhere.
 Clock trunk
 -----------
 
-The ``core_clk`` tree has a trunk of placed buffers in the band above the partitions. A root
-buffer beside the clock select at the north edge drives one node in each half, then four and then
-eight taps, each pair of branches of equal length. Registers and memories hang on the nearest tap
-and the tree builder builds a tree under each tap. The four clock gates of the switch-side
-registers each span half the strip, so each is copied once for each tap that its registers lie
-under, and the copy is clocked from the tap's parent node. The partitions' clock pins are driven
-from the root through a driver at each half node.
+The ``core_clk`` tree has a trunk of placed buffers in the band above the partitions. A root buffer
+beside the clock select at the north edge drives one node in each half, then four and then eight
+taps. The top's registers are split at their median x three times, so that every tap carries the
+same number of sinks (about 690), and each node stands at the mean x of the sinks below it. The
+tree builder builds a tree under each tap. The trunk's nets have a rule of twice the width and
+twice the spacing of their layer.
+
+Some registers sit on branches of their own, each of at most 64 registers, which hang on the
+tap's parent node:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Branch
+     - Why
+   * - registers behind the four switch-side clock gates
+     - a copy of the gate for each branch
+     - one gate spans half the strip, and its own tree would reach its registers late
+   * - registers whose data input is a switch-side input pin
+     - a buffer for each branch
+     - they are clocked about 30 ps ahead of the mean, which covers most of their input hold
+   * - the register files
+     - a buffer beside each macro's clock pins, on the root of the nearest tap's tree
+     - the macro is clocked about 30 ps ahead of its registers, which covers most of its 50 ps hold need
+
+After the tree is built, each scan chain keeps its flops but takes them leaf by leaf, so that most
+shifts stay under one leaf buffer and need no hold buffer. The copies of the clock gates change the
+netlist, and equivalence with the RTL is left to sign-off's equivalence check.
+
+The partitions' clock pins have a branch of their own: a buffer beside the select drives one
+driver above each pair of partitions. The extracted layout gives these latencies from the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Slow corner
+     - Fast corner
+   * - top registers
+     - 304 to 373 ps (mean 343 ps)
+     - 197 to 253 ps (mean 229 ps)
+   * - register files
+     - 306 to 339 ps
+     - 198 to 231 ps
+   * - partition clock pins
+     - 205 to 207 ps
+     - 135 to 137 ps
+
+The top registers come about 20 ps later than planned, and the partition pins about 85 ps later.
+The select alone takes 83 ps, and the unbuffered wire of about 180 um from the buffer beside it to
+each pair driver takes another 60 ps. The partitions' flops therefore land up to about 455 ps from
+the port, some 150 ps after the earliest top registers.
+
+Pin access
+----------
+
+The partition's abstract closes every layer that the partition uses. Along its north edge it leaves
+a band of 0.5 um open on M5 around each pin, with 72 nm (the spacing of wide metal) on either
+side, so that the top's wires come straight down onto the pins. An abstract that covers the pins
+leaves the router only vias at their inner ends, under the closed M5 and M6, and each of those is a
+short.
+
+The register files' M4 pins stand 48 nm from the end of a supply stripe inside the macro. A via on
+such a pin puts its M4 landing against the stripe, so M5 is closed over each macro's column of pins
+during routing, and the router reaches the pins along M4 from the channel. The first M5 supply pair
+of the top stands 1.3 um from the west edge, clear of the ends of the register port's M4 pins.

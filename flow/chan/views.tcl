@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/chan/setup.tcl
+source $flow_dir/chan/abstract.tcl
 
 # One corner a session
 # With several corners loaded, every view would get the slow corner's clock-to-output, which
@@ -15,5 +16,5 @@ set views_dir $results_dir/views
 file mkdir $views_dir
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+  write_partition_abstract $views_dir/$design.lef
 }

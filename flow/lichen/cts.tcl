@@ -9,15 +9,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 # Clock selects at their pins, inside the strip's rows
 set strip_bottom [[$block getDieArea] yMax]
 foreach row [$block getRows] {
@@ -39,10 +30,12 @@ foreach port $clock_ports {
 detailed_placement
 
 # Core clock trunk
-# A balanced tree of placed buffers runs along the band above the partitions. A root buffer beside
-# the select feeds one node in each half, then four and then eight taps. Registers and memories hang
-# on their nearest tap. The partitions' clock pins are reached early, from the root through a driver
-# at each half node, because their own trees follow.
+# A tree of placed buffers runs along the band above the partitions. The top's sinks, the registers
+# behind the switch-side clock gates included, are split at their median x three times, so each of
+# the eight taps carries the same number of sinks, and every node stands at the mean x of the sinks
+# below it. The partitions' clock pins get a branch of their own from the select, because their own
+# trees follow. The trunk's nets get twice the width and spacing of their layer, which cuts the delay
+# of their long wires.
 foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
   if {[$iterm isInputSignal]} {
     set select [$iterm getInst]
@@ -53,17 +46,22 @@ foreach iterm [$select getITerms] {
     set core_root [$iterm getNet]
   }
 }
-set die [$block getDieArea]
-set left [$die xMin]
-set right [$die xMax]
-set middle [expr {($left + $right) / 2}]
 set trunk_y [expr {$strip_bottom + round($trunk_height * $dbu)}]
 set sinks {}
 set gates {}
+set partition_pins {}
+set memories {}
 foreach iterm [$core_root getITerms] {
   if {[$iterm isInputSignal]} {
-    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
       lappend gates [$iterm getInst]
+    } elseif {[$master getName] eq $partition_master} {
+      lappend partition_pins $iterm
+    } elseif {[$master getName] eq $memory_master} {
+      if {[lsearch -exact $memories [$iterm getInst]] < 0} {
+        lappend memories [$iterm getInst]
+      }
     } else {
       lappend sinks $iterm
     }
@@ -71,6 +69,7 @@ foreach iterm [$core_root getITerms] {
   }
 }
 
+create_ndr -name clock_trunk -width *2 -spacing *2
 proc trunk_buffer {name x y input} {
   global block dbu
   set master [[ord::get_db] findMaster $::trunk_buffer]
@@ -85,117 +84,139 @@ proc trunk_buffer {name x y input} {
   return $output
 }
 
+proc mean_x {points} {
+  set sum 0.0
+  foreach point $points {
+    set sum [expr {$sum + [lindex $point 0]}]
+  }
+  return [expr {$sum / [llength $points]}]
+}
+
+# Sinks by place: plain registers, registers that take a port straight in, and the loads of each gate
+set points {}
+foreach iterm $sinks {
+  set kind {}
+  set data [[$iterm getInst] findITerm D]
+  if {$data ne "NULL" && [$data getNet] ne "NULL" && [llength [[$data getNet] getBTerms]] > 0} {
+    set kind port
+  }
+  lappend points [list [lindex [$iterm getAvgXY] 1] $iterm $kind]
+}
+foreach gate $gates {
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend points [list [lindex [$load getAvgXY] 1] $load $gate]
+    }
+  }
+}
+
 lassign [$select getLocation] select_x select_y
 set root_net [trunk_buffer clock_trunk_root $select_x [expr {$select_y - round($row_height * $dbu)}] $core_root]
-set level [list [list $middle [expr {($right - $left) / 2}] $root_net]]
-set parents {}
+assign_ndr -ndr clock_trunk -net [$root_net getName]
+set level [list [list $points $root_net $core_root]]
 foreach depth {1 2 3} {
   set next {}
   foreach node $level {
-    lassign $node x span net
-    foreach side {-1 1} {
-      set child_x [expr {$x + $side * $span / 2}]
-      set child [trunk_buffer clock_trunk_${depth}_[llength $next] $child_x $trunk_y $net]
-      lappend next [list $child_x [expr {$span / 2}] $child]
+    lassign $node node_points net
+    set sorted [lsort -real -index 0 $node_points]
+    set half [expr {[llength $sorted] / 2}]
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set child [trunk_buffer clock_trunk_${depth}_[llength $next] [mean_x $part] $trunk_y $net]
+      if {$depth < 3} {
+        assign_ndr -ndr clock_trunk -net [$child getName]
+      }
+      lappend next [list $part $child $net [mean_x $part]]
     }
-  }
-  if {$depth == 3} {
-    set parents $level
   }
   set level $next
 }
 set taps $level
-set partition_drivers {}
-foreach side {-1 1} {
-  set x [expr {$middle + $side * ($right - $left) / 4}]
-  lappend partition_drivers [list $x 0 [trunk_buffer clock_partitions_[llength $partition_drivers] $x $trunk_y $root_net]]
-}
 
-proc nearest {nodes x} {
-  set best ""
-  set distance 1e18
-  foreach node $nodes {
-    set d [expr {abs([lindex $node 0] - $x)}]
-    if {$d < $distance} {
-      set distance $d
-      set best [lindex $node 2]
-    }
+# Partition branch
+set partition_root [trunk_buffer clock_partitions_root $select_x [expr {$select_y - 2 * round($row_height * $dbu)}] $core_root]
+assign_ndr -ndr clock_trunk -net [$partition_root getName]
+set pins [lsort -real -index 0 [lmap iterm $partition_pins {list [lindex [$iterm getAvgXY] 1] $iterm}]]
+set half [expr {[llength $pins] / 2}]
+foreach part [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
+  set driver [trunk_buffer clock_partitions_[expr {[lindex $part 0 0] > $select_x}] [mean_x $part] $trunk_y $partition_root]
+  assign_ndr -ndr clock_trunk -net [$driver getName]
+  foreach pin $part {
+    [lindex $pin 1] connect $driver
   }
-  return $best
 }
 
-# Clock gates, one copy a tap
+# Port registers and clock gates, in branches under each tap
+# Registers that take a switch-side input straight from its pin hang on a buffer of their own on
+# the tap's parent node, which clocks them about 30 ps ahead of the mean. That covers most of the
+# hold need of an input, whose budget counts from the mean arrival.
 # Each gate of the wide switch-side registers spans half the strip, and its own tree would reach
-# them far later than the taps reach the rest. A copy of the gate for each tap takes the registers
-# nearest that tap, on the tap's parent node, so that the gate's delay stands in for one trunk level.
-set gated_nets {}
-foreach gate $gates {
-  set output [[$gate findITerm GCLK] getNet]
+# them far later than the taps reach the rest. Copies of the gate take that tap's share of its
+# registers, on the tap's parent node, so that the gate's delay stands in for one trunk level.
+# Each branch takes at most a set number of registers, west to east, to keep its tree shallow.
+set branch_nets {}
+foreach tap $taps {
+  lassign $tap tap_points tap_net parent_net
+  puts "trunk: [llength $tap_points] sinks under [$tap_net getName]"
   set groups {}
-  foreach load [$output getITerms] {
-    if {[$load isInputSignal]} {
-      dict lappend groups [nearest $taps [lindex [$load getAvgXY] 1]] $load
+  foreach point $tap_points {
+    lassign $point x iterm kind
+    if {$kind eq ""} {
+      $iterm connect $tap_net
+    } else {
+      dict lappend groups $kind $iterm
     }
   }
-  set copy 0
-  dict for {tap loads} $groups {
-    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$copy]
+  set branches {}
+  dict for {kind loads} $groups {
+    set loads [lsort -real -index 0 [lmap load $loads {list [lindex [$load getAvgXY] 1] $load}]]
+    set count [expr {int(ceil([llength $loads] / double($branch_size)))}]
+    for {set part 0} {$part < $count} {incr part} {
+      set from [expr {$part * [llength $loads] / $count}]
+      set to [expr {($part + 1) * [llength $loads] / $count - 1}]
+      lappend branches $kind [lmap load [lrange $loads $from $to] {lindex $load 1}]
+    }
+  }
+  foreach {kind loads} $branches {
+    set index [llength $branch_nets]
     set xs [lmap load $loads {lindex [$load getAvgXY] 1}]
     set ys [lmap load $loads {lindex [$load getAvgXY] 2}]
     set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
     set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    $clone setLocation [expr {round($x)}] [expr {round($y)}]
-    $clone setPlacementStatus PLACED
-    foreach pin {ENA SE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    foreach node $taps {
-      if {[lindex $node 2] eq $tap} {
-        [$clone findITerm CLK] connect [nearest $parents [lindex $node 0]]
+    if {$kind eq "port"} {
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $port_clock_buffer] clock_port_$index]
+      [$cell findITerm A] connect $parent_net
+      set net [odb::dbNet_create $block clock_port_${index}_net]
+      [$cell findITerm Y] connect $net
+      set name "input port registers"
+    } else {
+      set cell [odb::dbInst_create $block [$kind getMaster] [$kind getName]_copy$index]
+      foreach pin {ENA SE} {
+        [$cell findITerm $pin] connect [[$kind findITerm $pin] getNet]
       }
+      [$cell findITerm CLK] connect $parent_net
+      set net [odb::dbNet_create $block [$kind getName]_copy${index}_clock]
+      [$cell findITerm GCLK] connect $net
+      set name "a copy of [$kind getName]"
     }
-    set net [odb::dbNet_create $block [$gate getName]_copy${copy}_clock]
+    $cell setLocation [expr {round($x)}] [expr {round($y)}]
+    $cell setPlacementStatus PLACED
     $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
     foreach load $loads {
       $load disconnect
       $load connect $net
     }
-    lappend gated_nets $net
-    incr copy
+    lappend branch_nets $net
+    puts "trunk: [llength $loads] of them on $name"
   }
-  puts "gate [$gate getName]: $copy copies"
+}
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
   odb::dbInst_destroy $gate
   odb::dbNet_destroy $output
 }
 
-set memory_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $memory_master} {
-    foreach pin $memory_clock_pins {
-      lappend memory_clocks [$inst findITerm $pin]
-    }
-  }
-}
-
-set counts {}
-foreach iterm $sinks {
-  lassign [$iterm getAvgXY] found x y
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] eq $partition_master} {
-    $iterm connect [nearest $partition_drivers $x]
-  } else {
-    set net [nearest $taps $x]
-    $iterm connect $net
-    dict incr counts [$net getName]
-  }
-}
-dict for {name count} $counts {
-  puts "trunk: $count sinks on $name"
-}
-
 # Tap and gated nets get their own trees
-set tree_nets [concat [lmap node $taps {lindex $node 2}] $gated_nets]
+set tree_nets [concat [lmap node $taps {lindex $node 1}] $branch_nets]
 foreach port $clock_ports {
   if {$port eq "core_clk"} {
     continue
@@ -216,19 +237,43 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 set_propagated_clock [all_clocks]
 
 # Memories ahead of their registers
-# The tree puts each memory clock pin beside registers near it. Moved to the input of its leaf
-# buffer, the memory is clocked one buffer (about 40 ps) early, which trims its hold need.
-set hung 0
-foreach iterm $memory_clocks {
-  set driver [driver_of [$iterm getNet]]
-  if {$driver ne "NULL" && [string match clkbuf* [$driver getName]]} {
-    set input [[$driver findITerm A] getNet]
-    $iterm disconnect
-    $iterm connect $input
-    incr hung
+# Each register file gets a buffer of its own beside its clock pins, driven from the root of its
+# nearest tap's tree. It is clocked about 40 ps ahead of the registers under that tap, which covers
+# most of the 50 ps hold need of its inputs without hold buffers.
+foreach memory $memories {
+  set xs {}
+  set ys {}
+  foreach pin $memory_clock_pins {
+    lassign [[$memory findITerm $pin] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set best {}
+  foreach tap $taps {
+    set distance [expr {abs([lindex $tap 3] - $x)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [lindex $tap 1]]
+    }
+  }
+  set master [[ord::get_db] findMaster $memory_clock_buffer]
+  set side [expr {$x < [lindex [$memory getLocation] 0] + [[$memory getMaster] getWidth] / 2 ? -1 : 1}]
+  set buffer [odb::dbInst_create $block $master [$memory getName]_clock_buffer]
+  $buffer setLocation [expr {round($x + $side * [$master getWidth])}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $best 1]
+  set net [odb::dbNet_create $block [$memory getName]_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach pin $memory_clock_pins {
+    [$memory findITerm $pin] connect $net
   }
 }
-puts "memories: $hung clock pins ahead of their leaf buffers"
+puts "memories: [llength $memories] clock buffers on the taps"
+
+# Scan chains by clock leaf
+source $flow_dir/scan_order.tcl
 
 # Port budgets against the built tree
 set ::clock_tree_built 1

@@ -17,7 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The first M5 pair stands 1.3 um in from the west edge, clear of the ends of the register port's
+# M4 pins, whose end-of-line rule reached the M4 landings of a pair at 0.3 um.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.3
 set strip_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set strip_bottom $strip_top
 foreach row [$block getRows] {

@@ -8,6 +8,31 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Memory pin columns
+# A via on a register file's M4 pin puts its landing next to the supply stripe that starts 48 nm
+# inside the macro. M5 is closed over the column of pins, so the router reaches them along M4.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $memory_master} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  set left [expr {[tcl::mathfunc::min {*}$xs] / double($dbu) - $memory_pin_keepout}]
+  set right [expr {[tcl::mathfunc::max {*}$xs] / double($dbu) + $memory_pin_keepout}]
+  set bottom [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}]
+  set top [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]
+  create_obstruction -region [list $left $bottom $right $top] -layer M5
+}
 
 # Global route
 # M2 and M3 carry the pin access of the cells, so they get the least room for through wires.

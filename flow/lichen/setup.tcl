@@ -50,6 +50,9 @@ set trunk_height 8.1
 set clock_ports {core_clk cfg_clk}
 set straight_clock_ports {rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 tx_clk_0 tx_clk_1 tx_clk_2 tx_clk_3}
 set memory_clock_pins {wclk rclk}
+set memory_clock_buffer BUFx12f_ASAP7_75t_SL
+set port_clock_buffer BUFx12f_ASAP7_75t_SL
+set branch_size 64
 set setup_margin 5
 set hold_margin 15
 
@@ -57,6 +60,7 @@ set hold_margin 15
 set clock_min_layer M4
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25}
 set filler_cells {DECAP* FILLER*}
+set memory_pin_keepout 0.08
 
 # bumps: a VDD row and a VSS row over the macro row, then alternating every pitch
 set bump_row_offset 20.0
