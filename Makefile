@@ -58,11 +58,15 @@ early-lichen: $(BUILD)/lichen/synth/lichen.v
 .PHONY: ci
 # The three chains (each level's function checks, and the partition's layout steps) run side by side
 # on five cores each.
+CI_STEPS := lock function-chan function-lichen synth-chan pd-chan floorplan-check-chan floorplan-check-bad \
+  equiv-chan early-chan synth-lichen early-lichen
+
 ci:
 	$(MAKE) -j 3 --output-sync=target ci-steps THREADS=5
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 .PHONY: ci-steps
-ci-steps: lock function-chan function-lichen synth-chan pd-chan floorplan-check-chan floorplan-check-bad equiv-chan early-chan synth-lichen early-lichen
+ci-steps: $(CI_STEPS)
 
 # protocol models, outside CI
 .PHONY: model
