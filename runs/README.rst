@@ -99,3 +99,23 @@ Hold is the worse of SS and FF. Area is the standard-cell area without macros.
      - 
      - 
      - 
+   * - :doc:`09_mutant_survivors`
+     - both
+     - 84051bb
+     - testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`10_first_partition_signoff`
+     - chan
+     - 94c7a2d (layout), e57d3da (fixes)
+     - sign-off
+     - 0 (func), -3,781 (shift)
+     - 
+     - -292 (shift)
+     - 0
+     - 0
+     - 

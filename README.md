@@ -38,7 +38,7 @@ open item is in [signoff/pending](signoff/pending).
 | Sign-off timing, both modes, extracted | 0 ps | not run yet | |
 | Throughput, transmit | at most 1.165 cycles per cell | 1.1628 | testbench `workload`, f081639 |
 | Throughput, receive | at most 1.165 cycles per cell | 1.1628 | testbench `workload`, f081639 |
-| Acknowledgement loop | at most 17 cycles | ACK_LOOP | ACK_WHERE |
+| Acknowledgement loop | at most 17 cycles | 6 to 10 cycles (mean 6.5) | `make ack-loop`, b4d8e4a |
 | `core_clk` insertion, partition pin to flops | 250 ps (plan) | 218 ps at SS | run 03 |
 | `core_clk` insertion, top flops | 270 to 350 ps (plan) | up to 470 ps | run 07 |
 | `rx_clk` insertion, pin to capture flops | 60 to 160 ps, skew 15 ps per lane | 132 to 140 ps at SS, 82 to 90 ps at FF, 3 ps per lane | run 03 |
@@ -46,8 +46,8 @@ open item is in [signoff/pending](signoff/pending).
 | SLVT share | at most 25% per level | 1.7% partition, 4.0% top at synthesis | run 04 |
 | Static IR drop | 0.5% partition, 2.5% top, 3% together | 0.17% and about 1.8% by hand calculation; not run | [doc/power.rst](doc/power.rst) |
 | Per-lane capture slack and `rx_clk` spread | every lane meets its budget | not run yet (script in place) | |
-| Coverage | 90% lines and branches | COVERAGE | COVERAGE_WHERE |
-| Mutants | 26 of 30, 14 of 20 control | MUTANTS | MUTANTS_WHERE |
+| Coverage | 90% lines and branches | 99.6% lines, 98.7% branches (top); 99.2%, 98.3% (partition) | CI, 84051bb |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 19 of 20 (top); 28 of 30 and 18 of 20 (partition) | CI, 84051bb; [survivors](runs/09_mutant_survivors.rst) |
 
 ## Building and testing
 
