@@ -84,3 +84,24 @@ signoff-chan: gds-chan
 
 signoff-lichen: signoff-chan gds-lichen
 	signoff run signoff/lichen.toml -j 4
+
+# hand-off views
+# GDS, abstract, timing views and netlist come from the layout flow, parasitics from sign-off's own
+# extraction, and the constraints are the committed ones.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff pin-orders
+handoff: signoff pin-orders
+	mkdir -p $(HANDOFF)
+	for level in chan lichen; do \
+	  cp $(PD_DIR)/$$level/final.gds $(PD_DIR)/$$level/final.v $(HANDOFF)/ && \
+	  mv $(HANDOFF)/final.gds $(HANDOFF)/$$level.gds && mv $(HANDOFF)/final.v $(HANDOFF)/$$level.v && \
+	  cp $(PD_DIR)/$$level/views/$$level.lef $(PD_DIR)/$$level/views/$$level\_*.lib $(HANDOFF)/ && \
+	  for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do cp $$spef $(HANDOFF)/$$level\_$$(basename $$spef); done && \
+	  cp sdc/$$level\_func.sdc sdc/$$level\_shift.sdc views/$$level\_pin_order.txt $(HANDOFF)/ ; \
+	done
+
+# The pin orders are committed; this target writes them again from the final layouts.
+pin-orders: $(PD_DIR)/chan/final.def $(PD_DIR)/lichen/final.def
+	mkdir -p views
+	python3 flow/pin_order.py $(PD_DIR)/chan/final.def > views/chan_pin_order.txt
+	python3 flow/pin_order.py $(PD_DIR)/lichen/final.def > views/lichen_pin_order.txt

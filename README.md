@@ -66,3 +66,35 @@ Required tools: the `signoff` command (the project's sign-off; only its SIGNOFF 
 off), OpenROAD and OpenSTA, KLayout, Verilator, rumur, and the synthesis, layout, simulation and
 equivalence tools named in [tools/README.rst](tools/README.rst), which also says which tool runs
 each step. `build/` holds every result and is never committed.
+
+## What is closed and what is open
+
+Closed:
+
+- Specification, interface, integration notes and design review, with the protocol models run and
+  their counterexamples in the testbench.
+- Full-size RTL of both levels, passing all twelve testbench runs, coverage and mutants in CI;
+  elastic FIFO unit test at depths 3 to 6; acknowledgement-loop probe.
+- Constraints for modes `func` and `shift` at both levels, passing the early sign-off.
+- Synthesis, placement and the floorplan and scan-plan check of the partition in CI, with its placed
+  netlist proved equal to the RTL.
+- Both levels routed with no router violations; the partition's GDS and views.
+
+Open (each with its figure in [signoff/pending](signoff/pending) once a whole sign-off has run):
+
+- Whole sign-off of both levels; neither level is signed off.
+- The top's clock: the partition pins are reached at about 210 ps against about 120, so partition
+  flops land about 150 ps after the earliest top flops (limit 100).
+- Hold in mode `shift`, the partition's static IR drop, and the other misses of the first partition
+  sign-off (run 10).
+- Flat timing of the whole block, the clock report across the hierarchy, the lane report and the IR
+  sum have scripts but no routed result yet.
+
+Known weaknesses, found by tests, probes or review:
+
+- The transmit lane FIFOs (depth 4) refill with about one cycle of margin per crossing: with an
+  extra synchronizer stage and a core clock 1% slow, the lanes underrun in a block-level test.
+- In `stale_blocks` the credit reports reach the credit manager up to 126 deliveries old, close to
+  the 128 that the acceptance rule relies on; a longer PHY delay would break the rule.
+- Eight mutants survive, each with its reason in [runs/09_mutant_survivors.rst](runs/09_mutant_survivors.rst).
+- The memories' timing view is typical only, so every figure that depends on them is an estimate.
