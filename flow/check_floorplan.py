@@ -252,13 +252,33 @@ def check_top(design, masters, settings, checker, pins, blocks, centre, side):
     ordered = sorted(memories, key=lambda item: item[1][1][0])
     pair_channel = float(settings["pair_channel"])
     paired = len(ordered) % 2 == 0
+    pairs = []
     for index in range(0, len(ordered) - 1, 2):
         west, east = ordered[index][1], ordered[index + 1][1]
         gap = box(masters, east)[0] - box(masters, west)[2]
-        if west[1][2] != "FN" or east[1][2] != "N" or abs(gap - pair_channel) > 0.5:
+        pairs.append((ordered[index][0], ordered[index + 1][0], gap))
+        if west[1][2] != "FN" or east[1][2] != "N":
             paired = False
-            print(f"      pair {unescape(ordered[index][0])} {west[1][2]} / {unescape(ordered[index + 1][0])} {east[1][2]}, channel {gap:.2f} um")
-    checker.check(paired, f"memories in facing pairs, MY west of R0, {pair_channel} um channel")
+            print(f"      pair {unescape(ordered[index][0])} {west[1][2]} / {unescape(ordered[index + 1][0])} {east[1][2]}")
+
+    # The two descriptor banks face each other across the central channel, which is as wide as the
+    # gaps between pairs. Every other pair faces its own narrow channel.
+    def descriptor(name):
+        return fnmatch.fnmatchcase(unescape(name), settings["descriptor_pattern"])
+
+    central = [pair for pair in pairs if box(masters, blocks[pair[0]])[2] <= centre <= box(masters, blocks[pair[1]])[0]]
+    between = [box(masters, ordered[index + 1][1])[0] - box(masters, ordered[index][1])[2] for index in range(1, len(ordered) - 1, 2)]
+    for west_name, east_name, gap in pairs:
+        if (west_name, east_name, gap) in central:
+            good = descriptor(west_name) and descriptor(east_name) and between and all(abs(gap - value) <= 0.5 for value in between)
+        else:
+            good = not descriptor(west_name) and not descriptor(east_name) and abs(gap - pair_channel) <= 0.5
+        if not good:
+            paired = False
+            print(f"      pair {unescape(west_name)} / {unescape(east_name)}, channel {gap:.2f} um")
+    checker.check(paired and len(central) == 1,
+                  f"memories in facing pairs, MY west of R0, {pair_channel} um channel, the descriptor banks across the central channel"
+                  + (f" ({central[0][2]:.2f} um)" if len(central) == 1 else ""))
 
     retransmit_west = min((box(masters, value)[0] for _, value in retransmit), default=0)
     reorder_east = max((box(masters, value)[2] for _, value in reorder), default=0)
@@ -336,10 +356,12 @@ def check_chains(design, masters, settings, checker, components):
         net = pin_net.get(("PIN", f"scan_in[{port}]"))
         chain = []
         while net is not None:
-            # The next scan input or the port, through buffers and inverters that repair added
+            # The next scan input or the port, through buffers and inverters that repair added.
+            # A long wire to a scan output on the west edge can take a dozen or more.
             frontier = [net]
+            visited = {net}
             found = None
-            for _ in range(6):
+            while frontier and not found:
                 following = []
                 for candidate in frontier:
                     if ("PIN", f"scan_out[{port}]") in design["nets"][candidate]:
@@ -351,9 +373,8 @@ def check_chains(design, masters, settings, checker, components):
                         break
                     following += [pin_net.get((component, "Y")) for component, pin in loads[candidate]
                                   if re.match(r"^(BUF|INV|HB)", components[component][0])]
-                if found or not following:
-                    break
-                frontier = [candidate for candidate in following if candidate]
+                frontier = [candidate for candidate in following if candidate and candidate not in visited]
+                visited.update(frontier)
             if found is None or (found[0] == "flop" and found[1] in seen):
                 net = None
             elif found[0] == "port":

@@ -34,13 +34,16 @@ detailed_placement
 # behind the switch-side clock gates included, are split at their median x three times, so each of
 # the eight taps carries the same number of sinks, and every node stands at the mean x of the sinks
 # below it. The partitions' clock pins get a branch of their own from the select, because their own
-# trees follow. The trunk's nets get twice the width and spacing of their layer, which cuts the delay
-# of their long wires.
+# trees follow.
 foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
   if {[$iterm isInputSignal]} {
     set select [$iterm getInst]
   }
 }
+
+# The select is the first stage of every core clock path, so it takes the fastest threshold.
+set fast_select [regsub {_ASAP7_75t_[A-Z]+$} [[$select getMaster] getName] {_ASAP7_75t_SL}]
+$select swapMaster [[ord::get_db] findMaster $fast_select]
 foreach iterm [$select getITerms] {
   if {[$iterm isOutputSignal]} {
     set core_root [$iterm getNet]
@@ -69,10 +72,9 @@ foreach iterm [$core_root getITerms] {
   }
 }
 
-create_ndr -name clock_trunk -width *2 -spacing *2
-proc trunk_buffer {name x y input} {
+proc trunk_buffer {name x y input {cell {}}} {
   global block dbu
-  set master [[ord::get_db] findMaster $::trunk_buffer]
+  set master [[ord::get_db] findMaster [expr {$cell eq "" ? $::trunk_buffer : $cell}]]
   set inst [odb::dbInst_create $block $master $name]
   set width [$master getWidth]
   $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y)}]
@@ -82,6 +84,20 @@ proc trunk_buffer {name x y input} {
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
+}
+
+# Repeater part way along a run that goes down from the north edge and then along the band
+# The router writes wide rules on this kit's layers as default width, so each run of about 180 um
+# from the select to a node gets repeaters instead. Unbuffered, such a run took 45 ps and left a
+# 145 ps slew at the node.
+proc repeater {name from_x from_y to_x to_y input {fraction 0.5} {cell {}}} {
+  set down [expr {abs($from_y - $to_y)}]
+  set part [expr {($down + abs($to_x - $from_x)) * $fraction}]
+  if {$part <= $down} {
+    return [trunk_buffer $name $from_x [expr {$from_y - $part}] $input $cell]
+  }
+  set step [expr {$to_x > $from_x ? $part - $down : $down - $part}]
+  return [trunk_buffer $name [expr {$from_x + $step}] $to_y $input $cell]
 }
 
 proc mean_x {points} {
@@ -112,7 +128,6 @@ foreach gate $gates {
 
 lassign [$select getLocation] select_x select_y
 set root_net [trunk_buffer clock_trunk_root $select_x [expr {$select_y - round($row_height * $dbu)}] $core_root]
-assign_ndr -ndr clock_trunk -net [$root_net getName]
 set level [list [list $points $root_net $core_root]]
 foreach depth {1 2 3} {
   set next {}
@@ -121,10 +136,11 @@ foreach depth {1 2 3} {
     set sorted [lsort -real -index 0 $node_points]
     set half [expr {[llength $sorted] / 2}]
     foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-      set child [trunk_buffer clock_trunk_${depth}_[llength $next] [mean_x $part] $trunk_y $net]
-      if {$depth < 3} {
-        assign_ndr -ndr clock_trunk -net [$child getName]
+      set parent $net
+      if {$depth == 1} {
+        set parent [repeater clock_trunk_repeater_[llength $next] $select_x $select_y [mean_x $part] $trunk_y $net]
       }
+      set child [trunk_buffer clock_trunk_${depth}_[llength $next] [mean_x $part] $trunk_y $parent]
       lappend next [list $part $child $net [mean_x $part]]
     }
   }
@@ -133,13 +149,18 @@ foreach depth {1 2 3} {
 set taps $level
 
 # Partition branch
+# The partitions' own trees follow their pins, so the pins are reached early: a buffer beside the
+# select, an inverter halfway along each side's run and one above each pair of partitions. An
+# inverter takes about half the delay of a buffer of the same drive. The buffer keeps the
+# inverters' large input off the select, which every core clock path goes through.
 set partition_root [trunk_buffer clock_partitions_root $select_x [expr {$select_y - 2 * round($row_height * $dbu)}] $core_root]
-assign_ndr -ndr clock_trunk -net [$partition_root getName]
 set pins [lsort -real -index 0 [lmap iterm $partition_pins {list [lindex [$iterm getAvgXY] 1] $iterm}]]
 set half [expr {[llength $pins] / 2}]
 foreach part [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
-  set driver [trunk_buffer clock_partitions_[expr {[lindex $part 0 0] > $select_x}] [mean_x $part] $trunk_y $partition_root]
-  assign_ndr -ndr clock_trunk -net [$driver getName]
+  set side [expr {[lindex $part 0 0] > $select_x}]
+  set run [repeater clock_partitions_repeater_$side $select_x $select_y [mean_x $part] $trunk_y $partition_root \
+    0.5 $partition_clock_inverter]
+  set driver [trunk_buffer clock_partitions_$side [mean_x $part] $trunk_y $run $partition_clock_inverter]
   foreach pin $part {
     [lindex $pin 1] connect $driver
   }
@@ -232,7 +253,11 @@ foreach port $clock_ports {
   }
 }
 detailed_placement
+
+# Wide sink clusters keep every tap's tree at the same depth. With the default, one tap of eight
+# got a fourth level and its registers came 25 ps after the rest.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
   -clk_nets [lmap net $tree_nets {$net getName}]
 set_propagated_clock [all_clocks]
 
@@ -276,6 +301,10 @@ puts "memories: [llength $memories] clock buffers on the taps"
 source $flow_dir/scan_order.tcl
 
 # Port budgets against the built tree
+# The budgets count from the register nearest the mean arrival, picked when the SDC is read, so the
+# wires are estimated first. Picked without wires, that register was 28 ps late at the fast corner of
+# the routed top, which padded the output paths and left the input paths short.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -1,19 +1,33 @@
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/lichen/setup.tcl
 
-load_stage 6_final {slow fast}
+load_stage $::env(ECO_FROM) {slow fast}
 set_wire_values
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 
-# Sign-off's parasitics, one file a corner
-read_spef -corner slow $::env(SPEF_DIR)/$::env(SLOW_SPEF)
-read_spef -corner fast $::env(SPEF_DIR)/$::env(FAST_SPEF)
-report_timing_stage 7_eco_start {slow fast}
+# Parasitics: sign-off's, one file a corner, or our own extraction of the routed wires
+proc read_parasitics {} {
+  global platform_dir
+  if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+    read_spef -corner slow $::env(SPEF_DIR)/$::env(SLOW_SPEF)
+    read_spef -corner fast $::env(SPEF_DIR)/$::env(FAST_SPEF)
+  } else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  }
+}
+
+# Constraints on these wires
+# The port budgets count from the register nearest the mean arrival on the wires that are loaded
+# when the SDC is read. The parasitics are read again after it, since the SDC's loads are timed
+# wrongly until then.
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_parasitics
+report_timing_stage $::env(ECO_TO)_start {slow fast}
 
 # Pins and places of every signal net, to find what the repair touched
 proc net_shapes {block} {
@@ -32,12 +46,69 @@ proc net_shapes {block} {
 }
 set before [net_shapes $block]
 
-# Repair
+# Hold repair
+# Hold is repaired on placement estimates at the tree stage, and some hundreds of ends miss once the
+# wires are extracted. The resizer, run on extracted wires, padded some 3,800 buffers onto 99 such
+# ends, so each end that misses gets buffers of its own in front of its pin instead, one a round,
+# while its setup allows.
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set hold_buffer [[ord::get_db] findMaster $eco_hold_buffer]
+set added 0
+set index 0
+set skipped {}
+foreach round {1 2 3} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $eco_hold_margin] {
+    set pin [get_property $end endpoint]
+    set name [get_full_name $pin]
+    if {![dict exists $ends $name] && $name ni $skipped} {
+      dict set ends $name $pin
+    }
+  }
+  if {![dict size $ends]} {
+    break
+  }
+  dict for {name pin} $ends {
+    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+    if {$setup ne "" && $setup < $eco_setup_reserve} {
+      lappend skipped $name
+      puts "eco: $name keeps its hold miss, setup slack $setup"
+      continue
+    }
+    set plain [string map {\\ {}} $name]
+    set iterm [$block findITerm $plain]
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+      lassign [[$iterm getInst] getLocation] x y
+    } else {
+      set bterm [$block findBTerm $plain]
+      set net [$bterm getNet]
+      set box [$bterm getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$hold_buffer getWidth])}]
+      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$hold_buffer getHeight])}]
+    }
+    while {[$block findInst eco_hold_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $hold_buffer eco_hold_$index]
+    set output [odb::dbNet_create $block eco_hold_${index}_net]
+    if {$iterm ne "NULL"} {
+      $iterm disconnect
+      $iterm connect $output
+    } else {
+      $bterm disconnect
+      $bterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+}
+puts "eco: $added hold buffers, [llength $skipped] ends left for setup"
 detailed_placement
 check_placement -verbose
 
@@ -59,9 +130,9 @@ global_route -end_incremental
 filler_placement $filler_cells
 global_connect
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $results_dir/7_eco_drc.rpt
+  -output_drc $results_dir/$::env(ECO_TO)_drc.rpt
 
-save_stage 7_eco
-write_verilog $results_dir/7_eco.v
+save_stage $::env(ECO_TO)
+write_verilog $results_dir/$::env(ECO_TO).v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-report_timing_stage 7_eco {slow fast}
+report_timing_stage $::env(ECO_TO) {slow fast}

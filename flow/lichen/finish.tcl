@@ -2,10 +2,7 @@ source [file dirname [info script]]/../common.tcl
 source $flow_dir/lichen/setup.tcl
 source $flow_dir/lichen/bumps.tcl
 
-load_stage 5_route {slow fast}
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+load_stage 5_eco {slow fast}
 set block [ord::get_db_block]
 
 # Final database, DEF and netlist
@@ -15,6 +12,12 @@ write_verilog $results_dir/final.v
 
 # Router's check and timing on extracted wires
 detailed_route -check_only -output_drc $results_dir/6_final_drc.rpt
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+# Constraints on the extracted wires, as sign-off reads them, and the wires again for the SDC's loads
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 report_timing_stage 6_final {slow fast}
 
@@ -38,6 +41,28 @@ foreach corner {slow fast} {
       }
     }
   }
+
+  # Top registers, and the partitions' registers through their views
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {$cell in [list $memory_master $partition_master]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $corner -digits 1 $pin}
+    if {[regexp {\^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      lappend arrivals [expr {($early + $late) / 2}]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set sum 0.0
+  foreach value $arrivals {
+    set sum [expr {$sum + $value}]
+  }
+  puts $report [format "%-6s %-40s %9.1f %9.1f %9.1f (earliest, mean, latest)" $corner \
+    "core_clk registers ([llength $arrivals])" [lindex $arrivals 0] [expr {$sum / max(1, [llength $arrivals])}] [lindex $arrivals end]]
+  with_output_to_variable text {report_clock_latency -scene $corner -clock core_clk -include_internal_latency -digits 1}
+  puts $report $text
 }
 close $report
 

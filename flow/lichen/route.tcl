@@ -3,6 +3,7 @@ source $flow_dir/lichen/setup.tcl
 
 load_stage 4_cts {slow fast}
 set_wire_values
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -43,10 +44,12 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $results_dir/5_route_congestion.rpt
 
 # Repair on global routes
+# Hold is left to the tree stage and to the repair on extracted wires after routing. Global routes
+# put the registers' clock about 90 ps later than the extracted wires do (mean 407 against 319 ps at
+# the slow corner), and hold repair on them padded some 3,000 paths against skews that never came.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $results_dir/5_route_congestion.rpt

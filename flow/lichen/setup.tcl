@@ -45,8 +45,10 @@ set scan_chain_limit 1000
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 25
+set clock_cluster_diameter 100
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set trunk_height 8.1
+set partition_clock_inverter INVx13_ASAP7_75t_SL
 set clock_ports {core_clk cfg_clk}
 set straight_clock_ports {rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 tx_clk_0 tx_clk_1 tx_clk_2 tx_clk_3}
 set memory_clock_pins {wclk rclk}
@@ -54,13 +56,18 @@ set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set port_clock_buffer BUFx12f_ASAP7_75t_SL
 set branch_size 64
 set setup_margin 5
-set hold_margin 15
+set hold_margin 5
 
 # routing
 set clock_min_layer M4
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25 M7 0.25}
 set filler_cells {DECAP* FILLER*}
 set memory_pin_keepout 0.08
+
+# hold repair on the routed wires
+set eco_hold_margin 5
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_setup_reserve 40
 
 # bumps: a VDD row and a VSS row over the macro row, then alternating every pitch
 set bump_row_offset 20.0
