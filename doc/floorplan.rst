@@ -105,8 +105,9 @@ The ``core_clk`` tree has a trunk of placed buffers in the band above the partit
 beside the clock select at the north edge drives one node in each half, then four and then eight
 taps. The top's registers are split at their median x three times, so that every tap carries the
 same number of sinks (about 690), and each node stands at the mean x of the sinks below it. The
-tree builder builds a tree under each tap. The trunk's nets have a rule of twice the width and
-twice the spacing of their layer.
+tree builder builds a tree under each tap, with sinks clustered within 100 um. The trunk has no
+wide-wire rule, because the router writes any wide rule of this kit as default width, and a
+repeater stands on each long run from the select instead. The select itself is an SLVT cell.
 
 Some registers sit on branches of their own, each of at most 64 registers, which hang on the
 tap's parent node:
@@ -131,8 +132,9 @@ After the tree is built, each scan chain keeps its flops but takes them leaf by 
 shifts stay under one leaf buffer and need no hold buffer. The copies of the clock gates change the
 netlist, and equivalence with the RTL is left to sign-off's equivalence check.
 
-The partitions' clock pins have a branch of their own: a buffer beside the select drives one
-driver above each pair of partitions. The extracted layout gives these latencies from the port:
+The partitions' clock pins have a branch of their own: a BUFx24 beside the select, an INVx13
+halfway along each run of about 180 um, and an INVx13 above each pair of partitions. The extracted
+layout gives these latencies from the port:
 
 .. list-table::
    :header-rows: 1
@@ -141,19 +143,22 @@ driver above each pair of partitions. The extracted layout gives these latencies
      - Slow corner
      - Fast corner
    * - top registers
-     - 304 to 373 ps (mean 343 ps)
-     - 197 to 253 ps (mean 229 ps)
+     - 277 to 351 ps (mean 322 ps)
+     - 185 to 249 ps (mean 224 ps)
    * - register files
-     - 306 to 339 ps
-     - 198 to 231 ps
+     - 281 to 312 ps
+     - 194 to 223 ps
    * - partition clock pins
-     - 205 to 207 ps
-     - 135 to 137 ps
+     - 151 to 154 ps
+     - 111 to 115 ps
+   * - partition registers (pin plus the partition's own tree, from its timing view)
+     - 308 to 348 ps
+     -
 
-The top registers come about 20 ps later than planned, and the partition pins about 85 ps later.
-The select alone takes 83 ps, and the unbuffered wire of about 180 um from the buffer beside it to
-each pair driver takes another 60 ps. The partitions' flops therefore land up to about 455 ps from
-the port, some 150 ps after the earliest top registers.
+So the registers of both levels lie within 74 ps of each other, inside the 100 ps allowed across the
+hierarchy. The latest top registers, 14 behind one copy of a skid register's clock gate, are 1 ps
+over the 350 ps limit. The partition pins are about 30 ps later than the planned 120 ps, because
+the branch is built of default-width wire over some 250 um.
 
 Pin access
 ----------
