@@ -105,3 +105,10 @@ pin-orders: $(PD_DIR)/chan/final.def $(PD_DIR)/lichen/final.def
 	mkdir -p views
 	python3 flow/pin_order.py $(PD_DIR)/chan/final.def > views/chan_pin_order.txt
 	python3 flow/pin_order.py $(PD_DIR)/lichen/final.def > views/lichen_pin_order.txt
+
+# The top's bump feed points for sign-off are committed; this target writes them again from the
+# routed top.
+.PHONY: power-sources
+power-sources: $(PD_DIR)/lichen/power_sources.toml
+	{ echo "# Bump feed points of the top for sign-off, written by make power-sources from the layout flow's"; \
+	  echo "# finish stage (flow/lichen/bumps.tcl)."; cat $<; } > signoff/lichen_power.toml

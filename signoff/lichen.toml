@@ -1,4 +1,4 @@
-include = "signoff/lichen.limits.toml"
+include = ["signoff/lichen.limits.toml", "signoff/lichen_power.toml"]
 design = "designs/lichen.json"
 
 [files]
