@@ -8,6 +8,7 @@ PICTURE ?= openroad
 CHAN_NETLIST ?= build/synth/chan/chan.v
 LICHEN_NETLIST ?= build/synth/lichen/lichen.v
 CHAN_SDC ?= sdc/chan_func.sdc
+CHAN_SHIFT_SDC ?= sdc/chan_shift.sdc
 LICHEN_SDC ?= sdc/lichen_func.sdc
 
 KLAYOUT ?= klayout
@@ -30,7 +31,7 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L S
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 GDS_ALLOW_EMPTY ?= fake.*
-STREAM = $(KLAYOUT) -zz -r flow/stream_gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "allow_empty=$(GDS_ALLOW_EMPTY)"
+STREAM = taskset -c $(PNR_CPUS) $(KLAYOUT) -zz -r flow/stream_gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "allow_empty=$(GDS_ALLOW_EMPTY)"
 
 .PHONY: pd pd-chan pd-lichen pd-pictures floorplan-check floorplan-check-bad
 .PHONY: gds gds-chan gds-lichen views-chan views-lichen eco-chan eco-lichen
@@ -59,14 +60,14 @@ $(CHAN_DIR)/1_floorplan.odb: $(CHAN_NETLIST) $(PD_COMMON) flow/chan/setup.tcl fl
 $(CHAN_DIR)/2_pdn.odb: $(CHAN_DIR)/1_floorplan.odb flow/chan/pdn.tcl
 	RESULTS=$(CHAN_DIR) $(PD_RUN) flow/chan/pdn.tcl > $(CHAN_DIR)/2_pdn.log 2>&1 || (tail -20 $(CHAN_DIR)/2_pdn.log; exit 1)
 
-$(CHAN_DIR)/3_place.odb $(CHAN_DIR)/chan.lef &: $(CHAN_DIR)/2_pdn.odb flow/chan/place.tcl flow/scan_stitch.tcl
+$(CHAN_DIR)/3_place.odb $(CHAN_DIR)/chan.lef &: $(CHAN_DIR)/2_pdn.odb flow/chan/place.tcl flow/chan/abstract.tcl flow/scan_stitch.tcl
 	RESULTS=$(CHAN_DIR) SDC=$(CHAN_SDC) $(PD_RUN) flow/chan/place.tcl > $(CHAN_DIR)/3_place.log 2>&1 || (tail -20 $(CHAN_DIR)/3_place.log; exit 1)
 
-$(CHAN_DIR)/4_cts.odb: $(CHAN_DIR)/3_place.odb flow/chan/cts.tcl flow/chan/capture.tcl
-	RESULTS=$(CHAN_DIR) SDC=$(CHAN_SDC) $(PD_RUN) flow/chan/cts.tcl > $(CHAN_DIR)/4_cts.log 2>&1 || (tail -20 $(CHAN_DIR)/4_cts.log; exit 1)
+$(CHAN_DIR)/4_cts.odb: $(CHAN_DIR)/3_place.odb flow/chan/cts.tcl flow/chan/capture.tcl flow/chan/modes.tcl $(CHAN_SHIFT_SDC)
+	RESULTS=$(CHAN_DIR) SDC=$(CHAN_SDC) SHIFT_SDC=$(CHAN_SHIFT_SDC) $(PD_RUN) flow/chan/cts.tcl > $(CHAN_DIR)/4_cts.log 2>&1 || (tail -20 $(CHAN_DIR)/4_cts.log; exit 1)
 
-$(CHAN_DIR)/5_route.odb: $(CHAN_DIR)/4_cts.odb flow/chan/route.tcl
-	RESULTS=$(CHAN_DIR) SDC=$(CHAN_SDC) $(PD_RUN) flow/chan/route.tcl > $(CHAN_DIR)/5_route.log 2>&1 || (tail -20 $(CHAN_DIR)/5_route.log; exit 1)
+$(CHAN_DIR)/5_route.odb: $(CHAN_DIR)/4_cts.odb flow/chan/route.tcl flow/chan/modes.tcl $(CHAN_SHIFT_SDC)
+	RESULTS=$(CHAN_DIR) SDC=$(CHAN_SDC) SHIFT_SDC=$(CHAN_SHIFT_SDC) $(PD_RUN) flow/chan/route.tcl > $(CHAN_DIR)/5_route.log 2>&1 || (tail -20 $(CHAN_DIR)/5_route.log; exit 1)
 
 $(CHAN_DIR)/6_final.odb $(CHAN_DIR)/final.def $(CHAN_DIR)/final.v &: $(CHAN_DIR)/5_route.odb flow/chan/finish.tcl
 	RESULTS=$(CHAN_DIR) SDC=$(CHAN_SDC) $(PD_RUN) flow/chan/finish.tcl > $(CHAN_DIR)/6_final.log 2>&1 || (tail -20 $(CHAN_DIR)/6_final.log; exit 1)
@@ -79,7 +80,7 @@ $(CHAN_VIEWS)/chan_views.sdc: $(CHAN_SDC)
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(CHAN_VIEWS)/chan_%.lib: $(CHAN_DIR)/6_final.odb $(CHAN_VIEWS)/chan_views.sdc flow/chan/views.tcl
+$(CHAN_VIEWS)/chan_%.lib: $(CHAN_DIR)/6_final.odb $(CHAN_VIEWS)/chan_views.sdc flow/chan/views.tcl flow/chan/abstract.tcl
 	RESULTS=$(CHAN_DIR) SDC=$(CHAN_VIEWS)/chan_views.sdc CORNER=$* $(PD_RUN) flow/chan/views.tcl > $(CHAN_VIEWS)/$*.log 2>&1 || (tail -20 $(CHAN_VIEWS)/$*.log; exit 1)
 
 $(CHAN_VIEWS)/chan.lef: $(CHAN_VIEWS)/chan_slow.lib
@@ -108,13 +109,17 @@ $(LICHEN_DIR)/2_pdn.odb: $(LICHEN_DIR)/1_floorplan.odb flow/lichen/pdn.tcl
 $(LICHEN_DIR)/3_place.odb: $(LICHEN_DIR)/2_pdn.odb flow/lichen/place.tcl flow/scan_stitch.tcl
 	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/place.tcl > $(LICHEN_DIR)/3_place.log 2>&1 || (tail -20 $(LICHEN_DIR)/3_place.log; exit 1)
 
-$(LICHEN_DIR)/4_cts.odb: $(LICHEN_DIR)/3_place.odb flow/lichen/cts.tcl
+$(LICHEN_DIR)/4_cts.odb: $(LICHEN_DIR)/3_place.odb flow/lichen/cts.tcl flow/scan_order.tcl
 	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/cts.tcl > $(LICHEN_DIR)/4_cts.log 2>&1 || (tail -20 $(LICHEN_DIR)/4_cts.log; exit 1)
 
 $(LICHEN_DIR)/5_route.odb: $(LICHEN_DIR)/4_cts.odb flow/lichen/route.tcl
 	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/route.tcl > $(LICHEN_DIR)/5_route.log 2>&1 || (tail -20 $(LICHEN_DIR)/5_route.log; exit 1)
 
-$(LICHEN_DIR)/6_final.odb $(LICHEN_DIR)/final.def $(LICHEN_DIR)/final.v $(LICHEN_DIR)/power_sources.toml &: $(LICHEN_DIR)/5_route.odb flow/lichen/finish.tcl flow/lichen/bumps.tcl
+# hold repair on the routed top's own extracted wires
+$(LICHEN_DIR)/5_eco.odb: $(LICHEN_DIR)/5_route.odb flow/lichen/eco.tcl
+	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) ECO_FROM=5_route ECO_TO=5_eco $(PD_RUN) flow/lichen/eco.tcl > $(LICHEN_DIR)/5_eco.log 2>&1 || (tail -20 $(LICHEN_DIR)/5_eco.log; exit 1)
+
+$(LICHEN_DIR)/6_final.odb $(LICHEN_DIR)/final.def $(LICHEN_DIR)/final.v $(LICHEN_DIR)/power_sources.toml &: $(LICHEN_DIR)/5_eco.odb flow/lichen/finish.tcl flow/lichen/bumps.tcl
 	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/finish.tcl > $(LICHEN_DIR)/6_final.log 2>&1 || (tail -20 $(LICHEN_DIR)/6_final.log; exit 1)
 
 $(LICHEN_DIR)/final.gds: $(LICHEN_DIR)/final.def $(CHAN_VIEWS)/chan.gds flow/stream_gds.py
@@ -134,8 +139,8 @@ $(LICHEN_VIEWS)/lichen.lef: $(LICHEN_VIEWS)/lichen_slow.lib
 eco-lichen: $(LICHEN_DIR)/eco.gds
 
 $(LICHEN_DIR)/7_eco.odb: $(LICHEN_DIR)/6_final.odb $(SIGNOFF_DIR)/lichen/parasitics/$(SLOW_SPEF) $(SIGNOFF_DIR)/lichen/parasitics/$(FAST_SPEF) flow/lichen/eco.tcl
-	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) SPEF_DIR=$(SIGNOFF_DIR)/lichen/parasitics SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF) \
-	  $(PD_RUN) flow/lichen/eco.tcl > $(LICHEN_DIR)/7_eco.log 2>&1 || (tail -20 $(LICHEN_DIR)/7_eco.log; exit 1)
+	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) ECO_FROM=6_final ECO_TO=7_eco \
+	  SPEF_DIR=$(SIGNOFF_DIR)/lichen/parasitics SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF) $(PD_RUN) flow/lichen/eco.tcl > $(LICHEN_DIR)/7_eco.log 2>&1 || (tail -20 $(LICHEN_DIR)/7_eco.log; exit 1)
 
 $(LICHEN_DIR)/eco.gds: $(LICHEN_DIR)/7_eco.odb $(CHAN_VIEWS)/chan.gds flow/stream_gds.py
 	$(STREAM) -rd def_file=$(LICHEN_DIR)/7_eco.def -rd out_file=$@ -rd "lef_files=$(CELL_LEFS) $(PARTITION_LEF)" -rd "gds_files=$(CELL_GDS) $(CHAN_VIEWS)/chan.gds" > $(LICHEN_DIR)/eco_gds.log 2>&1 || (tail -20 $(LICHEN_DIR)/eco_gds.log; exit 1)

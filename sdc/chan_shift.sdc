@@ -19,12 +19,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
+source /opt/signoff/sdc.tcl
+
 # every other port, test_clk
+# The delays count from the mean test_clk arrival at the registers. -add_delay lets the layout flow
+# hold this mode beside the functional one in one session, where the functional delays stay.
 set test_inputs [delete_from_list [all_inputs -no_clocks] [get_ports test_mode]]
-set_input_delay -clock test_clk -max 4000 $test_inputs
-set_input_delay -clock test_clk -min 0 $test_inputs
-set_output_delay -clock test_clk -max 4000 [all_outputs]
-set_output_delay -clock test_clk -min 0 [all_outputs]
+set test_outside [at_mean_arrival test_clk]
+set_input_delay {*}$test_outside -add_delay -max 4000 $test_inputs
+set_input_delay {*}$test_outside -add_delay -min 0 $test_inputs
+set_output_delay {*}$test_outside -add_delay -max 4000 [all_outputs]
+set_output_delay {*}$test_outside -add_delay -min 0 [all_outputs]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

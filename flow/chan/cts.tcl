@@ -1,9 +1,11 @@
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/chan/setup.tcl
 source $flow_dir/chan/capture.tcl
+source $flow_dir/chan/modes.tcl
 
 load_stage 3_place {slow fast}
 set_wire_values
+set_mode func
 read_sdc $::env(SDC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -13,89 +15,57 @@ set dbu [$block getDbUnitsPerMicron]
 # Clock selects at their pins
 # Each functional clock enters through the select at the root of its domain. Standing at the pin,
 # the select needs no buffers ahead of it, which saves about 50 ps of every tree.
+set selects [dict create]
 foreach port $clock_ports {
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, round($row_height * $dbu)), [[$block getCoreArea] yMax] - round(2 * $row_height * $dbu))}]
+  dict set pin_places $port [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm isInputSignal]} {
       [$iterm getInst] setLocation $x $y
       [$iterm getInst] setPlacementStatus PLACED
+      dict set selects $port [$iterm getInst]
     }
   }
 }
 
-# Receive clock spine
-# Each lane's capture registers hang on a buffer of their own at the middle of the lane, so the
-# lane keeps its skew whatever the builder does with the rest of the rx_clk tree.
-for {set lane 0} {$lane < 4} {incr lane} {
-  set registers [capture_registers $lane]
-  set pins {}
-  set xs {}
-  set ys {}
-  foreach inst $registers {
-    lappend pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
-  set y [expr {[tcl::mathfunc::max {*}$ys] / double($dbu) + $row_height}]
-  insert_buffer -buffer_cell $spine_buffer -load_pins [get_pins $pins] -location [list $x $y] \
-    -buffer_name rx_spine_$lane -net_name rx_spine_$lane
-  puts [format "rx_clk lane %d: %d capture registers, spine buffer at %.1f %.1f um" $lane [llength $pins] $x $y]
-}
 detailed_placement
 
 # Clock trees
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
-set_propagated_clock [all_clocks]
-
-# Spine onto the trunk
-# The builder balances the lane buffers against the whole rx_clk tree, which puts the capture
-# registers 100 ps later than the capture window allows. Each buffer that drives capture registers
-# is hung on the first net of the tree behind the clock select, so the lanes are reached first and
-# together.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+# The builder's rx_clk tree swings between five and seven levels with small changes in placement,
+# which moves the capture registers by 30 ps. It is tried at a few cluster sizes, and the size that
+# clocks the capture registers earliest is built.
+set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew]
+set best_size 0
+set best_latest 1e9
+foreach size $clock_cluster_sizes {
+  begin_trial
+  clock_tree_synthesis {*}$tree_options -sink_clustering_size $size
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set latest 0
+  for {set lane 0} {$lane < 4} {incr lane} {
+    foreach inst [capture_registers $lane] {
+      set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK]
+      set latest [expr {max($latest, [rise_arrival $pin rx_clk slow])}]
     }
   }
-  return NULL
-}
-
-set lane_buffers {}
-for {set lane 0} {$lane < 4} {incr lane} {
-  foreach inst [capture_registers $lane] {
-    dict set lane_buffers [driver_of [[$inst findITerm CLK] getNet]] $lane
+  end_trial -undo
+  puts [format "clusters of %d: capture registers at %.1f ps at most" $size $latest]
+  if {$latest < $best_latest} {
+    set best_size $size
+    set best_latest $latest
   }
 }
-set root [[[lindex [dict keys $lane_buffers] 0] findITerm A] getNet]
-while {[string match BUF* [[[driver_of $root] getMaster] getName]]} {
-  set trunk $root
-  set root [[[driver_of $root] findITerm A] getNet]
-}
-set root $trunk
-dict for {buffer lane} $lane_buffers {
-  set input [$buffer findITerm A]
-  set old [$input getNet]
-  $input disconnect
-  $input connect $root
-  while {[llength [$old getITerms]] == 1 && [string match BUF* [[[driver_of $old] getMaster] getName]]} {
-    set orphan [driver_of $old]
-    set above [[$orphan findITerm A] getNet]
-    odb::dbInst_destroy $orphan
-    odb::dbNet_destroy $old
-    set old $above
-  }
-}
-puts "rx_clk: [dict size $lane_buffers] lane buffers on [$root getName]"
+clock_tree_synthesis {*}$tree_options -sink_clustering_size $best_size
+set_propagated_clock [all_clocks]
 
 # Clock ports straight into their selects
-# The builder buffers the short wire from each clock pin to its select as well, which costs 45 ps
-# of insertion for nothing. Those buffers are taken out again.
+# The builder buffers the short wire from each clock pin to its select, and to the copies that it
+# makes of the select, as well, which costs 30 to 45 ps of insertion for nothing. Those buffers are
+# taken out again.
 foreach port $clock_ports {
   set net [[$block findBTerm $port] getNet]
   set buffers {}
@@ -117,7 +87,11 @@ foreach port $clock_ports {
       }
     }
   }
-  if {[llength $buffers] == 0 || [llength $sinks] > 2} {
+  if {[llength $buffers] == 0} {
+    continue
+  }
+  set others [lsearch -all -inline -not [lmap iterm $sinks {[$iterm getInst] getName}] *clock_mux*]
+  if {[llength $others]} {
     continue
   }
   foreach iterm $sinks {
@@ -132,6 +106,14 @@ foreach port $clock_ports {
   puts "$port: [llength $buffers] buffers taken out ahead of the clock select"
 }
 
+# Clock port buffers
+# Each clock port drives its select through a buffer of its own, placed with the select at the pin.
+foreach port $clock_ports {
+  insert_buffer -net $port -buffer_cell $clock_port_buffer -buffer_name ${port}_port_buffer \
+    -net_name ${port}_port -location [dict get $pin_places $port]
+}
+detailed_placement
+
 # Port budgets against the built tree
 # The SDC counts port delays from the mean arrival at the registers, which exists only now.
 set ::clock_tree_built 1
@@ -139,10 +121,51 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Timing repair at both corners
+# The test ports and test_clk are constant in functional mode, and repair leaves such nets alone
+# unless told.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Shift mode
+add_shift_mode
+estimate_parasitics -placement
+
+# Test clock delays ahead of the selects
+# In mode shift test_clk reaches every domain through its select, so the rx_clk and tx_clk trees,
+# which are shorter than the core_clk tree, would clock their registers early. Buffers ahead of the
+# earlier selects' test inputs bring the three domains to one mean arrival, as the shift port budgets
+# and the capture paths between the domains want.
+set shift_means [dict create]
+foreach port $clock_ports {
+  set select [dict get $selects $port]
+  set name [string map {[ \\[ ] \\]} [$select getName]]
+  set tree [expr {[mean_clock_arrival $port slow] - [rise_arrival [get_pins $name/B2] $port slow]}]
+  dict set shift_means $port [expr {[rise_arrival [get_pins $name/A2] test_clk shift_slow] + $tree}]
+}
+set latest [tcl::mathfunc::max {*}[dict values $shift_means]]
+foreach port $clock_ports {
+  set select [dict get $selects $port]
+  set name [string map {[ \\[ ] \\]} [$select getName]]
+  set target [expr {[rise_arrival [get_pins $name/A2] test_clk shift_slow] + $latest - [dict get $shift_means $port]}]
+  set count 0
+  while {$target - [rise_arrival [get_pins $name/A2] test_clk shift_slow] > $test_delay_step / 2.0 && $count < 16} {
+    set buffer [insert_buffer -load_pins [get_pins $name/A2] -buffer_cell $test_delay_buffer \
+      -buffer_name ${port}_test_delay_$count -net_name ${port}_test_delay_$count -location [dict get $pin_places $port]]
+    set_dont_touch $buffer
+    incr count
+    estimate_parasitics -placement
+  }
+  puts [format "test_clk to the %s select: %d delay buffers, %.1f ps at its test input against %.1f ps aimed" \
+    $port $count [rise_arrival [get_pins $name/A2] test_clk shift_slow] $target]
+}
+detailed_placement
+
+# Shift mode hold
+estimate_parasitics -placement
+repair_shift_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -1,9 +1,11 @@
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/chan/setup.tcl
+source $flow_dir/chan/modes.tcl
 
 load_stage 4_cts {slow fast}
 set_wire_values
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
@@ -18,9 +20,14 @@ global_route -congestion_report_file $results_dir/5_route_congestion.rpt
 
 # Repair on global routes
 estimate_parasitics -global_routing
-repair_design
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Shift mode hold
+add_shift_mode
+estimate_parasitics -global_routing
+repair_shift_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $results_dir/5_route_congestion.rpt
