@@ -41,6 +41,16 @@ through its cuts.
      -
      - 1.17 mV (0.17%)
 
+The partition's signal pins stand on M5 along both long edges, about every 0.28 um, and the grid
+tool drops every via stack that would touch one and cuts the M5 straps short behind it. The outer
+rail pairs along the north and south edges would then hang on the single strap in a pin-free
+corner, which the first sign-off read as a drop of 66.8%. Thin M3 straps (0.018 um, one per net
+beside each M5 strap and one halfway between) therefore run the full height and tie every M2 rail
+to the next rail that has a stack, and one more M6 pair stands 1.3 um inside the north edge. The
+sign-off of the routed partition reads 0.313% on VDD and 0.305% on VSS at 17.55 mW, against 0.5%.
+The hand figure above leaves out both the M3 path of the outer rails and the clock tree's share of
+the power.
+
 An M6 pitch of 10.8 um would give 0.32%, which leaves too little room for the power estimate, so
 both strap layers keep a pitch of 5.4 um. The M6 straps are 0.288 um wide, enough for the two cuts
 that the M5 crossings need and for the top's M9 vias to land on.
