@@ -95,7 +95,8 @@ xcheck: $(XCHECK_FILES)
 CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 $(CHECKS)/models/asap7_cells.v: scripts/liberty_models.py
 	mkdir -p $(@D)
-	python3 scripts/liberty_models.py $@ $(CELL_LIBERTY) --empty TAPCELL_ASAP7_75t_R
+	python3 scripts/liberty_models.py $@ $(CELL_LIBERTY) --empty TAPCELL_ASAP7_75t_R \
+	  $(foreach vt,R L SL,$(foreach cell,DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10 FILLER FILLERxp5,--empty $(cell)_ASAP7_75t_$(vt)))
 
 SCAN_FILES = $(CHECKS)/models/asap7_cells.v rtl/models/fakeregfile_128x64.sv
 scan-shift: $(CHECKS)/models/asap7_cells.v tb/scan_shift_tb.sv scripts/scan_chains.py
