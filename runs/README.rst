@@ -119,3 +119,33 @@ Hold is the worse of SS and FF. Area is the standard-cell area without macros.
      - 0
      - 0
      - 
+   * - :doc:`11_partition_signoff`
+     - chan
+     - 636a004
+     - sign-off
+     - +108
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 
+   * - :doc:`12_top_signoff`
+     - lichen
+     - a9c7a79
+     - sign-off
+     - 0 (func), -4,946 (shift)
+     - 
+     - -662 (shift)
+     - 0
+     - 18,945 (grid)
+     - 
+   * - :doc:`13_own_checks`
+     - both
+     - 636a004, a9c7a79
+     - flat timing
+     - +25.1 (func SS)
+     - 
+     - -686 (shift SS)
+     - 
+     - 
+     - 

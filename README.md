@@ -22,32 +22,37 @@ something are in [runs/](runs/).
 
 ## Status
 
-This is a first implementation: both levels are synthesized and placed at 1.0 GHz, the partition
-runs to GDS, and the top routes globally without overflow but not yet in detail. Nothing is
-signed off. Figures below come from the runs in [runs/](runs/) at the commit each names; each
-open item is in [signoff/pending](signoff/pending).
+Both levels are synthesized, placed, routed and streamed to GDS at 1.0 GHz, and the sign-off
+command has run whole on each. The partition `chan` passes every check of its sign-off but the
+record of its figures, which its recorded run writes (run 11). The top `lichen` passes mode `func`
+timing at every corner and 20 other checks, and misses the rest listed in
+[signoff/pending](signoff/pending) (run 12); so the block as a whole is not signed off. RTL freeze
+was declared at commit e57d3da, the last change of the RTL; a later RTL change needs a reason from
+a report, a review or a failing test. Figures come from the runs in [runs/](runs/) at the commit
+each names.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Partition size | about 26,000 cells (bar 52,000) | 24,180 cells at synthesis, 4,381 um2 | run 04, 94c7a2d |
-| Top's own size | about 19,000 cells (bar 38,000) | 18,168 cells at synthesis | run 04, 94c7a2d |
+| Partition size | about 26,000 cells (bar 52,000) | 23,785 cells at synthesis, 31,479 placed | run 11, 636a004 |
+| Top's own size | about 19,000 cells (bar 38,000) | 18,168 cells at synthesis | run 04 |
 | `ELASTIC_DEPTH` | 3 to 6 | 6 (two blocks of lane skew; nearest 26,000 cells) | run 04 |
-| Setup at SS, placed partition | WNS at least -50 ps at placement | +45.7 ps, TNS 0 | run 05, 679b652 |
-| Setup and hold at SS and FF, partition routed | 0 ps | +109.3 ps setup, +13.4 ps hold (layout tool's timer) | run 05 |
-| Setup and hold, top | 0 ps | +5.5 ps setup, +11.9 ps hold at global route; detailed route not clean | run 07, ff3e2f9 |
-| Sign-off timing, both modes, extracted | 0 ps | not run yet | |
-| Throughput, transmit | at most 1.165 cycles per cell | 1.1628 | testbench `workload`, f081639 |
-| Throughput, receive | at most 1.165 cycles per cell | 1.1628 | testbench `workload`, f081639 |
+| Die | near 4:1 | 524.9 by 131.2 um (4.0:1); partition 122.7 by 70.7 um | [doc/floorplan.rst](doc/floorplan.rst) |
+| Setup at SS, placed partition | at least -50 ps | +45.7 ps | run 05 |
+| Setup and hold, partition, sign-off | 0 ps, both modes, SS and FF | setup +108 ps (func SS), +4.50 ns (shift); hold +12.2 ps | run 11 |
+| Setup and hold, top, sign-off | 0 ps, both modes | func passes at SS, TT and FF; shift misses (setup -4.95 ns, hold -0.66 ns) | run 12 |
+| Flat timing of the whole block | 0 ps | func: setup +25.1 ps, hold +25.2 ps (SS), +220.5 and +4.6 ps (FF); shift: hold -686 ps (SS) | run 13 |
+| Throughput, each direction | at most 1.165 cycles per cell | 1.1628 transmit, 1.1628 receive | testbench `workload` |
 | Acknowledgement loop | at most 17 cycles | 6 to 10 cycles (mean 6.5) | `make ack-loop`, b4d8e4a |
-| `core_clk` insertion, partition pin to flops | 250 ps (plan) | 218 ps at SS | run 03 |
-| `core_clk` insertion, top flops | 270 to 350 ps (plan) | up to 470 ps | run 07 |
-| `rx_clk` insertion, pin to capture flops | 60 to 160 ps, skew 15 ps per lane | 132 to 140 ps at SS, 82 to 90 ps at FF, 3 ps per lane | run 03 |
-| `tx_clk` insertion | at most 350 ps | 117 to 148 ps at SS | run 03 |
-| SLVT share | at most 25% per level | 1.7% partition, 4.0% top at synthesis | run 04 |
-| Static IR drop | 0.5% partition, 2.5% top, 3% together | 0.17% and about 1.8% by hand calculation; not run | [doc/power.rst](doc/power.rst) |
-| Per-lane capture slack and `rx_clk` spread | every lane meets its budget | not run yet (script in place) | |
-| Coverage | 90% lines and branches | 99.6% lines, 98.7% branches (top); 99.2%, 98.3% (partition) | CI, 84051bb |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30 and 19 of 20 (top); 28 of 30 and 18 of 20 (partition) | CI, 84051bb; [survivors](runs/09_mutant_survivors.rst) |
+| `core_clk`, partition pin to latest flop | 250 ps (plan) | 206 ps at SS | run 13 |
+| `core_clk`, top flops and memories | 270 to 350 ps | 267.6 to 343.3 ps at SS, skew 75.7 ps | run 13 |
+| `core_clk`, partition flops from the port | at most 590 ps | 360 to 365 ps | run 13 |
+| `core_clk` skew across the hierarchy | at most 100 ps | 97.5 ps | run 13 |
+| `rx_clk`, pin to capture flops | 60 to 160 ps; 15 ps a lane, 40 ps a partition | 141 to 148 ps at SS; at most 6.3 ps a lane, 17.3 ps a partition | run 13 |
+| Lane capture, 16 lanes at SS and FF | every lane meets its window | all 16 pass; worst setup +270.1 ps, hold +52.9 ps | run 13 |
+| SLVT share | at most 25% per level | 1.5% partition, 8.7% top | run 13 |
+| Static IR drop | 0.5% partition, 2.5% top, 3% together | 0.313% partition; top not measured yet | runs 11 and 12 |
+| Coverage | 90% lines and branches | 99.6% and 98.7% (top), 99.2% and 98.3% (partition) | CI, 84051bb |
+| Mutants | 26 of 30, 14 of 20 control | 27 and 19 (top), 28 and 18 (partition) | CI; [survivors](runs/09_mutant_survivors.rst) |
 
 ## Building and testing
 
@@ -75,20 +80,22 @@ Closed:
   their counterexamples in the testbench.
 - Full-size RTL of both levels, passing all twelve testbench runs, coverage and mutants in CI;
   elastic FIFO unit test at depths 3 to 6; acknowledgement-loop probe.
-- Constraints for modes `func` and `shift` at both levels, passing the early sign-off.
+- Constraints for modes `func` and `shift` at both levels.
 - Synthesis, placement and the floorplan and scan-plan check of the partition in CI, with its placed
   netlist proved equal to the RTL.
-- Both levels routed with no router violations; the partition's GDS and views.
+- The partition through sign-off, every check passing but `record` before its recorded run.
+- Both levels routed with no router violations, with GDS and views; the lane report, the clock
+  report and flat timing in mode `func` on the routed levels.
 
-Open (each with its figure in [signoff/pending](signoff/pending) once a whole sign-off has run):
+Open, each with its figure in [signoff/pending](signoff/pending):
 
-- Whole sign-off of both levels; neither level is signed off.
-- The top's clock: the partition pins are reached at about 210 ps against about 120, so partition
-  flops land about 150 ps after the earliest top flops (limit 100).
-- Hold in mode `shift`, the partition's static IR drop, and the other misses of the first partition
-  sign-off (run 10).
-- Flat timing of the whole block, the clock report across the hierarchy, the lane report and the IR
-  sum have scripts but no routed result yet.
+- The top's sign-off: the PHY ports join the partition pins with no wire or buffer, the
+  register block's clock and `test_clk` have no proper tree, the partition's timing views lack
+  mode `shift`, and the top's power grid breaks three metal rules. The fixes were tried on a copy
+  (run 12) and need the partition's abstract and views to change first.
+- Mode `shift` across the hierarchy (flat hold -686 ps at SS), the scan shift simulation of the
+  routed netlists (25 of 60 chains lose their first bit), the top's static drop and the sum of
+  both levels' drops, and the top's earliest registers 2.4 ps before the 270 ps floor.
 
 Known weaknesses, found by tests, probes or review:
 
