@@ -6,7 +6,21 @@ the sign-off command ran whole on it. An intermediate layout had failed only the
 0.603% on VDD (4.22 mV at a clock buffer 0.3 um below the north edge), because the thin M3 straps
 then stood halfway between the M5 straps and fed the outer rails from 2.7 um away. With a strap
 beside each M5 strap as well, and one more M6 pair inside the north edge, every check but
-``record`` passed; the run with ``--record`` then wrote the figures to ``runs/signoff.csv``.
+``record`` passed. The run with ``--record`` (commit 636a004 and its layout, 42 minutes on six
+cores) then signed the partition off and wrote its figures to ``runs/signoff.csv``:
+
+::
+
+   PASS  slack        33 of 33 items passed, 204 s
+   PASS  crossings    9 of 9 items passed, 314 s
+   PASS  clocks       16 of 16 items passed, 1168 s
+   PASS  drc          3 of 3 items passed, 1807 s
+   PASS  gatesim      24 of 24 items passed, 2198 s
+   PASS  ir           2 of 2 items passed, 2199 s
+   PASS  mutants      2 of 2 items passed, 2537 s
+   N/A   record       29 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS chan: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   setup_slack_ns=0.10848 hold_slack_ns=0.012249 power_mw=17.554 cell_area_um2=5682.6 die_area_um2=8582.4
 
 .. list-table::
    :header-rows: 1

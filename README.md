@@ -23,8 +23,8 @@ something are in [runs/](runs/).
 ## Status
 
 Both levels are synthesized, placed, routed and streamed to GDS at 1.0 GHz, and the sign-off
-command has run whole on each. The partition `chan` passes every check of its sign-off but the
-record of its figures, which its recorded run writes (run 11). The top `lichen` passes mode `func`
+command has run whole on each. The partition `chan` is signed off: its whole run gives
+SIGNOFF PASS (run 11). The top `lichen` passes mode `func`
 timing at every corner and 20 other checks, and misses the rest listed in
 [signoff/pending](signoff/pending) (run 12); so the block as a whole is not signed off. RTL freeze
 was declared at commit e57d3da, the last change of the RTL; a later RTL change needs a reason from
@@ -36,7 +36,7 @@ each names.
 | Partition size | about 26,000 cells (bar 52,000) | 23,785 cells at synthesis, 31,479 placed | run 11, 636a004 |
 | Top's own size | about 19,000 cells (bar 38,000) | 18,168 cells at synthesis | run 04 |
 | `ELASTIC_DEPTH` | 3 to 6 | 6 (two blocks of lane skew; nearest 26,000 cells) | run 04 |
-| Die | near 4:1 | 524.9 by 131.2 um (4.0:1); partition 122.7 by 70.7 um | [doc/floorplan.rst](doc/floorplan.rst) |
+| Die | near 4:1 | 524.88 by 131.22 um (4.0:1), die_area_um2 68,875; partition 122.7 by 70.7 um | [doc/floorplan.rst](doc/floorplan.rst) |
 | Setup at SS, placed partition | at least -50 ps | +45.7 ps | run 05 |
 | Setup and hold, partition, sign-off | 0 ps, both modes, SS and FF | setup +108 ps (func SS), +4.50 ns (shift); hold +12.2 ps | run 11 |
 | Setup and hold, top, sign-off | 0 ps, both modes | func passes at SS, TT and FF; shift misses (setup -4.95 ns, hold -0.66 ns) | run 12 |
@@ -83,7 +83,7 @@ Closed:
 - Constraints for modes `func` and `shift` at both levels.
 - Synthesis, placement and the floorplan and scan-plan check of the partition in CI, with its placed
   netlist proved equal to the RTL.
-- The partition through sign-off, every check passing but `record` before its recorded run.
+- The partition through sign-off: SIGNOFF PASS, with its figures in `runs/signoff.csv`.
 - Both levels routed with no router violations, with GDS and views; the lane report, the clock
   report and flat timing in mode `func` on the routed levels.
 
