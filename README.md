@@ -7,10 +7,11 @@ arrive from the other die back to the switch core in order. Retransmission, reor
 per-class credits live in the top (`lichen`), with two stores of nine 128x64 register-file macros.
 The kit is ASAP7 and the core clock is 1.0 GHz.
 
-![Routed partition](doc/images/chan_routed.png)
+![Routed block](doc/images/lichen_routed.png)
 
-*The routed partition `chan` (122.7 by 70.7 um), metal layers only, drawn from its GDS by
-`flow/gds_picture.py` (run 05's netlist).*
+*The routed block (524.9 by 131.2 um): the four partitions along the south edge and the top's strip
+with its 18 memories above them, metal layers only, drawn from the GDS by `flow/gds_picture.py`
+(run 12). The partition alone is in [doc/images/chan_routed.png](doc/images/chan_routed.png).*
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), and what chip integration needs in
