@@ -32,9 +32,9 @@ margin of ``m`` on each side, the partition's height ``h`` and width ``w`` satis
    * - edge margin ``m``
      - 4.75 um
    * - partition outline
-     - 122.69 by 70.74 um, 57.9% utilization
+     - 122.256 by 70.2 um (8,582 um2) in the routed layout, 58% at the start
    * - die
-     - 524.88 by 131.22 um
+     - 522.72 by 130.68 um (68,309 um2) in the routed layout
    * - macro row
      - 88.56 to 122.16 um, 17.82 um band above the partitions, 9.06 um band under the north edge
    * - macro pairs

@@ -9,7 +9,7 @@ The kit is ASAP7 and the core clock is 1.0 GHz.
 
 ![Routed block](doc/images/lichen_routed.png)
 
-*The routed block (524.9 by 131.2 um): the four partitions along the south edge and the top's strip
+*The routed block (522.7 by 130.7 um): the four partitions along the south edge and the top's strip
 with its 18 memories above them, metal layers only, drawn from the GDS by `flow/gds_picture.py`
 (run 12). The partition alone is in [doc/images/chan_routed.png](doc/images/chan_routed.png).*
 
@@ -37,7 +37,7 @@ each names.
 | Partition size | about 26,000 cells (bar 52,000) | 23,785 cells at synthesis, 31,479 placed | run 11, 636a004 |
 | Top's own size | about 19,000 cells (bar 38,000) | 18,168 cells at synthesis | run 04 |
 | `ELASTIC_DEPTH` | 3 to 6 | 6 (two blocks of lane skew; nearest 26,000 cells) | run 04 |
-| Die | near 4:1 | 524.88 by 131.22 um (4.0:1), die_area_um2 68,875; partition 122.7 by 70.7 um | [doc/floorplan.rst](doc/floorplan.rst) |
+| Die | near 4:1 | 522.72 by 130.68 um (4.0:1), die_area_um2 68,309; partition 122.256 by 70.2 um (8,582 um2) | [doc/floorplan.rst](doc/floorplan.rst) |
 | Setup at SS, placed partition | at least -50 ps | +45.7 ps | run 05 |
 | Setup and hold, partition, sign-off | 0 ps, both modes, SS and FF | setup +108 ps (func SS), +4.50 ns (shift); hold +12.2 ps | run 11 |
 | Setup and hold, top, sign-off | 0 ps, both modes | func passes at SS, TT and FF; shift misses (setup -4.95 ns, hold -0.66 ns) | run 12 |
