@@ -39,3 +39,17 @@ Mode ``func`` passes at every corner. The causes, found on a copy of the layout:
 These changes were tried on a copy and are not in the flow yet, because the partition's abstract
 and views must change first and the partition had just been signed off. They are the next work,
 with the flat timing of mode ``shift`` (run 13).
+
+Once the partition's recorded run had passed, power, ir and levels ran again on the same layout
+(``--only power,ir,levels``): power gives 259.4 mW on the workload and levels passes, but the top's
+static drop is far over its share.
+
+::
+
+   fail drop/VDD: 16.304 % (at most 2.5), 114 mV at u_top_tx.u_store.g_bank[2].u_bank.u_macro (153.922, 105.504)
+   fail drop/VSS: 5.8187 % (at most 2.5), 40.7 mV at u_top_tx.u_store.g_bank[0].u_bank.u_macro (206.14, 105.12)
+
+The worst points are the memories of the retransmit store, so the memory row's supply path from the
+bumps through M9, M8 and the via arrays down to the macros' M4 pins needs to be read in the drop
+map next; the power document's sheet model counted the bumps and the M8 and M9 straps, not that
+path.

@@ -51,7 +51,7 @@ each names.
 | `rx_clk`, pin to capture flops | 60 to 160 ps; 15 ps a lane, 40 ps a partition | 141 to 148 ps at SS; at most 6.3 ps a lane, 17.3 ps a partition | run 13 |
 | Lane capture, 16 lanes at SS and FF | every lane meets its window | all 16 pass; worst setup +270.1 ps, hold +52.9 ps | run 13 |
 | SLVT share | at most 25% per level | 1.5% partition, 8.7% top | run 13 |
-| Static IR drop | 0.5% partition, 2.5% top, 3% together | 0.313% partition; top not measured yet | runs 11 and 12 |
+| Static IR drop | 0.5% partition, 2.5% top, 3% together | 0.313% partition; 16.3% (VDD) and 5.8% (VSS) at the top, so 16.6% together | runs 11 and 12 |
 | Coverage | 90% lines and branches | 99.6% and 98.7% (top), 99.2% and 98.3% (partition) | CI, 84051bb |
 | Mutants | 26 of 30, 14 of 20 control | 27 and 19 (top), 28 and 18 (partition) | CI; [survivors](runs/09_mutant_survivors.rst) |
 
@@ -92,7 +92,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 
 - The top's sign-off: the PHY ports join the partition pins with no wire or buffer, the
   register block's clock and `test_clk` have no proper tree, the partition's timing views lack
-  mode `shift`, and the top's power grid breaks three metal rules. The fixes were tried on a copy
+  mode `shift`, the top's power grid breaks three metal rules, and its static drop is 16.3% at
+  259 mW against 2.5%. The fixes were tried on a copy
   (run 12) and need the partition's abstract and views to change first.
 - Mode `shift` across the hierarchy (flat hold -686 ps at SS), the scan shift simulation of the
   routed netlists (25 of 60 chains lose their first bit), the top's static drop and the sum of
