@@ -106,3 +106,9 @@ strap of each net.
 
 These figures rest on a power estimate and a sheet model. Sign-off's IR check on the routed levels,
 fed at the bump points, is the measurement, and the sum of the two levels must stay under 3%.
+
+Sign-off's first reading of the routed top disagrees with this model by far: 16.3% of drop on VDD
+and 5.8% on VSS at 259 mW, worst at the retransmit memories. The model counts the bumps and the M8
+and M9 straps, but not the via arrays down to M4 and the memories' own supply pins, so the path
+from the straps to the memory row is the first thing to read in the drop map. This is open.
+
