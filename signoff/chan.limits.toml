@@ -30,3 +30,8 @@ ir_drop_pct = 0.5
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: 58% starting utilization gives 122.256 by 70.2 um (8,582 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 8600

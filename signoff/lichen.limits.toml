@@ -92,3 +92,9 @@ max = 1.165
 [[goal]]
 figure = "bench_rx_cycles_per_cell"
 max = 1.165
+
+# Outline at RTL freeze: four partitions at 58% starting utilization, their channels and the top's
+# strip give 522.72 by 130.68 um (68,309 um2); the bound leaves 1% for a band of port buffers
+[[goal]]
+figure = "die_area_um2"
+max = 69000
