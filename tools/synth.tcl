@@ -43,7 +43,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # clock gates with a test enable
-# No gate is inferred behind a root clock mux, so gates that pay come from the clock-gate wrapper in the RTL.
+# Gates inferred here have their test enable tied low; the layout's scan insertion moves it to scan_en.
 set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 32
 
 # hierarchy
