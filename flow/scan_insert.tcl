@@ -77,4 +77,36 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Clock gates open in shift
+# Synthesis ties the test enable of the clock gates that it infers to 0. Each such gate takes
+# scan_en here, because a gate left closed in shift stops its flops and the chains through them.
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
+  }
+}
+set opened 0
+foreach gate $clock_gates {
+  set test_enable [$gate findITerm SE]
+  set tie_net [$test_enable getNet]
+  set tie NULL
+  foreach iterm [expr {$tie_net eq "NULL" ? {} : [$tie_net getITerms]}] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tie [$iterm getInst]
+    }
+  }
+  if {$tie eq "NULL"} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+  if {[llength [$tie_net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+}
+puts "scan: $opened of [llength $clock_gates] clock gates take scan_en in place of a tie"
+
 puts "scan: $swapped flops swapped, $inverted with an output inverter, $plain left plain ([dict size $synchronizer_stages] synchronizer stages)"
