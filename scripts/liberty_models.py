@@ -74,7 +74,10 @@ def model(name, body):
                     branches.append(f"if ({expression(clear)}) {true_name} <= 1'b0;")
                 if preset:
                     branches.append(f"if ({expression(preset)}) {true_name} <= 1'b1;")
-                branches.append(f"{true_name} <= {expression(attribute(state, 'next_state'))};")
+                # A clock edge from or to x loads the flop only where its state would not change,
+                # so that a clock gate with an unknown enable does not pass for an open one.
+                next_state = expression(attribute(state, "next_state"))
+                branches.append(f"{true_name} <= (({clock}) === 1'b1 || {true_name} === ({next_state})) ? ({next_state}) : 1'bx;")
                 lines.append("    " + " else ".join(branches))
             else:
                 enable = expression(attribute(state, "enable"))

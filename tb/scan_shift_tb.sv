@@ -100,7 +100,11 @@ module scan_shift_tb;
     end
 
     failed_chains = 0;
-    for (int p = 0; p < PORTS; p++) if (errors[p] != 0 || checked[p] != CHECKED_BITS) failed_chains++;
+    for (int p = 0; p < PORTS; p++)
+      if (errors[p] != 0 || checked[p] != CHECKED_BITS) begin
+        $display("scan_shift: chain %0d has %0d of %0d bits wrong", p, errors[p] + CHECKED_BITS - checked[p], CHECKED_BITS);
+        failed_chains++;
+      end
     if (failed_chains != 0)
       $error("scan_shift: FAIL, %0d of %0d chains lose their pattern", failed_chains, PORTS);
     else
