@@ -75,15 +75,33 @@ $(CHAN_DIR)/6_final.odb $(CHAN_DIR)/final.def $(CHAN_DIR)/final.v &: $(CHAN_DIR)
 $(CHAN_DIR)/final.gds: $(CHAN_DIR)/final.def flow/stream_gds.py
 	$(STREAM) -rd def_file=$< -rd out_file=$@ -rd "lef_files=$(CELL_LEFS)" -rd "gds_files=$(CELL_GDS)" > $(CHAN_DIR)/gds.log 2>&1 || (tail -20 $(CHAN_DIR)/gds.log; exit 1)
 
-# partition views, each corner in a session of its own, from an SDC without the driving cells
-$(CHAN_VIEWS)/chan_views.sdc: $(CHAN_SDC)
+# partition views
+# Each mode and corner is timed in a session of its own, from an SDC without the driving cells. The
+# two modes are then merged into one view per corner, with each arc conditioned on test_mode,
+# because the top binds a single view per corner for both of its modes.
+$(CHAN_VIEWS)/modes/chan_func.sdc: $(CHAN_SDC)
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(CHAN_VIEWS)/chan_%.lib: $(CHAN_DIR)/6_final.odb $(CHAN_VIEWS)/chan_views.sdc flow/chan/views.tcl flow/chan/abstract.tcl
-	RESULTS=$(CHAN_DIR) SDC=$(CHAN_VIEWS)/chan_views.sdc CORNER=$* $(PD_RUN) flow/chan/views.tcl > $(CHAN_VIEWS)/$*.log 2>&1 || (tail -20 $(CHAN_VIEWS)/$*.log; exit 1)
+$(CHAN_VIEWS)/modes/chan_shift.sdc: $(CHAN_SHIFT_SDC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
 
-$(CHAN_VIEWS)/chan.lef: $(CHAN_VIEWS)/chan_slow.lib
+CHAN_VIEW_INPUTS = $(CHAN_DIR)/6_final.odb flow/chan/views.tcl flow/chan/abstract.tcl
+chan_mode_view = RESULTS=$(CHAN_DIR) SDC=$(CHAN_VIEWS)/modes/chan_$(1).sdc MODE=$(1) CORNER=$* LIBERTY=$@ $(2) \
+  $(PD_RUN) flow/chan/views.tcl > $(CHAN_VIEWS)/modes/$(1)_$*.log 2>&1 || (tail -20 $(CHAN_VIEWS)/modes/$(1)_$*.log; exit 1)
+
+$(CHAN_VIEWS)/modes/chan_func_%.lib: $(CHAN_VIEWS)/modes/chan_func.sdc $(CHAN_VIEW_INPUTS)
+	$(call chan_mode_view,func,$(if $(filter slow,$*),ABSTRACT=$(CHAN_VIEWS)/chan.lef))
+
+$(CHAN_VIEWS)/modes/chan_shift_%.lib: $(CHAN_VIEWS)/modes/chan_shift.sdc $(CHAN_VIEW_INPUTS)
+	$(call chan_mode_view,shift)
+
+$(CHAN_VIEWS)/chan_%.lib: $(CHAN_VIEWS)/modes/chan_func_%.lib $(CHAN_VIEWS)/modes/chan_shift_%.lib flow/merge_modes.py
+	python3 flow/merge_modes.py --library chan_$* --pin test_mode --mode 0 $(word 1,$^) --mode 1 $(word 2,$^) -o $@ \
+	  > $(CHAN_VIEWS)/modes/merge_$*.log 2>&1 || (tail -20 $(CHAN_VIEWS)/modes/merge_$*.log; exit 1)
+
+$(CHAN_VIEWS)/chan.lef: $(CHAN_VIEWS)/modes/chan_func_slow.lib
 
 $(CHAN_VIEWS)/chan.gds: $(CHAN_DIR)/final.gds
 	cp $< $@
