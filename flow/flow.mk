@@ -174,6 +174,26 @@ $(LICHEN_DIR)/place.png: $(LICHEN_DIR)/3_place.odb flow/picture.tcl
 	RESULTS=$(LICHEN_DIR) DEF=$(LICHEN_DIR)/3_place.def PARTITION_LEF=$(PARTITION_LEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  taskset -c $(PNR_CPUS) $(PICTURE) -threads $(PNR_THREADS) -exit flow/picture.tcl > $(LICHEN_DIR)/picture.log 2>&1
 
+# Pictures of the routed levels in the README and the documents
+.PHONY: layout-pictures
+layout-pictures: doc/images/lichen_routed.png doc/images/chan_routed.png
+
+DRAW = taskset -c $(PNR_CPUS) $(KLAYOUT) -zz -r flow/gds_picture.py -rd "lefs=$(CELL_LEFS)"
+
+doc/images/lichen_routed.png: $(LICHEN_DIR)/final.def $(CHAN_DIR)/final.def flow/gds_picture.py
+	$(DRAW) -rd def=$(LICHEN_DIR)/final.def -rd partition_def=$(CHAN_DIR)/final.def -rd "straps=M8 M9" -rd width=1000 \
+	  -rd image=$@ > $(LICHEN_DIR)/routed_picture.log 2>&1 || (tail -20 $(LICHEN_DIR)/routed_picture.log; exit 1)
+
+doc/images/chan_routed.png: $(CHAN_DIR)/final.def flow/gds_picture.py
+	$(DRAW) -rd def=$(CHAN_DIR)/final.def -rd "straps=M5 M6" -rd width=800 \
+	  -rd image=$@ > $(CHAN_DIR)/routed_picture.log 2>&1 || (tail -20 $(CHAN_DIR)/routed_picture.log; exit 1)
+
+# Placed cells of both levels by the step that added them
+.PHONY: cell-count
+cell-count: $(CHAN_DIR)/final.def $(LICHEN_DIR)/final.def scripts/cell_count.py
+	python3 scripts/cell_count.py --partition-def $(CHAN_DIR)/final.def --partition-netlist $(CHAN_NETLIST) \
+	  --top-def $(LICHEN_DIR)/final.def --top-netlist $(LICHEN_NETLIST)
+
 # floorplan and scan plan
 .PHONY: floorplan-check-chan floorplan-check-lichen
 floorplan-check: floorplan-check-chan floorplan-check-lichen

@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+"""Placed cells of the partition and the top by the flow step that added them."""
+
+import argparse
+import re
+import sys
+
+SPECIFIED_BLOCK = 123000
+
+# Kinds by master, then by the instance names that the flow scripts and the tools give
+PHYSICAL = [("taps and end caps", re.compile(r"^TAPCELL")), ("decaps", re.compile(r"^DECAP")),
+            ("fill", re.compile(r"^FILLER"))]
+ADDED = [
+    ("scan output inverters", re.compile(r"_inverter$")),
+    ("hold buffers", re.compile(r"^(hold\d+|eco_hold_\d+)$")),
+    ("clock tree", re.compile(r"^(clkbuf_|clock_(trunk|partitions)|clock_port_\d+$|clone_\d+_.*clock_mux)"
+                              r"|_clock_buffer$|_copy\d+$|_test_delay_\d+$")),
+    ("port buffers", re.compile(r"^(input|output)\d+$|_port_buffer\d*$|^scan_out_\d+_buffer$|^scan_en_buffer\d*$")),
+    ("repair buffers", re.compile(r"^(rebuffer|load_slew|max_length|max_cap|wire|split|clkgate_enable)\d+$")),
+    ("restructured gates", re.compile(r"^(remap|clone)\d+$")),
+    ("tie cells", re.compile(r"^TIE")),
+]
+PLACED_KINDS = ["logic from synthesis"] + [kind for kind, _ in ADDED] + ["other"]
+
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+INSTANCE = re.compile(r"^\s+([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+
+
+def read_components(path):
+    design = None
+    components = []
+    inside = False
+    with open(path) as text:
+        for line in text:
+            if line.startswith("DESIGN "):
+                design = line.split()[1]
+            elif line.startswith("COMPONENTS "):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = COMPONENT.match(line)
+                if match:
+                    components.append((match.group(1).replace("\\", ""), match.group(2)))
+    if not components:
+        sys.exit(f"error: no components in {path}")
+    return design, components
+
+
+def read_netlist(path, module):
+    """Standard-cell instances of one module, by name, and the other instances by master."""
+    cells = set()
+    blocks = {}
+    inside = False
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words[:1] == ["module"]:
+                inside = re.match(r"module\s+\\?([\w$]+)", line.strip()).group(1) == module
+            elif words[:1] == ["endmodule"]:
+                inside = False
+            elif inside:
+                match = INSTANCE.match(line)
+                if match and match.group(1) not in ("input", "output", "inout", "wire", "assign"):
+                    master, name = match.group(1), match.group(2).lstrip("\\")
+                    if "_ASAP7_" in master:
+                        cells.add(name)
+                    else:
+                        blocks[name] = master
+    if not cells:
+        sys.exit(f"error: no cells of module {module} in {path}")
+    return cells, blocks
+
+
+def classify(components, synthesized, blocks):
+    counts = dict.fromkeys(PLACED_KINDS + [kind for kind, _ in PHYSICAL], 0)
+    others = []
+    placed_logic = set()
+    for name, master in components:
+        if name in blocks:
+            continue
+        physical = [kind for kind, pattern in PHYSICAL if pattern.match(master)]
+        if physical:
+            counts[physical[0]] += 1
+            continue
+        if name in synthesized:
+            counts["logic from synthesis"] += 1
+            placed_logic.add(name)
+            continue
+        added = [kind for kind, pattern in ADDED if pattern.search(name) or (kind == "tie cells" and pattern.match(master))]
+        if added:
+            counts[added[0]] += 1
+        else:
+            counts["other"] += 1
+            others.append(name)
+    return counts, others, len(synthesized - placed_logic)
+
+
+def level(label, def_path, netlist_path):
+    design, components = read_components(def_path)
+    synthesized, blocks = read_netlist(netlist_path, design)
+    counts, others, removed = classify(components, synthesized, blocks)
+    placed = sum(counts[kind] for kind in PLACED_KINDS)
+    for name in others[:5]:
+        print(f"{label}: unclassified {name}", file=sys.stderr)
+    return {"design": design, "counts": counts, "placed": placed, "synthesized": len(synthesized),
+            "removed": removed, "blocks": blocks}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--partition-def", required=True)
+    parser.add_argument("--partition-netlist", required=True, help="synthesized netlist of the partition")
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--top-netlist", required=True, help="synthesized netlist of the top")
+    args = parser.parse_args()
+
+    partition = level("partition", args.partition_def, args.partition_netlist)
+    top = level("top", args.top_def, args.top_netlist)
+    copies = sum(1 for master in top["blocks"].values() if master == partition["design"])
+    if copies == 0:
+        sys.exit(f"error: the top holds no instance of {partition['design']}")
+
+    print(f"{'kind':<26} {partition['design']:>9} {top['design'] + ' own':>11}")
+    for kind in PLACED_KINDS:
+        if partition["counts"][kind] or top["counts"][kind]:
+            print(f"{kind:<26} {partition['counts'][kind]:>9,} {top['counts'][kind]:>11,}")
+    print(f"{'placed':<26} {partition['placed']:>9,} {top['placed']:>11,}")
+    print(f"{'at synthesis':<26} {partition['synthesized']:>9,} {top['synthesized']:>11,}")
+    print(f"{'  removed after synthesis':<26} {partition['removed']:>9,} {top['removed']:>11,}")
+    for kind, _ in PHYSICAL:
+        print(f"{kind:<26} {partition['counts'][kind]:>9,} {top['counts'][kind]:>11,}")
+
+    total = copies * partition["placed"] + top["placed"]
+    synthesized = copies * partition["synthesized"] + top["synthesized"]
+    print()
+    print(f"block placed: {copies} x {partition['placed']:,} + {top['placed']:,} = {total:,} "
+          f"({total / SPECIFIED_BLOCK:.0%} of the specified {SPECIFIED_BLOCK:,}); at synthesis {synthesized:,}")
+
+
+if __name__ == "__main__":
+    main()
