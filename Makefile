@@ -75,30 +75,82 @@ model:
 
 # whole sign-off, outside CI
 # Every level is rebuilt to GDS first. The partition runs whole before the top, whose levels check
-# reads the partition's report; then the project's own checks run on the routed levels.
-.PHONY: signoff signoff-chan signoff-lichen
-signoff: signoff-lichen checks
+# reads the partition's report; then the project's own checks run on the routed netlists with
+# sign-off's own extraction. Each whole run writes its figures to runs/signoff.csv.
+SIGNOFF_RECORD ?= --record
+ROUTED_CHECKS = TOP_NETLIST=$(PD_DIR)/lichen/final.v PARTITION_NETLIST=$(PD_DIR)/chan/final.v \
+  TOP_SPEF_ss=$(BUILD)/signoff/lichen/parasitics/SS.spef TOP_SPEF_ff=$(BUILD)/signoff/lichen/parasitics/FF.spef \
+  PARTITION_SPEF_ss=$(BUILD)/signoff/chan/parasitics/SS.spef PARTITION_SPEF_ff=$(BUILD)/signoff/chan/parasitics/FF.spef
+
+.PHONY: signoff signoff-chan signoff-lichen routed-checks
+signoff:
+	status=0; $(MAKE) signoff-lichen || status=1; $(MAKE) -k routed-checks || status=1; exit $$status
+
+routed-checks:
+	$(MAKE) -k checks $(ROUTED_CHECKS)
 
 signoff-chan: gds-chan
-	signoff run signoff/chan.toml -j $(THREADS)
+	signoff run signoff/chan.toml -j $(THREADS) $(SIGNOFF_RECORD)
 
 signoff-lichen: signoff-chan gds-lichen
-	signoff run signoff/lichen.toml -j 4
+	signoff run signoff/lichen.toml -j 4 $(SIGNOFF_RECORD)
 
 # hand-off views
 # GDS, abstract, timing views and netlist come from the layout flow, parasitics from sign-off's own
-# extraction, and the constraints are the committed ones.
+# extraction of the same layout, and the pin orders are the committed ones. Every input is named by
+# file, so that a missing one stops the target, and sign-off itself never runs from here.
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff pin-orders
-handoff: signoff pin-orders
-	mkdir -p $(HANDOFF)
-	for level in chan lichen; do \
-	  cp $(PD_DIR)/$$level/final.gds $(PD_DIR)/$$level/final.v $(HANDOFF)/ && \
-	  mv $(HANDOFF)/final.gds $(HANDOFF)/$$level.gds && mv $(HANDOFF)/final.v $(HANDOFF)/$$level.v && \
-	  cp $(PD_DIR)/$$level/views/$$level.lef $(PD_DIR)/$$level/views/$$level\_*.lib $(HANDOFF)/ && \
-	  for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do cp $$spef $(HANDOFF)/$$level\_$$(basename $$spef); done && \
-	  cp sdc/$$level\_func.sdc sdc/$$level\_shift.sdc views/$$level\_pin_order.txt $(HANDOFF)/ ; \
-	done
+HANDOFF_WORK = $(HANDOFF)_work
+HANDOFF_LEVELS := chan lichen
+layout_dir_chan = $(CHAN_DIR)
+layout_dir_lichen = $(LICHEN_DIR)
+views_dir_chan = $(CHAN_VIEWS)
+views_dir_lichen = $(LICHEN_VIEWS)
+handoff_inputs = $(addprefix $(layout_dir_$(1))/,final.gds final.def final.v) $(views_dir_$(1))/$(1).lef \
+  $(foreach corner,$(CORNERS),$(views_dir_$(1))/$(1)_$(corner).lib) \
+  $(foreach corner,SS TT FF,$(SIGNOFF_DIR)/$(1)/parasitics/$(corner).spef) $(SIGNOFF_DIR)/$(1)/report.json \
+  views/$(1)_pin_order.txt $(HANDOFF_WORK)/$(1)_func.sdc $(HANDOFF_WORK)/$(1)_shift.sdc
+
+.PHONY: handoff handoff-bad pin-orders
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level))) signoff/lichen_power.toml flow/handoff.py flow/pin_order.py
+	python3 flow/handoff.py --out $(HANDOFF) --sdc-dir $(HANDOFF_WORK) --pin-orders views --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --power signoff/lichen_power.toml \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(layout_dir_$(level)) $(views_dir_$(level)) $(SIGNOFF_DIR)/$(level))
+
+# stand-alone constraints
+# The committed SDC is read as sign-off reads it, on the routed netlist with sign-off's SS parasitics,
+# and written out with the helper's port budgets against a register clock pin. A session that never
+# sourced the helper then reads the result back, which must give no warning and the same constraints.
+HANDOFF_TIMER = taskset -c $(PNR_CPUS) sta -threads 1 -exit flow/handoff_sdc.tcl
+define handoff_sdc
+mkdir -p $(@D)
+STEP=resolve LEVEL=$(1) NETLIST=$(layout_dir_$(1))/final.v $(2) SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/SS.spef SDC=$< OUT=$@ \
+  WRITTEN=$(@D)/$(1)_$*.committed.sdc $(HANDOFF_TIMER) > $(@D)/$(1)_$*.resolve.log 2>&1 \
+  || { grep -h "handoff\|rror" $(@D)/$(1)_$*.resolve.log; exit 1; }
+STEP=check LEVEL=$(1) NETLIST=$(layout_dir_$(1))/final.v $(2) SDC=$@ REFERENCE=$(@D)/$(1)_$*.committed.sdc \
+  WRITTEN=$(@D)/$(1)_$*.read.sdc LOG=$(@D)/$(1)_$*.read.log $(HANDOFF_TIMER) > $(@D)/$(1)_$*.check.log 2>&1 \
+  || { grep -h "handoff\|rror" $(@D)/$(1)_$*.check.log; exit 1; }
+grep -h "^handoff" $(@D)/$(1)_$*.check.log
+endef
+
+$(HANDOFF_WORK)/chan_%.sdc: sdc/chan_%.sdc $(CHAN_DIR)/final.v $(SIGNOFF_DIR)/chan/parasitics/SS.spef flow/handoff_sdc.tcl
+	$(call handoff_sdc,chan)
+
+$(HANDOFF_WORK)/lichen_%.sdc: sdc/lichen_%.sdc $(LICHEN_DIR)/final.v $(SIGNOFF_DIR)/lichen/parasitics/SS.spef \
+  $(CHAN_VIEWS)/chan_slow.lib flow/handoff_sdc.tcl
+	$(call handoff_sdc,lichen,PARTITION_LIB=$(CHAN_VIEWS)/chan_slow.lib)
+
+# The bad cases must fail, so this target passes only when both checks reject theirs: an SDC that
+# still sources the helper and names a port that the partition lacks, and a hand-off with no SDC.
+handoff-bad: $(CHAN_DIR)/final.v flow/handoff_sdc.tcl flow/handoff.py
+	mkdir -p $(HANDOFF_WORK)/bad
+	! STEP=check LEVEL=chan NETLIST=$(CHAN_DIR)/final.v SDC=tests/cases/handoff_unmatched.sdc WRITTEN=$(HANDOFF_WORK)/bad/read.sdc \
+	  LOG=$(HANDOFF_WORK)/bad/read.log $(HANDOFF_TIMER) > $(HANDOFF_WORK)/bad/check.log 2>&1
+	grep "sources a file" $(HANDOFF_WORK)/bad/check.log
+	grep "port 'chan_identity' not found" $(HANDOFF_WORK)/bad/check.log
+	! python3 flow/handoff.py --out $(HANDOFF_WORK)/bad/out --sdc-dir $(HANDOFF_WORK)/bad/none --pin-orders views \
+	  --level chan $(CHAN_DIR) $(CHAN_VIEWS) $(SIGNOFF_DIR)/chan > $(HANDOFF_WORK)/bad/missing.log
+	grep "FAIL missing $(HANDOFF_WORK)/bad/none/chan_func.sdc" $(HANDOFF_WORK)/bad/missing.log
 
 # The pin orders are committed; this target writes them again from the final layouts.
 pin-orders: $(PD_DIR)/chan/final.def $(PD_DIR)/lichen/final.def
