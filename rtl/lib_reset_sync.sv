@@ -31,6 +31,23 @@ module lib_reset_sync (
     stage_2 <= stage_1;
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : stage_2;
+  // Output select
+  // Built from an AND-OR cell so that a constant test_mode blocks the port's reset. A
+  // synthesized multiplexer kept a consensus term through which the raw reset still reached
+  // the logic in mode func.
+  logic func_select;
+
+  INVx2_ASAP7_75t_R u_select (
+    .A (test_mode),
+    .Y (func_select)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (func_select),
+    .B2 (stage_2),
+    .Y  (rst_n_out)
+  );
 
 endmodule

@@ -47,8 +47,15 @@ reason = "the link carries the byte count minus one in six bits, so 64 needs onl
 
 # crossings
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n_*", "tx_rst_n_*"]
+to = ["u_chan_*"]
+modes = ["func"]
+reason = "the partitions take the raw resets at their pins and release each through a two-stage reset synchronizer in every domain that uses it, which the partition's own sign-off checks"
+
+[[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "rx_rst_n_*", "tx_rst_n_*", "cfg_rst_n"]
+from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer in every domain that uses it"
 
