@@ -28,6 +28,11 @@ repair_timing -hold -hold_margin $hold_margin
 add_shift_mode
 estimate_parasitics -global_routing
 repair_shift_hold $hold_margin
+
+# Slew after the shift hold cells
+# The hold cells of mode shift load the scan enable nets, which then broke the slew limit at the
+# SE pins (0.55 ns against 0.32 ns at SS) with no later repair to catch it.
+repair_design -case_ports -slew_margin 10
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $results_dir/5_route_congestion.rpt
