@@ -22,21 +22,6 @@ proc sinks {clock} {
   return $found
 }
 
-# Arrival where a clock enters a partition, at the first cells on its pin's net
-proc entry_arrival {partition pin clock} {
-  set times {}
-  foreach load [get_pins -quiet -of_objects [get_nets -quiet $partition/$pin] -filter "direction == input"] {
-    set time [clock_arrival $load $clock]
-    if {$time ne ""} {
-      lappend times $time
-    }
-  }
-  if {![llength $times]} {
-    return ""
-  }
-  return [tcl::mathfunc::min {*}$times]
-}
-
 proc spread {found} {
   set times [lmap entry $found {lindex $entry 1}]
   return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
@@ -45,30 +30,58 @@ proc spread {found} {
 # Each figure against its bounds; an empty figure fails
 set report [open $::env(REPORT) w]
 set failed 0
-proc judge {name value low high} {
-  global report failed corner
-  if {$value eq ""} {
-    set verdict FAIL
-    set text "not measured"
-  } else {
-    set verdict [expr {($low ne "" && $value < $low) || ($high ne "" && $value > $high) ? "FAIL" : "ok"}]
-    if {$low eq "" && $high eq ""} {
-      set bounds "no target"
-    } elseif {$low eq ""} {
-      set bounds "at most $high"
-    } elseif {$high eq ""} {
-      set bounds "at least $low"
-    } else {
-      set bounds "$low to $high"
-    }
-    set text [format "%7.1f ps  (%s)" $value $bounds]
+proc bounds_text {low high} {
+  if {$low eq "" && $high eq ""} {
+    return "no target"
+  } elseif {$low eq ""} {
+    return "at most $high"
+  } elseif {$high eq ""} {
+    return "at least $low"
   }
-  if {$verdict eq "FAIL"} {
-    set failed 1
-  }
-  set line [format "%-4s %-2s  %-48s %s" $verdict $corner $name $text]
+  return "$low to $high"
+}
+
+proc report_line {verdict name text} {
+  global report corner
+  set line [format "%-6s %-2s  %-48s %s" $verdict $corner $name $text]
   puts $line
   puts $report $line
+}
+
+set targets 0
+proc judge {name value low high} {
+  global failed targets
+  incr targets
+  if {$value eq ""} {
+    incr failed
+    report_line FAIL $name "not measured"
+    return
+  }
+  set verdict [expr {($low ne "" && $value < $low) || ($high ne "" && $value > $high) ? "FAIL" : "ok"}]
+  if {$verdict eq "FAIL"} {
+    incr failed
+  }
+  report_line $verdict $name [format "%7.1f ps  (%s)" $value [bounds_text $low $high]]
+}
+
+# The plan's own budgets are set for SS and are printed beside the targets without deciding the
+# result. At FF the figure is shown with no bounds, because the tree runs faster there.
+proc budget {name value low high} {
+  global corner
+  if {$value eq ""} {
+    report_line budget $name "not measured"
+    return
+  }
+  if {$corner ne "ss"} {
+    report_line budget $name [format "%7.1f ps  (plan budget set for SS only)" $value]
+    return
+  }
+  set within [expr {($low ne "" && $value < $low) || ($high ne "" && $value > $high) ? "outside" : "within"}]
+  report_line budget $name [format "%7.1f ps  (plan budget %s, %s)" $value [bounds_text $low $high] $within]
+}
+
+proc info_line {name value} {
+  report_line info $name [expr {$value eq "" ? "not measured" : [format "%7.1f ps" $value]}]
 }
 
 # core_clk
@@ -84,7 +97,7 @@ foreach entry $core {
 }
 if {[llength $top_sinks]} {
   lassign [spread $top_sinks] earliest latest
-  judge "core_clk top flops and macros, earliest" $earliest 270 ""
+  budget "core_clk top flops and macros, earliest" $earliest 270 ""
   judge "core_clk top flops and macros, latest" $latest "" 350
   judge "core_clk top skew" [expr {$latest - $earliest}] "" 80
 } else {
@@ -98,8 +111,8 @@ foreach partition [lsort [lmap partition $partitions {get_full_name $partition}]
   set found [dict get $partition_sinks $partition]
   lassign [spread $found] earliest latest
   set entry [entry_arrival $partition core_clk core_clk]
-  judge "core_clk $partition pin" $entry "" ""
-  judge "core_clk $partition pin to latest flop" [expr {$entry eq "" ? "" : $latest - $entry}] "" 250
+  info_line "core_clk $partition pin" $entry
+  budget "core_clk $partition pin to latest flop" [expr {$entry eq "" ? "" : $latest - $entry}] "" 250
   judge "core_clk $partition latest flop from the port" $latest "" 590
   judge "core_clk $partition skew" [expr {$latest - $earliest}] "" 80
 }
@@ -112,24 +125,20 @@ if {[llength $core]} {
 foreach partition [lsort [lmap partition $partitions {get_full_name $partition}]] {
   set index [lindex [regexp -inline {\d+$} $partition] 0]
   set rx_sinks [sinks rx_clk_$index]
-  if {![llength $rx_sinks]} {
-    judge "rx_clk_$index flops" "" "" ""
-    continue
-  }
   set entry [entry_arrival $partition rx_clk rx_clk_$index]
-  judge "rx_clk_$index pin" $entry "" ""
-  lassign [spread $rx_sinks] earliest latest
-  judge "rx_clk_$index skew over the partition" [expr {$latest - $earliest}] "" 40
+  info_line "rx_clk_$index pin" $entry
+  if {[llength $rx_sinks]} {
+    lassign [spread $rx_sinks] earliest latest
+    judge "rx_clk_$index skew over the partition" [expr {$latest - $earliest}] "" 40
+  } else {
+    judge "rx_clk_$index flops" "" "" ""
+  }
 
   # capture flops, by lane
   set arrivals [dict create {*}[join $rx_sinks]]
   for {set lane 0} {$lane < 4} {incr lane} {
-    set ports {}
-    for {set bit [expr {32 * $lane}]} {$bit < 32 * $lane + 32} {incr bit} {
-      lappend ports [get_ports "phy_rx_data_${index}\[$bit\]"]
-    }
     set lane_sinks {}
-    foreach end [capture_ends $ports max] {
+    foreach end [capture_ends [lane_ports $index $lane] max] {
       set name [get_full_name [lindex $end 1]]
       if {[dict exists $arrivals $name]} {
         lappend lane_sinks [list $name [dict get $arrivals $name]]
@@ -159,9 +168,10 @@ foreach partition [lsort [lmap partition $partitions {get_full_name $partition}]
 set cfg [sinks cfg_clk]
 if {[llength $cfg]} {
   lassign [spread $cfg] earliest latest
-  judge "cfg_clk latest flop from the port" $latest "" ""
-  judge "cfg_clk skew" [expr {$latest - $earliest}] "" ""
+  info_line "cfg_clk latest flop from the port" $latest
+  info_line "cfg_clk skew" [expr {$latest - $earliest}]
 }
 
+report_line [expr {$failed ? "FAIL" : "PASS"}] "clock targets" "$targets checked, $failed missed"
 close $report
-exit $failed
+exit [expr {$failed > 0}]

@@ -79,3 +79,28 @@ proc capture_ends {ports side} {
   }
   return $found
 }
+
+# PHY receive ports of one lane: its 32 data bits and its valid bit
+proc lane_ports {index lane} {
+  set ports {}
+  for {set bit [expr {32 * $lane}]} {$bit < 32 * $lane + 32} {incr bit} {
+    lappend ports [get_ports "phy_rx_data_${index}\[$bit\]"]
+  }
+  lappend ports [get_ports "phy_rx_valid_${index}\[$lane\]"]
+  return $ports
+}
+
+# Arrival where a clock enters a partition, at the first cells on its pin's net
+proc entry_arrival {partition pin clock} {
+  set times {}
+  foreach load [get_pins -quiet -of_objects [get_nets -quiet $partition/$pin] -filter "direction == input"] {
+    set time [clock_arrival $load $clock]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$times]
+}
