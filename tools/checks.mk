@@ -69,10 +69,19 @@ clock-report-%: $(TIMING_INPUTS) scripts/clock_report.tcl
 
 lane-report-%: $(TIMING_INPUTS) scripts/lane_report.tcl
 	mkdir -p $(CHECKS)/lanes
-	$(call TIMING,$*,func) TABLE=$(CHECKS)/lanes/$*.rst \
+	rm -f $(CHECKS)/lanes/$*.rst $(CHECKS)/lanes/$*.csv
+	$(call TIMING,$*,func) TABLE=$(CHECKS)/lanes/$*.rst ROWS=$(CHECKS)/lanes/$*.csv \
 	  $(TIMER) -threads $(TIMER_THREADS) -exit scripts/lane_report.tcl > $(CHECKS)/lanes/$*.log 2>&1 \
 	  || { cat $(CHECKS)/lanes/$*.rst 2>/dev/null || grep -h "rror" $(CHECKS)/lanes/$*.log; exit 1; }
 	cat $(CHECKS)/lanes/$*.rst
+
+# The lane document is written from the rows that lane-report left in this build folder, so it is
+# made after that report (make checks runs it), misses included. A corner without rows stops it.
+.PHONY: lane-report-doc
+lane-report-doc: scripts/lane_report_doc.py
+	python3 scripts/lane_report_doc.py --target lane-report-doc --build $(BUILD) \
+	  $(CHECKS)/lanes/ss.csv $(CHECKS)/lanes/ff.csv > $(CHECKS)/lanes/lane_report.rst
+	cp $(CHECKS)/lanes/lane_report.rst doc/lane_report.rst
 
 # threshold share and the summed IR drop
 vt-share:
@@ -153,10 +162,10 @@ clock-report-bad: $(TIMING_INPUTS) scripts/clock_report.tcl tests/cases/clock_re
 	mkdir -p $(CHECKS)/bad
 	! $(call TIMING,ss,func) EXTRA_SDC=tests/cases/clock_report_late_tx_clock.sdc REPORT=$(CHECKS)/bad/clocks.rpt \
 	  $(TIMER) -threads $(TIMER_THREADS) -exit scripts/clock_report.tcl > $(CHECKS)/bad/clocks.log 2>&1
-	grep -h "^FAIL ss  tx_clk_3 latest flop from the port" $(CHECKS)/bad/clocks.rpt
+	grep -h "^FAIL *ss  tx_clk_3 latest flop from the port" $(CHECKS)/bad/clocks.rpt
 
 lane-report-bad: $(TIMING_INPUTS) scripts/lane_report.tcl tests/cases/lane_report_late_data.sdc
 	mkdir -p $(CHECKS)/bad
 	! $(call TIMING,ss,func) EXTRA_SDC=tests/cases/lane_report_late_data.sdc TABLE=$(CHECKS)/bad/lanes.rst \
-	  $(TIMER) -threads $(TIMER_THREADS) -exit scripts/lane_report.tcl > $(CHECKS)/bad/lanes.log 2>&1
-	grep -h "^2 .*FAIL" $(CHECKS)/bad/lanes.rst
+	  ROWS=$(CHECKS)/bad/lanes.csv $(TIMER) -threads $(TIMER_THREADS) -exit scripts/lane_report.tcl > $(CHECKS)/bad/lanes.log 2>&1
+	grep -h "^2 .*miss" $(CHECKS)/bad/lanes.rst
