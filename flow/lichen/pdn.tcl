@@ -11,47 +11,135 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Strip: rails, M5, M6 and M8 straps
-# Each M8 strap lies in the gap between two M6 pairs, so the stacked vias from M5 to M8
-# never land on an M6 strap of the other net.
+# Strip between the partitions and the north edge
+set strip_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set strip_bottom 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax] / double($dbu))}]
+  }
+}
+
+# Rails and M5 straps
+# The first M5 pair stands 1.3 um in from the west edge, clear of the ends of the register port's
+# M4 pins, whose end-of-line rule reached the M4 landings of a pair at 0.3 um. The straps are two
+# cuts wide because those in the channels between two memories under a bus stripe carry the
+# channel's current 17 um up or down to the nearest stack.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The first M5 pair stands 1.3 um in from the west edge, clear of the ends of the register port's
-# M4 pins, whose end-of-line rule reached the M4 landings of a pair at 0.3 um.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.3
-set strip_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
-set strip_bottom $strip_top
-foreach row [$block getRows] {
-  set strip_bottom [expr {min($strip_bottom, [[$row getBBox] yMin] / double($dbu))}]
-}
-set m6_offset [expr {5.4 * ceil($strip_bottom / 5.4) + 0.513}]
-set m8_offset [expr {$m6_offset - 0.513 + 2.749}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset \
-  -number_of_straps [expr {int(($strip_top - $m6_offset - 0.672) / 5.4) + 1}]
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset $m8_offset \
-  -number_of_straps [expr {int(($strip_top - $m8_offset - 5.4) / 10.8) + 1}]
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 1.4
 
-# M9 between the chip-level bus stripes on M7, two pairs to a stripe pitch
-set m9_offsets [list [expr {$fabric_stripe_offset + $fabric_stripe_width + 1.0}] \
-  [expr {$fabric_stripe_offset + $fabric_stripe_width + 9.0}]]
-foreach offset $m9_offsets {
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch $fabric_stripe_pitch -offset $offset
+# An M5 pair in every channel between facing memories
+# The memories' grids and halos leave about 5 um of each pin channel, which the 5.4 um pitch can
+# miss, and the channel's cells then have no strap at all. A channel that holds no pair of the
+# pitch gets one of its own at its centre.
+set memory_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $memory_master} {
+    set box [$inst getBBox]
+    lappend memory_spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+set memory_spans [lsort -real -index 0 $memory_spans]
+foreach west [lrange $memory_spans 0 end-1] east [lrange $memory_spans 1 end] {
+  set low [expr {[lindex $west 1] + 1.0}]
+  set high [expr {[lindex $east 0] - 1.0}]
+  if {$high - $low > 10.0} {
+    continue
+  }
+  set first [expr {1.4 + 5.4 * ceil(($low + 0.108 - 1.4) / 5.4)}]
+  if {$first + 0.396 + 0.1 > $high} {
+    add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 \
+      -offset [expr {($low + $high) / 2 - 0.144}] -number_of_straps 1
+  }
 }
 
+# Thin M3 straps between the rails
+# The north pins stand on M5, and the grid tool drops every stack that would touch one, so most of
+# the VDD rail of the top row has no stack of its own. Thin M3 straps tie every rail to the next
+# rail of its net, as in the partition.
+add_pdn_stripe -grid core -layer M3 -width 0.018 -spacing 0.378 -pitch 2.7 -offset 0.098
+
+# M8 and M9 at their widest
+# Both layers carry power only. Straps of 2 um, the layers' widest, with the 1 um gap that wide
+# metal needs, give each net a third of the layer. The M8 straps are counted down from a VDD strap
+# that ends 0.25 um under the north edge, so that the rows along that edge are 2 um from M8. The
+# lowest strap stands at least 1.5 um above the partitions, clear of the M8 landings on their top
+# supply pins.
+set m8_top [expr {$strip_top - 1.25}]
+set m8_offset [expr {$m8_top - 3.0 * floor(($m8_top - $strip_bottom - 2.5) / 3.0)}]
+set m8_count [expr {int(($m8_top - $m8_offset) / 6.0) + 1}]
+set m8_first [expr {round(($m8_top - $m8_offset) / 3.0) % 2 == 0 ? "POWER" : "GROUND"}]
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset $m8_offset \
+  -number_of_straps $m8_count -starts_with $m8_first
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5 -extend_to_boundary
+
+# M6 pairs in the gaps between M8 straps
+# No stack may reach M8 through the M7 bus stripes, so the M5 straps under a stripe are fed sideways
+# on M6. The first pair stands at least 3 um above the partitions, clear of the wires that leave
+# their north pins on M5.
+set m6_offset [expr {$strip_bottom + 3.0 + fmod(fmod($m8_top + 1.308 - $strip_bottom - 3.0, 6.0) + 6.0, 6.0)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.0 -offset $m6_offset \
+  -number_of_straps [expr {int(($strip_top - 1.0 - $m6_offset) / 6.0) + 1}]
+
+# Stacked vias
+# The M6 and M7 landings of a stack may be at most 0.64 um across, and V6 cuts need 45 nm of
+# space, so the stacks are cut to seven rows at a pitch of 78 nm.
 add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Memories: their M4 supply stripes meet the M5 straps
-define_pdn_grid -macro -name memories -cells $memory_master -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
-add_pdn_connect -grid memories -layers {M4 M5}
+# Memories
+# A macro under an M7 bus stripe can only be reached by stacks beside the stripe. Each memory has a
+# grid of its own whose M5 straps, three cuts wide, are aligned so that one of each net falls in the
+# widest part of the macro outside the stripes. M6 straps as wide as allowed, one in the middle of
+# each gap between M8 straps, carry the current sideways; pdngen drops a stack whose M8 strap has
+# an M6 strap of the grid beneath it.
+set memory_bottom $strip_top
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $memory_master} {
+    set memory_bottom [expr {min($memory_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+  }
+}
+set m6_memory_offset [expr {fmod(fmod($m8_top + 1.5 - $memory_bottom, 3.0) + 3.0, 3.0)}]
+set memory_index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $memory_master} {
+    continue
+  }
+  set left [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  set right [expr {[[$inst getBBox] xMax] / double($dbu)}]
+  set free_start $left
+  set free_width -1.0
+  for {set k -1} {$fabric_stripe_offset + $k * $fabric_stripe_pitch < $right} {incr k} {
+    set start [expr {max($left, $fabric_stripe_offset + $k * $fabric_stripe_pitch + $fabric_stripe_width)}]
+    set end [expr {min($right, $fabric_stripe_offset + ($k + 1) * $fabric_stripe_pitch)}]
+    if {$end - $start > $free_width} {
+      set free_start $start
+      set free_width [expr {$end - $start}]
+    }
+  }
+  set m5_offset [expr {fmod($free_start + 0.25 - $left, 1.152)}]
+
+  set grid memory_[incr memory_index]
+  set pattern ^[regsub -all {[][\\.()*+?^$|{}]} [$inst getName] {\\&}]$
+  define_pdn_grid -macro -name $grid -instances [list $pattern] -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE
+  add_pdn_stripe -grid $grid -layer M5 -width 0.312 -spacing 0.264 -pitch 1.152 -offset $m5_offset -snap_to_grid
+  add_pdn_stripe -grid $grid -layer M6 -width 0.6 -spacing 2.4 -pitch 6.0 -offset $m6_memory_offset
+  add_pdn_connect -grid $grid -layers {M2 M5}
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
+}
 
 # Partitions: their M6 supply pins meet the M9 straps
+# Two columns of cuts keep the M7 landing under 0.64 um wide.
 define_pdn_grid -macro -name partitions -cells $partition_master -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M6 M9}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
 
 pdngen
 
