@@ -1,8 +1,9 @@
 Floorplan
 =========
 
-The die is a 4:1 rectangle. The four partitions stand side by side along the south edge, and the
-top's strip runs over the whole width above them, with the 18 register files in one row. The
+The die is a 4:1 rectangle. The four partitions stand side by side along the south edge, over a
+band of 1.08 um that holds the buffers of their PHY ports, and the top's strip runs over the whole
+width above them, with the 18 register files in one row. The
 strip's height is set by the wires that run along it, not by the macros: every cell that a
 partition exchanges with a store on the other half of the die passes the centre of the strip, and
 the crossbars' own buses run the length of each half.
@@ -33,8 +34,10 @@ margin of ``m`` on each side, the partition's height ``h`` and width ``w`` satis
      - 4.75 um
    * - partition outline
      - 122.256 by 70.2 um (8,582 um2) in the routed layout, 58% at the start
+   * - port band under the partitions
+     - 1.08 um (two rows of buffers and two rows' height of wires)
    * - die
-     - 522.72 by 130.68 um (68,309 um2) in the routed layout
+     - 522.72 by 131.76 um (68,874 um2), of which the strip and partitions take 130.68 um
    * - macro row
      - 88.56 to 122.16 um, 17.82 um band above the partitions, 9.06 um band under the north edge
    * - macro pairs
@@ -47,6 +50,58 @@ rows. The macro row stands on a multiple of 2.16 um, which is both a row and an 
 the macros' pins are on M4 and the router finds no access to them off that track. Each half of the strip holds, from the centre outward, its store's descriptor bank facing the
 central channel and four facing pairs of data banks. A 30 um stretch at each end of the strip is
 kept for the register block and the test logic.
+
+Port band
+---------
+
+Every PHY port of the top (data, valid, ``rx_clk``, ``tx_clk`` and the resets) meets exactly one
+partition pin. With the partitions standing on the die edge, each port lay on its pin with no wire
+and no cell between, so the top had no buffer at 1,056 ports and no parasitics on their nets. The
+partitions therefore stand on a band of 1.08 um instead of the edge itself, and each such port gets
+a buffer of its own in the band, in line with its pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Buffer
+   * - ``phy_tx_data_N``
+     - BUFx2 (RVT)
+   * - ``phy_rx_data_N``, ``phy_rx_valid_N``, ``rx_rst_n_N``, ``tx_rst_n_N``
+     - HB3xp67 (RVT)
+   * - ``rx_clk_N``
+     - BUFx4 (RVT)
+   * - ``tx_clk_N``
+     - BUFx12f (SLVT)
+
+The buffers need two rows. A partition has 264 south pins over 122 um, at least 0.144 um apart and
+at most six within 2 um, so one row would hold the buffers only with some of them moved well away
+from their pins. In two rows every buffer stands within about 0.2 um of its pin. Above the buffer
+rows the band keeps two rows' height without rows, for three reasons:
+
+* The partition's abstract closes M1 to M4 some 23 nm beyond its edge, so a cell in a row that
+  touches the partition breaks the M1 spacing to it.
+* Each port and its pin share one M5 track, and the buffer's wire reaches the pin only along that
+  track from below. With 0.14 um between the port's shape and the pin, the wire could not clear the
+  port's end, and the router left a short on M5 at every port.
+* Supply straps above M5 are kept out of the band by an obstruction during the power grid, so that
+  no M5 stub of the grid stands in a pin's track. The band's rails are fed from the M5 straps in
+  the channels and at the die's ends. The obstruction is removed before placement.
+
+The band adds 1.08 um to the die's height, which stays inside the goal of 69,000 um2, and the
+strip's height is unchanged, so the memory row and the bumps above it stay where they were. The
+partition's abstract leaves its south pins open on M5 for 0.5 um, as it does its north pins, so the
+band's wires come straight up onto them.
+
+The receive side's buffers are slow on purpose. In mode ``shift`` the partitions' trees speed up
+more at the fast corner than the top's, which leaves a narrow hold window at the fast corner
+between what a partition captures from its ports and what it launches to them. The hold buffers
+widen that window at the cost of receive setup, which has room. ``tx_clk`` gets a strong buffer,
+because the transmit outputs have the least setup margin of the PHY ports. The port buffers and
+their nets are kept from repair, which would otherwise remove them or pad their nets. Global
+placement keeps every other cell out of the band, and once the port buffers stand, the rest of the
+band is filled. Left open, it took repair buffers of nets that pass over the partitions, placed
+some 70 um from their nets with up to 0.5 ns of slew.
 
 Crossing the centre
 -------------------
@@ -159,6 +214,34 @@ So the registers of both levels lie within 74 ps of each other, inside the 100 p
 hierarchy. The latest top registers, 14 behind one copy of a skid register's clock gate, are 1 ps
 over the 350 ps limit. The partition pins are about 30 ps later than the planned 120 ps, because
 the branch is built of default-width wire over some 250 um.
+
+Test clock
+----------
+
+In mode ``shift`` every domain at both levels runs on ``test_clk``: the top's ``core_clk`` and
+``cfg_clk`` selects take it, and so does each partition's pin, behind which the partition has its
+own selects and trees. The port is at the south end of the west edge, so a buffer beside it at the
+foot of the strip drives a repeater and a hub in the band above the partitions, halfway between the
+two selects. From the hub one repeater runs to each select, and one to a driver over each pair of
+partitions. These buffers and their nets are kept from repair, because the functional constraints
+hold ``test_clk`` at 0 and repair would treat them as plain nets.
+
+Once the trees are built, the flow compares the ends by the mean arrival at their registers at the
+slow corner: the test input of a select plus the tree behind it, or a partition's pin plus its own
+mean latency from pin to registers (282 ps at the slow corner and 164 ps at the fast one, read off
+the partition's routed layout in mode ``shift``). Delay buffers go in front of the earlier ends
+until they meet the latest, which is the partitions'.
+
+The partition's tree is built of cells, which speed up far more at the fast corner than the top's
+trees with their long runs, so a partition balanced at the slow corner is clocked about 85 ps ahead
+of the top's registers at the fast one. What it captures from the top then has room, and what it
+launches to the PHY outputs and the top's registers misses hold. Each partition's pin therefore
+gets further delay buffers until the worst hold into its pins and out of them are alike. That
+window is about 30 ps wide at the fast corner, and the routes move it by up to 20 ps, so the hold repair on the routed wires takes one delay buffer off or adds one where a
+partition's window has tipped by more than a step. The remaining shift hold misses at the top's own
+registers are repaired there, with the partitions' input nets held so that no hold cell goes in
+front of a partition pin. The repair keeps 40 ps of functional setup in hand, because many of these
+paths run from the partitions to the crossbars, which lose about 100 ps at global route.
 
 Pin access
 ----------

@@ -10,6 +10,7 @@ LICHEN_NETLIST ?= build/synth/lichen/lichen.v
 CHAN_SDC ?= sdc/chan_func.sdc
 CHAN_SHIFT_SDC ?= sdc/chan_shift.sdc
 LICHEN_SDC ?= sdc/lichen_func.sdc
+LICHEN_SHIFT_SDC ?= sdc/lichen_shift.sdc
 
 KLAYOUT ?= klayout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -101,6 +102,9 @@ $(CHAN_VIEWS)/chan_%.lib: $(CHAN_VIEWS)/modes/chan_func_%.lib $(CHAN_VIEWS)/mode
 	python3 flow/merge_modes.py --library chan_$* --pin test_mode --mode 0 $(word 1,$^) --mode 1 $(word 2,$^) -o $@ \
 	  > $(CHAN_VIEWS)/modes/merge_$*.log 2>&1 || (tail -20 $(CHAN_VIEWS)/modes/merge_$*.log; exit 1)
 
+# The single-mode views are kept, so that make does not write them again.
+.SECONDARY: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(CHAN_VIEWS)/modes/chan_$(mode)_$(corner).lib))
+
 $(CHAN_VIEWS)/chan.lef: $(CHAN_VIEWS)/modes/chan_func_slow.lib
 
 $(CHAN_VIEWS)/chan.gds: $(CHAN_DIR)/final.gds
@@ -127,15 +131,15 @@ $(LICHEN_DIR)/2_pdn.odb: $(LICHEN_DIR)/1_floorplan.odb flow/lichen/pdn.tcl
 $(LICHEN_DIR)/3_place.odb: $(LICHEN_DIR)/2_pdn.odb flow/lichen/place.tcl flow/scan_stitch.tcl
 	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/place.tcl > $(LICHEN_DIR)/3_place.log 2>&1 || (tail -20 $(LICHEN_DIR)/3_place.log; exit 1)
 
-$(LICHEN_DIR)/4_cts.odb: $(LICHEN_DIR)/3_place.odb flow/lichen/cts.tcl flow/scan_order.tcl
-	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/cts.tcl > $(LICHEN_DIR)/4_cts.log 2>&1 || (tail -20 $(LICHEN_DIR)/4_cts.log; exit 1)
+$(LICHEN_DIR)/4_cts.odb: $(LICHEN_DIR)/3_place.odb flow/lichen/cts.tcl flow/lichen/modes.tcl flow/scan_order.tcl $(LICHEN_SHIFT_SDC)
+	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) SHIFT_SDC=$(LICHEN_SHIFT_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/cts.tcl > $(LICHEN_DIR)/4_cts.log 2>&1 || (tail -20 $(LICHEN_DIR)/4_cts.log; exit 1)
 
 $(LICHEN_DIR)/5_route.odb: $(LICHEN_DIR)/4_cts.odb flow/lichen/route.tcl
 	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/route.tcl > $(LICHEN_DIR)/5_route.log 2>&1 || (tail -20 $(LICHEN_DIR)/5_route.log; exit 1)
 
 # hold repair on the routed top's own extracted wires
-$(LICHEN_DIR)/5_eco.odb: $(LICHEN_DIR)/5_route.odb flow/lichen/eco.tcl
-	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) ECO_FROM=5_route ECO_TO=5_eco $(PD_RUN) flow/lichen/eco.tcl > $(LICHEN_DIR)/5_eco.log 2>&1 || (tail -20 $(LICHEN_DIR)/5_eco.log; exit 1)
+$(LICHEN_DIR)/5_eco.odb: $(LICHEN_DIR)/5_route.odb flow/lichen/eco.tcl flow/lichen/modes.tcl $(LICHEN_SHIFT_SDC)
+	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) SHIFT_SDC=$(LICHEN_SHIFT_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) ECO_FROM=5_route ECO_TO=5_eco $(PD_RUN) flow/lichen/eco.tcl > $(LICHEN_DIR)/5_eco.log 2>&1 || (tail -20 $(LICHEN_DIR)/5_eco.log; exit 1)
 
 $(LICHEN_DIR)/6_final.odb $(LICHEN_DIR)/final.def $(LICHEN_DIR)/final.v $(LICHEN_DIR)/power_sources.toml &: $(LICHEN_DIR)/5_eco.odb flow/lichen/finish.tcl flow/lichen/bumps.tcl
 	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/finish.tcl > $(LICHEN_DIR)/6_final.log 2>&1 || (tail -20 $(LICHEN_DIR)/6_final.log; exit 1)
@@ -156,8 +160,8 @@ $(LICHEN_VIEWS)/lichen.lef: $(LICHEN_VIEWS)/lichen_slow.lib
 # top ECO on sign-off's parasitics
 eco-lichen: $(LICHEN_DIR)/eco.gds
 
-$(LICHEN_DIR)/7_eco.odb: $(LICHEN_DIR)/6_final.odb $(SIGNOFF_DIR)/lichen/parasitics/$(SLOW_SPEF) $(SIGNOFF_DIR)/lichen/parasitics/$(FAST_SPEF) flow/lichen/eco.tcl
-	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) ECO_FROM=6_final ECO_TO=7_eco \
+$(LICHEN_DIR)/7_eco.odb: $(LICHEN_DIR)/6_final.odb $(SIGNOFF_DIR)/lichen/parasitics/$(SLOW_SPEF) $(SIGNOFF_DIR)/lichen/parasitics/$(FAST_SPEF) flow/lichen/eco.tcl flow/lichen/modes.tcl $(LICHEN_SHIFT_SDC)
+	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) SHIFT_SDC=$(LICHEN_SHIFT_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) ECO_FROM=6_final ECO_TO=7_eco \
 	  SPEF_DIR=$(SIGNOFF_DIR)/lichen/parasitics SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF) $(PD_RUN) flow/lichen/eco.tcl > $(LICHEN_DIR)/7_eco.log 2>&1 || (tail -20 $(LICHEN_DIR)/7_eco.log; exit 1)
 
 $(LICHEN_DIR)/eco.gds: $(LICHEN_DIR)/7_eco.odb $(CHAN_VIEWS)/chan.gds flow/stream_gds.py

@@ -1,8 +1,10 @@
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/lichen/setup.tcl
+source $flow_dir/lichen/modes.tcl
 
 load_stage 3_place {slow fast}
 set_wire_values
+set_mode func
 read_sdc $::env(SDC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -10,9 +12,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Clock selects at their pins, inside the strip's rows
-set strip_bottom [[$block getDieArea] yMax]
-foreach row [$block getRows] {
-  set strip_bottom [expr {min($strip_bottom, [[$row getBBox] yMin])}]
+set strip_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
+  }
 }
 foreach port $clock_ports {
   set bterm [$block findBTerm $port]
@@ -166,6 +170,97 @@ foreach part [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]]
   }
 }
 
+# Test clock
+# In mode shift test_clk stands in for the root of every domain, at this level and in the
+# partitions, so it reaches each select and each partition's test pin through the same stages: a
+# buffer beside the port, a repeater, a hub in the band above the partitions, and a repeater on
+# each run. The partitions' pins hang on a driver over each pair. Delays ahead of the earlier ends
+# follow once the trees are built.
+set selects {}
+foreach port $clock_ports {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend selects [$iterm getInst]
+    }
+  }
+}
+
+# Repair buffers from placement go first.
+set test_net [[$block findBTerm test_clk] getNet]
+set test_loads {}
+set nets [list $test_net]
+set repairs {}
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+      lappend repairs $inst
+    } else {
+      lappend test_loads $iterm
+    }
+  }
+}
+set test_selects {}
+set test_partitions {}
+foreach iterm $test_loads {
+  if {[lsearch -exact $selects [$iterm getInst]] >= 0} {
+    lappend test_selects $iterm
+  } else {
+    lappend test_partitions $iterm
+  }
+  $iterm disconnect
+}
+foreach inst $repairs {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set core [$block getCoreArea]
+set test_x [expr {[$core xMin] + round(2 * $row_height * $dbu)}]
+set test_y [expr {$strip_bottom + round($row_height * $dbu)}]
+set test_root [trunk_buffer test_clock_root $test_x $test_y $test_net]
+set hub_x [mean_x [lmap iterm $test_selects {list [lindex [$iterm getAvgXY] 1]}]]
+set hub_run [repeater test_clock_repeater $hub_x $trunk_y $test_x $test_y $test_root]
+set hub [trunk_buffer test_clock_hub $hub_x $trunk_y $hub_run]
+set pins [lsort -real -index 0 [lmap iterm $test_partitions {list [lindex [$iterm getAvgXY] 1] $iterm}]]
+set half [expr {[llength $pins] / 2}]
+foreach part [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] {
+  set side [expr {[mean_x $part] > $hub_x}]
+  set run [repeater test_clock_partitions_repeater_$side $hub_x $trunk_y [mean_x $part] $trunk_y $hub]
+  set driver [trunk_buffer test_clock_partitions_$side [mean_x $part] $trunk_y $run]
+  foreach pin $part {
+    [lindex $pin 1] connect $driver
+  }
+}
+set index 0
+foreach iterm $test_selects {
+  lassign [$iterm getAvgXY] found x y
+  $iterm connect [repeater test_clock_select_$index $x $y $hub_x $trunk_y $hub]
+  incr index
+}
+
+# test_clk is held in the functional constraints, so repair sees these as plain nets. It sized the
+# buffers down and strung buffers along the runs, which put 0.4 ns back on the core select.
+foreach inst [$block getInsts] {
+  if {[string match test_clock_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+      }
+    }
+  }
+}
+puts "test clock: [llength $repairs] repair buffers removed, [llength $test_selects] selects and [llength $test_partitions] partition pins on the hub"
+
 # Port registers and clock gates, in branches under each tap
 # Registers that take a switch-side input straight from its pin hang on a buffer of their own on
 # the tap's parent node, which clocks them about 30 ps ahead of the mean. That covers most of the
@@ -252,6 +347,20 @@ foreach port $clock_ports {
     }
   }
 }
+
+# Gates behind those roots
+# The tree builder gives a gated net a tree only if it is listed. Unlisted, the one gate on the
+# register clock drove its 32 registers straight, with a 407 ps slew at the slow corner.
+foreach net [lrange $tree_nets [expr {[llength $taps] + [llength $branch_nets]}] end] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gated [[[$iterm getInst] findITerm GCLK] getNet]
+      if {$gated ne "NULL" && [lsearch -exact $tree_nets $gated] < 0} {
+        lappend tree_nets $gated
+      }
+    }
+  }
+}
 detailed_placement
 
 # Wide sink clusters keep every tap's tree at the same depth. With the default, one tap of eight
@@ -317,9 +426,101 @@ set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 puts "hold buffers: [expr {[llength [$block getInsts]] - $before}]"
 detailed_placement
+
+# Shift mode
+add_shift_mode
+estimate_parasitics -placement
+
+# Test clock delays ahead of the earlier ends
+# Each select's registers are reached through its own tree, and each partition's through the tree
+# behind its pin, so the ends of the test clock are compared by the mean arrival at their registers
+# at the slow corner. Buffers ahead of the earlier ends bring them to the latest, as the shift port
+# budgets and the capture paths between the domains and the levels want.
+set test_ends {}
+foreach port $clock_ports {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]
+      set tree [expr {[mean_clock_arrival $port slow] - [rise_arrival [get_pins $name/B2] $port slow]}]
+      lappend test_ends [list $name/A2 $tree [[$iterm getInst] getLocation]]
+    }
+  }
+}
+foreach iterm $test_partitions {
+  set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  lappend test_ends [list $name $partition_test_latency [lrange [$iterm getAvgXY] 1 2]]
+}
+set latest 0
+foreach end $test_ends {
+  lassign $end pin tree
+  set latest [expr {max($latest, [rise_arrival [get_pins $pin] test_clk shift_slow] + $tree)}]
+}
+set index 0
+foreach end $test_ends {
+  lassign $end pin tree place
+  set target [expr {$latest - $tree}]
+  set count 0
+  set iterm [$block findITerm [string map {\\ {}} $pin]]
+  while {$target - [rise_arrival [get_pins $pin] test_clk shift_slow] > $test_delay_step / 2.0 && $count < 24} {
+    [$iterm getNet] setDoNotTouch 0
+    set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $test_delay_buffer \
+      -buffer_name test_clock_delay_$index -net_name test_clock_delay_$index \
+      -location [lmap value $place {expr {$value / double($dbu)}}]]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setDoNotTouch 1
+    foreach net [list [[$inst findITerm A] getNet] [$iterm getNet]] {
+      $net setDoNotTouch 1
+    }
+    incr count
+    incr index
+    estimate_parasitics -placement
+  }
+  puts [format "test_clk to %s: %d delay buffers, %.1f ps there against %.1f ps aimed" \
+    $pin $count [rise_arrival [get_pins $pin] test_clk shift_slow] $target]
+}
+
+# Hold window of each partition
+# The partition's tree is made of cells, which speed up at the fast corner far more than the top's
+# trees with their long runs, so a partition balanced at the slow corner is clocked some 85 ps ahead of
+# the top's registers at the fast one. What it launches then misses hold at the PHY outputs and the
+# top's registers, while what it captures has room to spare. Its test pin gets further delay until
+# the worst hold into its pins and out of them are alike, at either corner.
+foreach end $test_ends {
+  lassign $end pin tree place
+  if {![string match */test_clk $pin] || [string match *_mux* $pin]} {
+    continue
+  }
+  set iterm [$block findITerm [string map {\\ {}} $pin]]
+  set inst [get_cells -of_objects [get_pins $pin]]
+  set count 0
+  while {[partition_hold $inst output] < [partition_hold $inst input] - $test_delay_step && $count < 12} {
+    [$iterm getNet] setDoNotTouch 0
+    set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $test_delay_buffer \
+      -buffer_name test_clock_delay_$index -net_name test_clock_delay_$index \
+      -location [lmap value $place {expr {$value / double($dbu)}}]]
+    set cell [$block findInst [get_full_name $buffer]]
+    $cell setDoNotTouch 1
+    foreach net [list [[$cell findITerm A] getNet] [$iterm getNet]] {
+      $net setDoNotTouch 1
+    }
+    incr count
+    incr index
+    estimate_parasitics -placement
+  }
+  puts [format "test_clk to %s: %d more for hold, worst hold %.1f ps into it and %.1f ps out of it" \
+    $pin $count [partition_hold $inst input] [partition_hold $inst output]]
+}
+detailed_placement
+
+# Shift mode hold
+estimate_parasitics -placement
+repair_shift_hold $hold_margin
+detailed_placement
 check_placement -verbose
 
 save_stage 4_cts
 report_stage 4_cts
 estimate_parasitics -placement
 report_timing_stage 4_cts {slow fast}
+puts "shift: setup [worst_slack setup {shift_slow shift_fast}] ps, hold [worst_slack hold {shift_slow shift_fast}] ps"
+

@@ -1,8 +1,10 @@
 source [file dirname [info script]]/../common.tcl
 source $flow_dir/lichen/setup.tcl
+source $flow_dir/lichen/modes.tcl
 
 load_stage $::env(ECO_FROM) {slow fast}
 set_wire_values
+set_mode func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
@@ -11,8 +13,9 @@ set block [ord::get_db_block]
 proc read_parasitics {} {
   global platform_dir
   if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
-    read_spef -corner slow $::env(SPEF_DIR)/$::env(SLOW_SPEF)
-    read_spef -corner fast $::env(SPEF_DIR)/$::env(FAST_SPEF)
+    foreach {corner spef} [list slow $::env(SLOW_SPEF) fast $::env(FAST_SPEF) shift_slow $::env(SLOW_SPEF) shift_fast $::env(FAST_SPEF)] {
+      read_spef -corner $corner $::env(SPEF_DIR)/$spef
+    }
   } else {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   }
@@ -22,8 +25,10 @@ proc read_parasitics {} {
 # The port budgets count from the register nearest the mean arrival on the wires that are loaded
 # when the SDC is read. The parasitics are read again after it, since the SDC's loads are timed
 # wrongly until then.
-read_parasitics
 set ::clock_tree_built 1
+add_shift_scenes
+read_parasitics
+read_shift_sdc
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_parasitics
@@ -50,22 +55,66 @@ set before [net_shapes $block]
 # Hold is repaired on placement estimates at the tree stage, and some hundreds of ends miss once the
 # wires are extracted. The resizer, run on extracted wires, padded some 3,800 buffers onto 99 such
 # ends, so each end that misses gets buffers of its own in front of its pin instead, one a round,
-# while its setup allows.
+# while its setup allows. In mode shift only this level's registers are padded, as at the tree stage.
+proc hold_ends {margin} {
+  set block [ord::get_db_block]
+  set ends [dict create]
+  foreach scene {slow fast shift_slow shift_fast} {
+    foreach end [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 -slack_max $margin] {
+      set pin [get_property $end endpoint]
+      set name [get_full_name $pin]
+      if {[string match shift_* $scene]} {
+        set iterm [$block findITerm [string map {\\ {}} $name]]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+          continue
+        }
+      }
+      dict set ends $name $pin
+    }
+  }
+  return $ends
+}
 remove_fillers
 global_route -start_incremental
+rebalance_partition_windows $test_delay_step
+
+# Port buffers
+# Repair at global route takes out buffers that it finds idle, some of them at switch-side ports,
+# and every switching port needs a buffer or an inverter.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$bterm getSigType] ne "SIGNAL"
+      || [$bterm getName] in [concat $clock_ports test_clk test_mode]} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+      set bare 0
+      break
+    }
+    if {![$master isBlock]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000) / double($dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000) / double($dbu)}]
+    insert_buffer -net [string map {[ \\[ ] \\]} [$net getName]] -buffer_cell $port_buffer \
+      -location [list $x $y] -buffer_name port_buffer -net_name port_buffer_net
+    puts "eco: buffer at port [$bterm getName]"
+  }
+}
 set hold_buffer [[ord::get_db] findMaster $eco_hold_buffer]
 set added 0
 set index 0
 set skipped {}
 foreach round {1 2 3} {
-  set ends {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -slack_max $eco_hold_margin] {
-    set pin [get_property $end endpoint]
-    set name [get_full_name $pin]
-    if {![dict exists $ends $name] && $name ni $skipped} {
-      dict set ends $name $pin
-    }
-  }
+  set ends [dict filter [hold_ends $eco_hold_margin] script {name pin} {expr {$name ni $skipped}}]
   if {![dict size $ends]} {
     break
   }
@@ -80,7 +129,7 @@ foreach round {1 2 3} {
     set iterm [$block findITerm $plain]
     if {$iterm ne "NULL"} {
       set net [$iterm getNet]
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [$iterm getAvgXY] found x y
     } else {
       set bterm [$block findBTerm $plain]
       set net [$bterm getNet]

@@ -18,22 +18,23 @@ set partition [$db findMaster $partition_master]
 set partition_width [expr {[$partition getWidth] / double($dbu)}]
 set partition_height [expr {[$partition getHeight] / double($dbu)}]
 set channel [expr {$partition_grid * ceil($partition_channel / $partition_grid)}]
-set height [expr {2 * $row_height * ceil(($partition_height + $top_strip_height) / (2 * $row_height))}]
-set width [expr {$partition_grid * round($die_aspect * $height / $partition_grid)}]
+set strip_height [expr {2 * $row_height * ceil(($partition_height + $top_strip_height) / (2 * $row_height))}]
+set width [expr {$partition_grid * round($die_aspect * $strip_height / $partition_grid)}]
+set height [expr {$strip_height + $port_band}]
 set margin [snap_down [expr {($width - 4 * $partition_width - 3 * $channel) / 2}] $partition_grid]
 if {$margin < 0} {
   puts "error: four partitions of $partition_width um do not fit a die of $width um"
   exit 1
 }
-set strip_bottom $partition_height
-puts [format "die %.3f x %.3f um, partitions %.3f x %.3f um, channels %.3f um, edge margin %.3f um, strip from %.2f um" \
-  $width $height $partition_width $partition_height $channel $margin $strip_bottom]
+set strip_bottom [expr {$port_band + $partition_height}]
+puts [format "die %.3f x %.3f um, partitions %.3f x %.3f um, channels %.3f um, edge margin %.3f um, port band %.2f um, strip from %.2f um" \
+  $width $height $partition_width $partition_height $channel $margin $port_band $strip_bottom]
 puts [format "top cell area %.1f um2, partitions and macros %.1f um2" [cell_area $block] [macro_area $block]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Partitions west to east along the south edge
+# Partitions west to east along the port band
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $partition_master} {
@@ -45,7 +46,7 @@ foreach entry [lsort -integer -index 0 $partitions] {
   lassign $entry index inst
   set x [expr {$margin + $index * ($partition_width + $channel)}]
   $inst setOrient R0
-  $inst setLocation [expr {round($x * $dbu)}] 0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($port_band * $dbu)}]
   $inst setPlacementStatus FIRM
 }
 
@@ -125,13 +126,20 @@ for {set x $fabric_stripe_offset} {$x < $width} {set x [expr {$x + $fabric_strip
 }
 puts "fabric: $stripes stripes on $fabric_layer"
 
+# Port band above M5
+# The buffers' wires reach the partitions' pins on M5 from below, so the band gets no supply straps
+# above M5, and with them none of the M5 stubs that would stand in the pins' tracks.
+create_obstruction -region [list 0 0 $width $port_band] -layer M6
+
 # Pins
 source $flow_dir/lichen/pins.tcl
 
-# Rows in the strip only
-# The channels between partitions carry wires, and their cells would need power there.
+# Rows in the strip and the port band's buffer rows only
+# The channels between partitions carry wires, and their cells would need power there. The upper
+# part of the band is left to the wires from the buffers to the partitions' pins.
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] < round($strip_bottom * $dbu)} {
+  set y [[$row getBBox] yMin]
+  if {$y >= round($port_rows * $row_height * $dbu) && $y < round($strip_bottom * $dbu)} {
     odb::dbRow_destroy $row
   }
 }
@@ -216,5 +224,43 @@ foreach group $sides {
 # Taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Port band rows under the partitions
+# The macro halo cuts the band's rows wherever a partition stands above them, so the gaps are
+# filled with rows again and given taps at the same spacing.
+set tap_master [$db findMaster $tap_cell]
+set site_width_dbu [expr {round($site_width * $dbu)}]
+set band_rows 0
+for {set y 0} {$y < round($port_rows * $row_height * $dbu)} {incr y [expr {round($row_height * $dbu)}]} {
+  set pieces {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y} {
+      lappend pieces [list [$box xMin] [$box xMax] $row]
+    }
+  }
+  set pieces [lsort -integer -index 0 $pieces]
+  set template [lindex $pieces 0 2]
+  set from 0
+  set east [expr {round($width * $dbu)}]
+  foreach piece [concat $pieces [list [list $east $east {}]]] {
+    lassign $piece left right
+    set sites [expr {($left - $from) / $site_width_dbu}]
+    if {$sites > 0} {
+      set name port_band_row_$band_rows
+      odb::dbRow_create $block $name [$template getSite] $from $y [$template getOrient] HORIZONTAL $sites $site_width_dbu
+      set offset [expr {($y / round($row_height * $dbu)) % 2 ? $tap_distance / 2 : 0}]
+      for {set x [expr {$from / double($dbu) + $offset + 1.0}]} {$x < $left / double($dbu) - 1.0} {set x [expr {$x + $tap_distance}]} {
+        set tap [odb::dbInst_create $block $tap_master ${name}_tap_[expr {round($x)}]]
+        $tap setOrient [$template getOrient]
+        $tap setLocation [expr {round([snap $x $site_width] * $dbu)}] $y
+        $tap setPlacementStatus FIRM
+      }
+      incr band_rows
+    }
+    set from $right
+  }
+}
+puts "port band: $band_rows rows under the partitions"
 
 save_stage 1_floorplan

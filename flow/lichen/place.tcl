@@ -14,7 +14,18 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Global placement
 # The first pass keeps each store's logic on its side and runs without timing, whose buffers would
 # belong to no side. The sides are then dropped, so that buffers from timing, repair and the clock
-# tree can go anywhere, and a second pass goes on from these places with timing.
+# tree can go anywhere, and a second pass goes on from these places with timing. The port band is
+# blocked meanwhile, since only the port buffers belong there. Its M6 obstruction has kept the
+# supply straps out of it and goes now, so that the router may use M6 there.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne $fabric_layer && [$box yMax] <= round($port_band * $dbu)} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+set band_blockage [odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] [expr {round($port_band * $dbu)}]]
 global_placement -density $placement_density -routability_driven
 
 foreach group [$block getGroups] {
@@ -29,13 +40,84 @@ if {$timed} {
   lappend placer_options -timing_driven
 }
 global_placement {*}$placer_options
+odb::dbBlockage_destroy $band_blockage
+
+# Port buffers
+# Each south port that meets only a partition pin gets a buffer of its own in the band, straight
+# between the port and the pin. Repair would take such a buffer out again or pad its nets for hold,
+# so the buffers and their nets are kept as they are.
+set port_buffer_insts {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  if {$net eq "NULL" || [$net isSpecial] || [$box yMin] > [$die yMin]} {
+    continue
+  }
+  set blocks_only 1
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set blocks_only 0
+    }
+  }
+  if {!$blocks_only || [$net getITermCount] == 0} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[string match rx_clk* $name]} {
+    set cell $receive_clock_port_buffer
+  } elseif {[string match tx_clk* $name]} {
+    set cell $transmit_clock_port_buffer
+  } elseif {[$bterm getIoType] eq "INPUT"} {
+    set cell $port_input_buffer
+  } else {
+    set cell $port_buffer
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -net [string map {[ \\[ ] \\]} [$net getName]] -buffer_cell $cell \
+    -location [list $x [expr {$row_height / 2}]] -buffer_name port_buffer -net_name port_buffer_net]
+  set inst [$block findInst [get_full_name $buffer]]
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  lappend port_buffer_insts $inst
+}
+puts "ports: [llength $port_buffer_insts] buffers in the port band"
+detailed_placement
+foreach inst $port_buffer_insts {
+  $inst setPlacementStatus LOCKED
+}
+
+# The rest of the band is filled now. Left open, it took repair buffers of nets that pass over the
+# partitions, legalized there some 70 um from their nets and with up to 0.5 ns of slew.
+filler_placement $filler_cells
+set band_top [expr {round($port_rows * $row_height * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [$inst getName]]} {
+    if {[lindex [$inst getLocation] 1] < $band_top} {
+      $inst setPlacementStatus FIRM
+    } else {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
 
 # Scan chains
 source $flow_dir/scan_stitch.tcl
 
 # Scan enable tree
-# The port drives every scan flop, and repair builds a tree only behind a cell.
-insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_buffer -net_name scan_en_buffered
+# The port drives every scan flop, and repair builds a tree only behind a cell. Its buffer stands at
+# the west end of the strip, above the port.
+set strip_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax] / double($dbu))}]
+  }
+}
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_buffer -net_name scan_en_buffered \
+  -location [list [expr {2 * $row_height}] [expr {$strip_bottom + $row_height}]]
 
 # Electrical repair and legal placement
 estimate_parasitics -placement

@@ -47,8 +47,12 @@ global_route -congestion_report_file $results_dir/5_route_congestion.rpt
 # Hold is left to the tree stage and to the repair on extracted wires after routing. Global routes
 # put the registers' clock about 90 ps later than the extracted wires do (mean 407 against 319 ps at
 # the slow corner), and hold repair on them padded some 3,000 paths against skews that never came.
+# The scan enable and the other test ports are constant in functional mode, and repair leaves their
+# nets alone unless told.
+# The scan enable's leaf nets came out of routing 4% over the slew limit where global routes had
+# them just under it, so the repair keeps a margin.
 estimate_parasitics -global_routing
-repair_design
+repair_design -case_ports -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

@@ -12,6 +12,10 @@ set descriptor_pattern {*descriptor*}
 set pair_channel 7.0
 set strip_end_reserve 30.0
 set memory_north_band 8.1
+# band under the partitions: two rows for the buffers of the ports that meet their south pins, and
+# two rows' height of room for their wires up to the pins
+set port_band 1.08
+set port_rows 2
 
 # store sides: gates join the side of all their neighbours on nets of this fanout or less
 set side_passes 4
@@ -33,6 +37,14 @@ set bump_size 16.0
 set bump_pitch 40.0
 
 # placement
+# port buffers in the band: transmit data, receive data with valid and resets, and each clock
+# The receive side's buffers are hold buffers. In mode shift the partitions' own trees leave a narrow
+# hold window at the fast corner between what they capture from the ports and what they launch to
+# them, and the slower inputs widen it at the cost of receive setup, which has room.
+set port_buffer BUFx2_ASAP7_75t_R
+set port_input_buffer HB3xp67_ASAP7_75t_R
+set receive_clock_port_buffer BUFx4_ASAP7_75t_R
+set transmit_clock_port_buffer BUFx12f_ASAP7_75t_SL
 set min_routing_layer M2
 set max_routing_layer M7
 set placement_density 0.6
@@ -52,11 +64,17 @@ set partition_clock_inverter INVx13_ASAP7_75t_SL
 set clock_ports {core_clk cfg_clk}
 set straight_clock_ports {rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 tx_clk_0 tx_clk_1 tx_clk_2 tx_clk_3}
 set memory_clock_pins {wclk rclk}
+# mean test_clk latency at the slow corner from a partition's pin to its registers, read off its
+# routed layout in mode shift
+set partition_test_latency 282
+set test_delay_buffer BUFx2_ASAP7_75t_R
+set test_delay_step 15
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set port_clock_buffer BUFx12f_ASAP7_75t_SL
 set branch_size 64
 set setup_margin 5
 set hold_margin 5
+set shift_setup_reserve 40
 
 # routing
 set clock_min_layer M4
