@@ -23,9 +23,12 @@ TOP_REPORT ?= $(BUILD)/signoff/lichen/report.json
 # the first partition copy when the same SPEF was read with -path for each of the four.
 TIMER ?= sta
 TIMER_THREADS ?= 2
-TIMING = CORNER=$(1) MODE=$(2) SDC=sdc/lichen_$(2).sdc TOP_NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(PARTITION_NETLIST) \
+# The routed checks read the hand-off constraints, whose port budgets count from the register that
+# the top's own timing chose; the committed SDC would choose it among the partitions' registers too.
+TIMING_SDC_DIR ?= sdc
+TIMING = CORNER=$(1) MODE=$(2) SDC=$(TIMING_SDC_DIR)/lichen_$(2).sdc TOP_NETLIST=$(TOP_NETLIST) PARTITION_NETLIST=$(PARTITION_NETLIST) \
   TOP_SPEF=$(TOP_SPEF_$(1)) PARTITION_SPEF=$(PARTITION_SPEF_$(1))
-TIMING_INPUTS = scripts/timing_setup.tcl sdc/lichen_func.sdc sdc/lichen_shift.sdc
+TIMING_INPUTS = scripts/timing_setup.tcl $(TIMING_SDC_DIR)/lichen_func.sdc $(TIMING_SDC_DIR)/lichen_shift.sdc
 
 .PHONY: checks checks-bad flat-timing clock-report lane-report vt-share ir-sum xcheck scan-shift
 
