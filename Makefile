@@ -78,6 +78,8 @@ model:
 # reads the partition's report; then the project's own checks run on the routed netlists with
 # sign-off's own extraction. Each whole run writes its figures to runs/signoff.csv.
 SIGNOFF_RECORD ?= --record
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK = $(HANDOFF)_work
 ROUTED_CHECKS = TOP_NETLIST=$(PD_DIR)/lichen/final.v PARTITION_NETLIST=$(PD_DIR)/chan/final.v \
   TOP_SPEF_ss=$(BUILD)/signoff/lichen/parasitics/SS.spef TOP_SPEF_ff=$(BUILD)/signoff/lichen/parasitics/FF.spef \
   PARTITION_SPEF_ss=$(BUILD)/signoff/chan/parasitics/SS.spef PARTITION_SPEF_ff=$(BUILD)/signoff/chan/parasitics/FF.spef
@@ -86,8 +88,8 @@ ROUTED_CHECKS = TOP_NETLIST=$(PD_DIR)/lichen/final.v PARTITION_NETLIST=$(PD_DIR)
 signoff:
 	status=0; $(MAKE) signoff-lichen || status=1; $(MAKE) -k routed-checks || status=1; exit $$status
 
-routed-checks:
-	$(MAKE) -k checks $(ROUTED_CHECKS)
+routed-checks: $(HANDOFF_WORK)/lichen_func.sdc $(HANDOFF_WORK)/lichen_shift.sdc
+	$(MAKE) -k checks $(ROUTED_CHECKS) TIMING_SDC_DIR=$(HANDOFF_WORK)
 
 signoff-chan: gds-chan
 	signoff run signoff/chan.toml -j $(THREADS) $(SIGNOFF_RECORD)
@@ -99,8 +101,6 @@ signoff-lichen: signoff-chan gds-lichen
 # GDS, abstract, timing views and netlist come from the layout flow, parasitics from sign-off's own
 # extraction of the same layout, and the pin orders are the committed ones. Every input is named by
 # file, so that a missing one stops the target, and sign-off itself never runs from here.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_WORK = $(HANDOFF)_work
 HANDOFF_LEVELS := chan lichen
 layout_dir_chan = $(CHAN_DIR)
 layout_dir_lichen = $(LICHEN_DIR)
