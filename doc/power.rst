@@ -4,12 +4,15 @@ Power grid
 The static drop limit of 3% per rail is shared between the levels: 0.5% inside a partition, from
 its M6 supply pins, and 2.5% at the top, from the bumps to the partition pins and the top's own
 cells. At the typical corner (0.70 V) that is 3.5 mV in a partition and 17.5 mV at the top. The
-sheet resistances are those that sign-off uses for ASAP7 (M1 1.27, M2 0.83, M5 0.46, M6 0.38,
-M8 and M9 0.40 ohm a square; V2 and V3 17.2, V4 and V5 11.8 ohm a cut).
+sheet resistances are those that sign-off uses for ASAP7 (M1 1.27, M2 0.83, M4 0.49, M5 0.46,
+M6 0.38, M7 to M9 0.40 ohm a square; V2 and V3 17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3 ohm a
+cut).
 
-Until the workload gives sign-off's power figure, we count 20 mW for a partition (about 2 W/mm2
-over its 124 by 86 um core), 15 mW for the top's own logic and 3.5 mW for each of the 18 SRAMs.
-The grid is sized so that it still meets its share with some room when these grow.
+The partition grid was sized on an estimate of 20 mW a partition. The workload now gives the
+figures that the top's grid is sized on (run 12): 259.4 mW in all, of which 17.55 mW in each
+partition, 9.05 mW in each of the 18 memories (5.55 mW from their Liberty plus the 3.5 mW that
+every SRAM counts) and 26.4 mW in the top's own cells. The memories are 63% of the top's load and
+sit in one row, about 32 W/mm2 over their footprints.
 
 Partition
 ---------
@@ -58,57 +61,145 @@ that the M5 crossings need and for the top's M9 vias to land on.
 Top
 ---
 
-The bumps are 16 um pads on a 40 um grid. Their rows alternate between VDD and VSS, with a VDD row
-20 um above and a VSS row 20 um below the centre of the macro row, so the SRAMs, which draw about
-7.9 W/mm2 locally, sit between a pair of rows of opposite nets. The columns are centred on the die.
-Each pad feeds every M9 strap of its net that lies under it, and these points are the sources of
-the drop analysis (``power_sources.toml`` from the final stage). M9 runs north and south, M8 east
-and west, and the partitions' M6 pins meet M9 through stacked vias.
+Bumps
+~~~~~
 
-The drop was worked out on a sheet model of M8 and M9 at 1 um resolution, with the loads spread
-over the partitions, the SRAM footprints and the strip. The via stacks down to M6 and M5 add about
-2 mV to the figures below.
+The bumps are 16 um pads on a 40 um grid. Their rows alternate between VDD and VSS, with a VDD row
+20 um above and a VSS row 20 um below the centre of the memory row, and the columns are centred on
+the die. The script finds the memory row by query, so the rows follow it. On the routed die
+(130.68 um high, memory row from 88.56 to 122.16 um) they lie at:
 
 .. list-table::
    :header-rows: 1
 
-   * - M8 straps per net
-     - M9 straps per net
-     - Load
+   * - Net
+     - Row centre y (um)
+     - Feeds
+   * - VDD
+     - 125.36
+     - the strip and the memory row from the north; the pad runs 2.7 um past the north edge, so its
+       feed points lie at the centre of the part over the die (124.02 um)
+   * - VSS
+     - 85.36
+     - the strip and the memory row from the south
+   * - VDD
+     - 45.36
+     - the partitions
+   * - VSS
+     - 5.36
+     - the partitions; the feed points lie at 6.68 um for the same reason
+
+Each pad feeds every M9 strap of its net that lies under it, at the pad's centre row, and these
+points are the sources of sign-off's drop analysis (``signoff/lichen_power.toml``, written by
+``make power-sources`` from the final stage). Until run 15 the M9 straps stopped at the last M8
+strap, 1.7 um below the north row's feed row, so that row had no feed points and the memory row drew
+all of its VDD from the row at 45.36 um, 60 um away along M9. That, not the via arrays, was the
+16.3% of run 12.
+
+Straps
+~~~~~~
+
+M8 and M9 carry power only. Both are drawn at their widest straps (2 um) with the 1 um gap that
+wide metal needs, alternating VDD and VSS every 3 um, so each net has a third of each layer. M9
+runs north and south over the whole die, M8 east and west over the strip. Below M8 the strip has
+the M1 and M2 rails, M5 straps (0.216 um, a pair every 5.4 um), M6 pairs (0.288 um) in every other
+gap between the M8 straps, and thin M3 straps (0.018 um, one per net every 2.7 um) that tie each
+rail to the next rail of its net.
+
+Two details of the strip come from the pins on its north edge. The grid tool drops every stack that
+would touch an M5 pin, so most of the top row's VDD rail has no stack, and an M5 strap ends on its
+last stack. The M3 straps feed that rail from the rail below, as they do in the partition, and the
+M8 straps are counted down from a VDD strap that ends 0.25 um under the north edge, which keeps the
+rows along that edge within 2 um of M8. In an earlier layout of run 15, with the last M8 strap 6 um
+lower and no M3 straps, the top row read 39 mV of drop on VDD while the row under it read 6 mV.
+
+Each stack from M5 to M8 has seven rows of cuts at a 78 nm pitch, so its M6 and M7 landings stay
+under the 0.64 um that those layers allow across a wire, and the V6 cuts keep their 45 nm of
+space. The stacks from the partitions' M6 pins to M9 have two columns at a 0.34 um pitch for the
+same reasons. M8 meets M9 through cuts at a 114 nm pitch.
+
+The chip's M7 bus stripes (8 um in every 24 um) take no stack, so M8 reaches the cells and macros
+under a stripe only from its sides. Nine of the 18 memories stand partly under a stripe, with 1.2 to
+5.4 um of their width outside it. Each memory therefore has a grid of its own, with M5 straps of
+0.312 um every 1.152 um per net over its M4 supply stripes (three columns of cuts in each stack),
+placed so that a strap of each net falls in the widest part of the macro outside the stripes, and M6
+straps of 0.6 um, one in the middle of each gap between M8 straps, that carry the current across the
+stripe. pdngen drops a stack whose M8 strap has an M6 strap of the memory's grid under it, which is
+why these M6 straps stay in the gaps. The reorder store's bank 4 is the worst placed: only 1.2 um of
+its 8.36 um lie outside a stripe.
+
+The cells in the pin channel between two facing memories are fed only along M5, from up to 17 um
+away above and below the memory row when the channel lies under a stripe (the reorder store's banks
+0 and 1). The memories' grids and halos leave about 5 um of each channel, which the 5.4 um pitch of
+the M5 pairs can miss, so every channel that holds no pair of the pitch gets a pair of its own at
+its centre, and the strip's M5 straps are 0.216 um wide, twice the narrowest. In an earlier layout
+of run 15 without the channel pairs, two channels had no M5 at all and read 57 mV on VDD and 83 mV
+on VSS.
+
+Sheet model
+~~~~~~~~~~~
+
+The drop in M8 and M9 was worked out on a sheet model at 1 um resolution: each net's straps as a
+sheet that conducts east and west at the M8 share and north and south at the M9 share, the loads
+of run 12 spread over the partitions, the memory footprints and the rest of the strip, and the fed
+bumps as points on the feed rows. It leaves out the stacks and the memories' own stripes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Fed VDD rows
      - VDD
      - VSS
-   * - 1.6 um every 10.8 um
-     - two of 1.6 um every 24 um
-     - estimate
-     - 8.3 mV (1.19%)
-     - 10.3 mV (1.48%)
-   * - 1.6 um every 10.8 um
-     - one of 1.6 um every 24 um
-     - estimate
-     - 14.8 mV (2.11%)
-     - 18.7 mV (2.66%)
-   * - 3.2 um every 10.8 um
-     - two of 3.2 um every 24 um
-     - estimate
-     - 4.2 mV (0.59%)
-     - 5.2 mV (0.74%)
-   * - 1.6 um every 10.8 um
-     - two of 1.6 um every 24 um
-     - twice the estimate
-     - 15.5 mV (2.21%)
-     - 12.2 mV (1.74%)
+   * - M8 1.6 um every 10.8 um, M9 two of 1.6 um every 24 um (run 12)
+     - 45.36 um only
+     - 112.5 mV (16.1%)
+     - 40.3 mV (5.8%)
+   * - the same
+     - 45.36 and 125.36 um
+     - 26.8 mV (3.8%)
+     - 40.3 mV (5.8%)
+   * - M8 and M9 2 um every 6 um
+     - 45.36 and 125.36 um
+     - 11.3 mV (1.6%)
+     - 16.4 mV (2.3%)
 
-We use the first row: 1.8% with the vias against the limit of 2.5%. One M9 strap per net would
-fail on VSS, and doubling the widths costs M9 and M8 tracks that the top does not need at the
-estimated load. The M9 straps stand in pairs in each 16 um gap between the chip's M7 bus stripes,
-so the stacked vias into the partitions never land in a stripe, and every pad covers at least one
-strap of each net.
+The first row matches sign-off's reading of run 12 (16.3% and 5.8%), so the model holds for the
+straps. Feeding the north row alone does not close the top: the memory row then lies 20 um from one
+row of each net, and with two M9 straps per net every 24 um the straps between the row and the
+memories drop 27 mV on VDD and 40 mV on VSS. VSS is the harder rail, because its row under the
+memories feeds the 45 um of strip above it from one side, while the VDD row over them is helped from
+the partitions' row below.
 
-These figures rest on a power estimate and a sheet model. Sign-off's IR check on the routed levels,
-fed at the bump points, is the measurement, and the sum of the two levels must stay under 3%.
+Sign-off
+~~~~~~~~
 
-Sign-off's first reading of the routed top disagrees with this model by far: 16.3% of drop on VDD
-and 5.8% on VSS at 259 mW, worst at the retransmit memories. The model counts the bumps and the M8
-and M9 straps, but not the via arrays down to M4 and the memories' own supply pins, so the path
-from the straps to the memory row is the first thing to read in the drop map. This is open.
+Sign-off's IR check on the routed top of run 15, fed at the 78 points a net that
+``signoff/lichen_power.toml`` lists, reads:
 
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Run 12
+     - Run 15
+     - Worst point in run 15
+   * - VDD
+     - 16.3% (114 mV)
+     - 2.23% (15.6 mV)
+     - the reorder store's bank 4 (421.0, 105.5 um)
+   * - VSS
+     - 5.8% (40.7 mV)
+     - 2.01% (14.1 mV)
+     - the same memory (421.0, 105.1 um)
+
+With the partition's 0.313% the two levels add up to 2.55%, against 3%. Run 15 read 190.2 mW,
+because sign-off counted the partitions only by their Liberty power in that run, not by the 17.55 mW
+of the partition's own report as in run 12. The memories, which set the worst point, are counted in
+full. The worst points lie 20 um from the north VDD row and the south VSS row, while the partitions
+draw from the rows at 45.36 and 5.36 um, so the partitions' 70 mW should move them little, but the
+figure must be read again with the partitions counted.
+
+The bank 4 figure has little margin left (1.9 mV). Moving the memory pairs so that each pair's pin
+channel lies under a bus stripe, with both macros beside it, would feed every memory from both
+sides.

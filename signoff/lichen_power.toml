@@ -1,5 +1,5 @@
 # Bump feed points of the top for sign-off, written by make power-sources from the layout flow's
 # finish stage (flow/lichen/bumps.tcl).
 [power]
-sources.VDD = [["M9", 29.000, 45.360], ["M9", 21.000, 45.360], ["M9", 53.000, 45.360], ["M9", 69.000, 45.360], ["M9", 101.000, 45.360], ["M9", 93.000, 45.360], ["M9", 149.000, 45.360], ["M9", 141.000, 45.360], ["M9", 173.000, 45.360], ["M9", 189.000, 45.360], ["M9", 221.000, 45.360], ["M9", 213.000, 45.360], ["M9", 269.000, 45.360], ["M9", 293.000, 45.360], ["M9", 309.000, 45.360], ["M9", 341.000, 45.360], ["M9", 333.000, 45.360], ["M9", 381.000, 45.360], ["M9", 413.000, 45.360], ["M9", 429.000, 45.360], ["M9", 461.000, 45.360], ["M9", 453.000, 45.360], ["M9", 509.000, 45.360], ["M9", 501.000, 45.360]]
-sources.VSS = [["M9", 25.000, 6.680], ["M9", 17.000, 6.680], ["M9", 65.000, 6.680], ["M9", 97.000, 6.680], ["M9", 145.000, 6.680], ["M9", 137.000, 6.680], ["M9", 185.000, 6.680], ["M9", 217.000, 6.680], ["M9", 265.000, 6.680], ["M9", 257.000, 6.680], ["M9", 305.000, 6.680], ["M9", 337.000, 6.680], ["M9", 385.000, 6.680], ["M9", 377.000, 6.680], ["M9", 425.000, 6.680], ["M9", 457.000, 6.680], ["M9", 505.000, 6.680], ["M9", 497.000, 6.680], ["M9", 25.000, 85.360], ["M9", 17.000, 85.360], ["M9", 65.000, 85.360], ["M9", 97.000, 85.360], ["M9", 145.000, 85.360], ["M9", 137.000, 85.360], ["M9", 185.000, 85.360], ["M9", 217.000, 85.360], ["M9", 265.000, 85.360], ["M9", 257.000, 85.360], ["M9", 305.000, 85.360], ["M9", 337.000, 85.360], ["M9", 385.000, 85.360], ["M9", 377.000, 85.360], ["M9", 425.000, 85.360], ["M9", 457.000, 85.360], ["M9", 505.000, 85.360], ["M9", 497.000, 85.360]]
+sources.VDD = [["M9", 28.500, 45.360], ["M9", 22.500, 45.360], ["M9", 16.500, 45.360], ["M9", 64.500, 45.360], ["M9", 58.500, 45.360], ["M9", 52.500, 45.360], ["M9", 106.500, 45.360], ["M9", 100.500, 45.360], ["M9", 94.500, 45.360], ["M9", 148.500, 45.360], ["M9", 142.500, 45.360], ["M9", 136.500, 45.360], ["M9", 184.500, 45.360], ["M9", 178.500, 45.360], ["M9", 172.500, 45.360], ["M9", 226.500, 45.360], ["M9", 220.500, 45.360], ["M9", 214.500, 45.360], ["M9", 268.500, 45.360], ["M9", 262.500, 45.360], ["M9", 256.500, 45.360], ["M9", 304.500, 45.360], ["M9", 298.500, 45.360], ["M9", 292.500, 45.360], ["M9", 346.500, 45.360], ["M9", 340.500, 45.360], ["M9", 334.500, 45.360], ["M9", 388.500, 45.360], ["M9", 382.500, 45.360], ["M9", 376.500, 45.360], ["M9", 424.500, 45.360], ["M9", 418.500, 45.360], ["M9", 412.500, 45.360], ["M9", 466.500, 45.360], ["M9", 460.500, 45.360], ["M9", 454.500, 45.360], ["M9", 508.500, 45.360], ["M9", 502.500, 45.360], ["M9", 496.500, 45.360], ["M9", 28.500, 124.560], ["M9", 22.500, 124.560], ["M9", 16.500, 124.560], ["M9", 64.500, 124.560], ["M9", 58.500, 124.560], ["M9", 52.500, 124.560], ["M9", 106.500, 124.560], ["M9", 100.500, 124.560], ["M9", 94.500, 124.560], ["M9", 148.500, 124.560], ["M9", 142.500, 124.560], ["M9", 136.500, 124.560], ["M9", 184.500, 124.560], ["M9", 178.500, 124.560], ["M9", 172.500, 124.560], ["M9", 226.500, 124.560], ["M9", 220.500, 124.560], ["M9", 214.500, 124.560], ["M9", 268.500, 124.560], ["M9", 262.500, 124.560], ["M9", 256.500, 124.560], ["M9", 304.500, 124.560], ["M9", 298.500, 124.560], ["M9", 292.500, 124.560], ["M9", 346.500, 124.560], ["M9", 340.500, 124.560], ["M9", 334.500, 124.560], ["M9", 388.500, 124.560], ["M9", 382.500, 124.560], ["M9", 376.500, 124.560], ["M9", 424.500, 124.560], ["M9", 418.500, 124.560], ["M9", 412.500, 124.560], ["M9", 466.500, 124.560], ["M9", 460.500, 124.560], ["M9", 454.500, 124.560], ["M9", 508.500, 124.560], ["M9", 502.500, 124.560], ["M9", 496.500, 124.560]]
+sources.VSS = [["M9", 25.500, 6.680], ["M9", 19.500, 6.680], ["M9", 13.500, 6.680], ["M9", 67.500, 6.680], ["M9", 61.500, 6.680], ["M9", 55.500, 6.680], ["M9", 109.500, 6.680], ["M9", 103.500, 6.680], ["M9", 97.500, 6.680], ["M9", 145.500, 6.680], ["M9", 139.500, 6.680], ["M9", 133.500, 6.680], ["M9", 187.500, 6.680], ["M9", 181.500, 6.680], ["M9", 175.500, 6.680], ["M9", 229.500, 6.680], ["M9", 223.500, 6.680], ["M9", 217.500, 6.680], ["M9", 265.500, 6.680], ["M9", 259.500, 6.680], ["M9", 253.500, 6.680], ["M9", 307.500, 6.680], ["M9", 301.500, 6.680], ["M9", 295.500, 6.680], ["M9", 349.500, 6.680], ["M9", 343.500, 6.680], ["M9", 337.500, 6.680], ["M9", 385.500, 6.680], ["M9", 379.500, 6.680], ["M9", 373.500, 6.680], ["M9", 427.500, 6.680], ["M9", 421.500, 6.680], ["M9", 415.500, 6.680], ["M9", 469.500, 6.680], ["M9", 463.500, 6.680], ["M9", 457.500, 6.680], ["M9", 505.500, 6.680], ["M9", 499.500, 6.680], ["M9", 493.500, 6.680], ["M9", 25.500, 85.360], ["M9", 19.500, 85.360], ["M9", 13.500, 85.360], ["M9", 67.500, 85.360], ["M9", 61.500, 85.360], ["M9", 55.500, 85.360], ["M9", 109.500, 85.360], ["M9", 103.500, 85.360], ["M9", 97.500, 85.360], ["M9", 145.500, 85.360], ["M9", 139.500, 85.360], ["M9", 133.500, 85.360], ["M9", 187.500, 85.360], ["M9", 181.500, 85.360], ["M9", 175.500, 85.360], ["M9", 229.500, 85.360], ["M9", 223.500, 85.360], ["M9", 217.500, 85.360], ["M9", 265.500, 85.360], ["M9", 259.500, 85.360], ["M9", 253.500, 85.360], ["M9", 307.500, 85.360], ["M9", 301.500, 85.360], ["M9", 295.500, 85.360], ["M9", 349.500, 85.360], ["M9", 343.500, 85.360], ["M9", 337.500, 85.360], ["M9", 385.500, 85.360], ["M9", 379.500, 85.360], ["M9", 373.500, 85.360], ["M9", 427.500, 85.360], ["M9", 421.500, 85.360], ["M9", 415.500, 85.360], ["M9", 469.500, 85.360], ["M9", 463.500, 85.360], ["M9", 457.500, 85.360], ["M9", 505.500, 85.360], ["M9", 499.500, 85.360], ["M9", 493.500, 85.360]]
