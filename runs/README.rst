@@ -149,3 +149,33 @@ Hold is the worse of SS and FF. Area is the standard-cell area without macros.
      - 
      - 
      - 
+   * - :doc:`14_scan_clock_gates`
+     - both
+     - eef423c
+     - scan shift simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`15_top_power_grid`
+     - lichen
+     - f108bb6
+     - sign-off, power and ir
+     - 
+     - 
+     - 
+     - 
+     - 0 (grid rules, own check)
+     - 
+   * - :doc:`16_top_ports_and_shift`
+     - lichen
+     - d2bda8d
+     - sign-off, slack
+     - +22 (func), +3,130 (shift)
+     - 0
+     - +0.3 (shift FF)
+     - 0
+     - 0 (router)
+     - 
