@@ -58,8 +58,8 @@ def read_lef(path, masters):
 
 def read_def(path):
     text = open(path).read()
-    design = {"components": {}, "pins": {}, "nets": defaultdict(list), "blockages": [], "rows": 0.0,
-              "special_layers": set()}
+    design = {"components": {}, "pins": {}, "directions": {}, "nets": defaultdict(list), "blockages": [],
+              "rows": 0.0, "special_layers": set()}
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     design["die"] = die
@@ -77,6 +77,8 @@ def read_def(path):
         if not name or re.search(r"\+ USE (POWER|GROUND)", block):
             continue
         layer = re.search(r"\+ LAYER (\S+)", block)
+        direction = re.search(r"\+ DIRECTION (\S+)", block)
+        design["directions"][name.group(1)] = direction.group(1) if direction else ""
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", block)
         if place:
             design["pins"][name.group(1)] = (layer.group(1) if layer else "", int(place.group(1)) / units,
@@ -172,11 +174,16 @@ def check_level(level, design, masters, settings, checker):
         checker.check(3.8 <= aspect <= 4.2, f"die aspect {aspect:.2f}, about 4:1")
 
     # keep-outs
+    # At the top the port band lies in the keep-out below the partitions, so the cells that the band
+    # may hold are left to its own rules there.
+    band = port_band(design, masters, settings, blocks, cells) if level == "lichen" else None
     halo = float(settings["macro_halo"])
     intruders = 0
     for block_name, block_value in blocks.items():
         x1, y1, x2, y2 = box(masters, block_value)
         for name, value in cells.items():
+            if band and name in band["allowed"] and block_value[0] == settings["partition_master"]:
+                continue
             cx1, cy1, cx2, cy2 = box(masters, value)
             if cx1 < x2 + halo - 0.001 and cx2 > x1 - halo + 0.001 and cy1 < y2 + halo - 0.001 and cy2 > y1 - halo + 0.001:
                 intruders += 1
@@ -219,12 +226,84 @@ def check_level(level, design, masters, settings, checker):
         ordered = all(lanes[lane][1] < lanes[lane + 1][0] for lane in range(3))
         checker.check(ordered, "lanes west to east, each lane's receive and transmit pins together")
     else:
-        check_top(design, masters, settings, checker, pins, blocks, centre, side)
+        check_top(design, masters, settings, checker, pins, blocks, centre, side, band)
 
     check_chains(design, masters, settings, checker, components)
 
 
-def check_top(design, masters, settings, checker, pins, blocks, centre, side):
+def port_band(design, masters, settings, blocks, cells):
+    die = design["die"]
+    partition = settings["partition_master"]
+    partitions = [value for value in blocks.values() if value[0] == partition]
+    top = min((value[1][1] for value in partitions), default=die[1])
+    rows_top = die[1] + int(settings["port_rows"]) * float(settings["row_height"])
+    kinds = {"rx_clk": settings["receive_clock_port_buffer"], "tx_clk": settings["transmit_clock_port_buffer"],
+             "INPUT": settings["port_input_buffer"], "OUTPUT": settings["port_buffer"]}
+
+    # A buffer is asked for at its pin's x and legalized into one of the two rows. Where the pins are
+    # densest (six in 2 um) three buffers share a row, so one can be pushed aside by a neighbour's
+    # width (0.324 um for HB3xp67). 0.5 um allows that and three sites.
+    tolerance = 0.5
+
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for connection in connections:
+            pin_net[connection] = net
+    joins = {}
+    for net, connections in design["nets"].items():
+        for component, port in connections:
+            if component != "PIN" or not re.match(r"^(phy_|rx_clk|tx_clk|rx_rst|tx_rst)", unescape(port)):
+                continue
+            direction = design["directions"].get(port, "")
+            inward = "A" if direction == "INPUT" else "Y"
+            outward = "Y" if direction == "INPUT" else "A"
+            join = {"buffer": None, "offset": 0.0, "fault": ""}
+            joins[port] = join
+            others = [connection for connection in connections if connection != ("PIN", port)]
+            position = design["pins"][port]
+            if not position or edge_of(position, die) != "south":
+                join["fault"] = "not on the south edge"
+                continue
+            if len(others) != 1 or others[0][1] != inward or not re.match(r"^port_buffer\d*$", others[0][0]) \
+                    or others[0][0] not in cells:
+                join["fault"] = f"meets {[unescape(name) for name, _ in others[:3]]}, not one port buffer"
+                continue
+            buffer = others[0][0]
+            master = cells[buffer][0]
+            kind = kinds["rx_clk" if port.startswith("rx_clk") else "tx_clk" if port.startswith("tx_clk") else direction]
+            inner = [connection for connection in design["nets"].get(pin_net.get((buffer, outward)), [])
+                     if connection != (buffer, outward)]
+            if len(inner) != 1 or inner[0][0] not in blocks or blocks[inner[0][0]][0] != partition:
+                join["fault"] = f"buffer {buffer} meets {[unescape(name) for name, _ in inner[:3]]}, not one partition pin"
+                continue
+            component, pin = inner[0]
+            rect = masters[partition]["pins"].get(unescape(pin), {}).get("rect")
+            x1, y1, x2, y2 = box(masters, cells[buffer])
+            join["buffer"] = buffer
+            join["offset"] = max(x1 - position[1], position[1] - x2, 0.0)
+            if not rect or abs(blocks[component][1][0] + (rect[0] + rect[2]) / 2 - position[1]) > 0.06:
+                join["fault"] = f"not below {unescape(component)}/{unescape(pin)}"
+            elif master != kind:
+                join["fault"] = f"buffer {buffer} is {master}, not {kind}"
+            elif join["offset"] > tolerance or y2 > rows_top + 0.001:
+                join["fault"] = f"buffer {buffer} at ({x1:.3f}, {y1:.3f}), {join['offset']:.3f} um aside"
+
+    # band contents
+    fillers = settings["filler_cells"] if isinstance(settings["filler_cells"], list) else [settings["filler_cells"]]
+    buffers = {join["buffer"] for join in joins.values() if join["buffer"] and not join["fault"]}
+    inside = [name for name, value in cells.items() if box(masters, value)[1] < top - 0.001]
+    allowed = set()
+    for name in inside:
+        master = cells[name][0]
+        permitted = name in buffers or master == settings["tap_cell"] or any(fnmatch.fnmatchcase(master, pattern) for pattern in fillers)
+        if permitted and box(masters, cells[name])[3] <= rows_top + 0.001:
+            allowed.add(name)
+    strays = sorted(set(inside) - allowed)
+    return {"top": top, "joins": joins, "tolerance": tolerance, "allowed": allowed, "strays": strays,
+            "count": len(inside)}
+
+
+def check_top(design, masters, settings, checker, pins, blocks, centre, side, band):
     die = design["die"]
     partitions = sorted((value[1][0], name, value) for name, value in blocks.items()
                         if value[0] == settings["partition_master"])
@@ -232,8 +311,12 @@ def check_top(design, masters, settings, checker, pins, blocks, centre, side):
     names = [unescape(name) for _, name, _ in partitions]
     indices = [int(re.search(r"(\d+)\D*$", name).group(1)) for name in names]
     checker.check(indices == sorted(indices), f"partitions west to east: {names}")
-    checker.check(all(value[1][2] == "N" and abs(value[1][1] - die[1]) < 0.001 for _, _, value in partitions),
-                  "partitions in R0 on the south edge")
+    port_band_limit = float(settings["port_band"])
+    rows_height = int(settings["port_rows"]) * float(settings["row_height"])
+    height = band["top"] - die[1]
+    checker.check(all(value[1][2] == "N" and abs(value[1][1] - band["top"]) < 0.001 for _, _, value in partitions)
+                  and rows_height - 0.001 <= height <= port_band_limit + 0.001,
+                  f"partitions in R0 on a port band {height:.3f} um high, {rows_height:.2f} to {port_band_limit} um")
     channels = [box(masters, partitions[i + 1][2])[0] - box(masters, partitions[i][2])[2] for i in range(len(partitions) - 1)]
     channel = float(settings["partition_channel"])
     checker.check(all(channel - 0.5 <= gap <= 12.0 for gap in channels),
@@ -287,24 +370,19 @@ def check_top(design, masters, settings, checker, pins, blocks, centre, side):
     side(r"^core_clk$", "north", lambda pin: abs(pin[1] - centre) <= 2, " at the centre")
     side(r"^(cfg_|test_|scan_)", "west")
 
-    # PHY ports straight below the partition pins
-    misplaced = 0
-    count = 0
-    for net, connections in design["nets"].items():
-        ports = [pin for component, pin in connections if component == "PIN"]
-        inner = [(component, pin) for component, pin in connections if component in blocks
-                 and blocks[component][0] == settings["partition_master"]]
-        for port in ports:
-            if not re.match(r"^(phy_|rx_clk|tx_clk|rx_rst|tx_rst)", unescape(port)):
-                continue
-            count += 1
-            component, pin = inner[0] if inner else (None, None)
-            rect = masters[settings["partition_master"]]["pins"].get(unescape(pin), {}).get("rect") if component else None
-            position = design["pins"][port]
-            if not rect or not position or abs(blocks[component][1][0] + (rect[0] + rect[2]) / 2 - position[1]) > 0.06 \
-                    or edge_of(position, die) != "south":
-                misplaced += 1
-    checker.check(count and misplaced == 0, f"{count} PHY ports on the south edge below their partition pins ({misplaced} not)")
+    # PHY ports through their buffers
+    count = len(band["joins"])
+    wrong = [port for port, join in band["joins"].items() if join["fault"]]
+    for port in wrong[:3]:
+        print(f"      {unescape(port)}: {band['joins'][port]['fault']}")
+    offsets = [join["offset"] for join in band["joins"].values() if not join["fault"]]
+    checker.check(count and not wrong,
+                  f"{count} PHY ports on the south edge below their partition pins, each through one port buffer "
+                  f"within {band['tolerance']} um of it (" + (f"worst {max(offsets):.3f} um, " if offsets else "")
+                  + f"{len(wrong)} not)")
+    strays = band["strays"]
+    checker.check(not strays, f"{band['count']} cells in the port band, all port buffers, taps or fillers in its "
+                  f"{settings['port_rows']} lower rows" + (f", not {[unescape(name) for name in strays[:3]]}" if strays else ""))
 
     # chip-level bus stripes
     stripes = sorted(blockage for blockage in design["blockages"] if blockage[0] == settings["fabric_layer"])

@@ -208,6 +208,16 @@ floorplan-check-chan: $(CHAN_DIR)/3_place.odb
 floorplan-check-lichen: $(LICHEN_DIR)/3_place.odb
 	python3 flow/check_floorplan.py lichen $(LICHEN_DIR)/3_place.def --partition-lef $(PARTITION_LEF)
 
-# The bad case must fail, so this target passes only when the check rejects it.
+# The bad cases must fail, so this target passes only when the check runs to its end and rejects
+# them. The port band case must fail on the band's own items, since it breaks other items too.
+FLOORPLAN_BAD = $(PD_DIR)/floorplan_bad
 floorplan-check-bad:
-	! python3 flow/check_floorplan.py lichen tests/cases/floorplan_bad_lichen.def --partition-lef tests/cases/floorplan_bad_chan.lef
+	mkdir -p $(FLOORPLAN_BAD)
+	! python3 flow/check_floorplan.py lichen tests/cases/floorplan_bad_lichen.def --partition-lef tests/cases/floorplan_bad_chan.lef \
+	  > $(FLOORPLAN_BAD)/lichen.log
+	grep -x 'lichen: [1-9][0-9]* failed' $(FLOORPLAN_BAD)/lichen.log
+	! python3 flow/check_floorplan.py lichen tests/cases/floorplan_bad_band.def --partition-lef tests/cases/floorplan_bad_chan.lef \
+	  > $(FLOORPLAN_BAD)/band.log
+	grep -x 'lichen: [1-9][0-9]* failed' $(FLOORPLAN_BAD)/band.log
+	grep '^FAIL  2 PHY ports .*, 1 not)' $(FLOORPLAN_BAD)/band.log
+	grep "^FAIL  .* cells in the port band.*'rebuffer1'" $(FLOORPLAN_BAD)/band.log
