@@ -40,6 +40,9 @@ if {$timed} {
   lappend placer_options -timing_driven
 }
 global_placement {*}$placer_options
+
+# Cells that global placement left over a partition go to the strip, not to the band under it.
+detailed_placement
 odb::dbBlockage_destroy $band_blockage
 
 # Port buffers
