@@ -25,21 +25,21 @@ margin of ``m`` on each side, the partition's height ``h`` and width ``w`` satis
    * - Quantity
      - Value
    * - partition cell area ``A`` (after scan insertion)
-     - 5,026 um2
+     - 4,966.5 um2
    * - strip height ``S``
      - 60.48 um
    * - channel between partitions ``c``
-     - 8.21 um
+     - 8.208 um
    * - edge margin ``m``
-     - 4.75 um
+     - 5.184 um at the west end, the rest of the width at the east end
    * - partition outline
-     - 122.256 by 70.2 um (8,582 um2) in the routed layout, 58% at the start
+     - 121.824 by 70.2 um (8,552 um2) in the routed layout, 58.1% at the start
    * - port band under the partitions
      - 1.08 um (two rows of buffers and two rows' height of wires)
    * - die
      - 522.72 by 131.76 um (68,874 um2), of which the strip and partitions take 130.68 um
    * - macro row
-     - 88.56 to 122.16 um, 17.82 um band above the partitions, 9.06 um band under the north edge
+     - 88.56 to 122.16 um, 17.28 um band above the partitions, 9.60 um band under the north edge
    * - macro pairs
      - 23.72 um wide (two macros and a 7 um channel), 28.71 um apart
    * - central channel

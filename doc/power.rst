@@ -67,7 +67,7 @@ Bumps
 The bumps are 16 um pads on a 40 um grid. Their rows alternate between VDD and VSS, with a VDD row
 20 um above and a VSS row 20 um below the centre of the memory row, and the columns are centred on
 the die. The script finds the memory row by query, so the rows follow it. On the routed die
-(130.68 um high, memory row from 88.56 to 122.16 um) they lie at:
+(131.76 um high, memory row from 88.56 to 122.16 um) they lie at:
 
 .. list-table::
    :header-rows: 1
@@ -77,8 +77,8 @@ the die. The script finds the memory row by query, so the rows follow it. On the
      - Feeds
    * - VDD
      - 125.36
-     - the strip and the memory row from the north; the pad runs 2.7 um past the north edge, so its
-       feed points lie at the centre of the part over the die (124.02 um)
+     - the strip and the memory row from the north; the pad runs 1.6 um past the north edge, so its
+       feed points lie at the centre of the part over the die (124.56 um)
    * - VSS
      - 85.36
      - the strip and the memory row from the south
