@@ -25,6 +25,7 @@ LICHEN_DIR = $(PD_DIR)/lichen
 CHAN_VIEWS ?= $(CHAN_DIR)/views
 LICHEN_VIEWS = $(LICHEN_DIR)/views
 PARTITION_LEF = $(CHAN_VIEWS)/chan.lef
+PARTITION_LIBS = $(foreach corner,slow typical fast,$(CHAN_VIEWS)/chan_$(corner).lib)
 CORNERS = slow typical fast
 
 # GDS merge with the platform's layer map; the register file has no layout of its own.
@@ -121,7 +122,7 @@ $(CHAN_DIR)/eco.gds: $(CHAN_DIR)/7_eco.odb flow/stream_gds.py
 	$(STREAM) -rd def_file=$(CHAN_DIR)/7_eco.def -rd out_file=$@ -rd "lef_files=$(CELL_LEFS)" -rd "gds_files=$(CELL_GDS)" > $(CHAN_DIR)/eco_gds.log 2>&1 || (tail -20 $(CHAN_DIR)/eco_gds.log; exit 1)
 
 # top, on the routed partition's abstract and timing views
-$(LICHEN_DIR)/1_floorplan.odb: $(LICHEN_NETLIST) $(PARTITION_LEF) $(PD_COMMON) flow/lichen/setup.tcl flow/lichen/floorplan.tcl flow/lichen/pins.tcl
+$(LICHEN_DIR)/1_floorplan.odb: $(LICHEN_NETLIST) $(PARTITION_LEF) $(PARTITION_LIBS) $(PD_COMMON) flow/lichen/setup.tcl flow/lichen/floorplan.tcl flow/lichen/pins.tcl
 	mkdir -p $(LICHEN_DIR)
 	RESULTS=$(LICHEN_DIR) NETLIST=$(LICHEN_NETLIST) PARTITION_LEF=$(PARTITION_LEF) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/floorplan.tcl > $(LICHEN_DIR)/1_floorplan.log 2>&1 || (tail -20 $(LICHEN_DIR)/1_floorplan.log; exit 1)
 
