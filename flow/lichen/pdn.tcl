@@ -55,11 +55,48 @@ foreach west [lrange $memory_spans 0 end-1] east [lrange $memory_spans 1 end] {
   }
 }
 
+# A second M5 pair in every channel between partitions
+# The port band draws its current down these channels from the strip, 70 um along M5, and one pair
+# of the pitch loses about 15 mV on the way. The second pair stands on the side of the channel
+# farther from the memories.
+set partition_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    set box [$inst getBBox]
+    lappend partition_spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+set partition_spans [lsort -real -index 0 $partition_spans]
+foreach west [lrange $partition_spans 0 end-1] east [lrange $partition_spans 1 end] {
+  set centre [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
+  set best_offset {}
+  set best_clearance -1.0
+  foreach side {-2.4 2.4} {
+    set clearance 1e9
+    foreach span $memory_spans {
+      set clearance [expr {min($clearance, max([lindex $span 0] - ($centre + $side + 0.252), ($centre + $side - 0.252) - [lindex $span 1]))}]
+    }
+    if {$clearance > $best_clearance} {
+      set best_clearance $clearance
+      set best_offset [expr {$centre + $side - 0.144}]
+    }
+  }
+  add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset $best_offset -number_of_straps 1
+}
+
 # Thin M3 straps between the rails
 # The north pins stand on M5, and the grid tool drops every stack that would touch one, so most of
 # the VDD rail of the top row has no stack of its own. Thin M3 straps tie every rail to the next
 # rail of its net, as in the partition.
 add_pdn_stripe -grid core -layer M3 -width 0.018 -spacing 0.378 -pitch 2.7 -offset 0.098
+
+# M4 pair in the port band
+# No strap above M5 may enter the band, so its rails are fed only from the M5 straps in the channels
+# and at the die's ends, 130 um apart. An M4 pair above the buffers' rows carries the band's current
+# to those straps, and the M3 straps tie it to the rails every 2.7 um. The port wires cross it on M5.
+set band_pair_offset [expr {$port_rows * $row_height + 0.096}]
+add_pdn_stripe -grid core -layer M4 -width 0.12 -spacing 0.12 -pitch 2.7 -offset $band_pair_offset \
+  -number_of_straps 1
 
 # M8 and M9 at their widest
 # Both layers carry power only. Straps of 2 um, the layers' widest, with the 1 um gap that wide
@@ -88,6 +125,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 6.0 -offs
 # space, so the stacks are cut to seven rows at a pitch of 78 nm.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M4}
+add_pdn_connect -grid core -layers {M4 M5}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
