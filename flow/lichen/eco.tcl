@@ -87,14 +87,11 @@ foreach bterm [$block getBTerms] {
       || [$bterm getName] in [concat $clock_ports test_clk test_mode]} {
     continue
   }
+  # A port is bare when any cell other than a buffer meets it, even beside a buffer.
   set bare 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
-      set bare 0
-      break
-    }
-    if {![$master isBlock]} {
+    if {![$master isBlock] && ![regexp {^(BUF|HB|INV)} [$master getName]]} {
       set bare 1
     }
   }
