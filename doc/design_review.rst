@@ -166,3 +166,74 @@ Work that changed the plan is listed here with the case that forced it.
      - The reader pops a whole row once all four lanes hold a block, and reads lanes 2-3 in the
        next cycle from the entry just released.
      - Elastic FIFO unit test at depths 3 to 6; testbench run ``lane_skew``.
+
+Review of the port band, the test clock and the top's grid
+----------------------------------------------------------
+
+Three later changes of the architecture were reviewed in the same way, by a reviewer who had no
+part in them and read only the requirements and the changed plan (:doc:`floorplan`,
+:doc:`power` and the clock and test sections of :doc:`specification`): the port band under the
+partitions, the ``test_clk`` distribution at the top in mode shift, and the top's grid with the
+bump rows that are fed. Delays that the plan does not give were taken as typical ASAP7 values, so
+the runs named below give the real figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The band's cells are fed only through their M1 and M2 rails from the M5 straps in the
+       channels and at the die's ends, about 130 um apart. One rail pair has 3.6 kohm over that
+       span, so 39 uA uses up the top's whole 17.5 mV, and 264 port buffers on scrambled 1 GHz
+       data draw several times that. A placement-level analysis of the top agreed: its worst
+       drop, 60.9 mV on VDD, was at a port buffer, against 36.7 mV in the strip.
+     - serious
+     - Open. A feed of the band's rails from a grid of its own is being tried (see the release
+       record); the band must not take the M5 tracks of the port wires.
+     - Sign-off's static drop on the routed top with the partitions counted (release run).
+   * - 17
+     - With the partitions' test clock pins delayed to even hold at FF, the longer cell delays at
+       SS could leave the partitions 120 to 170 ps behind the top, so that the path worst at FF
+       misses hold at SS by about 120 ps.
+     - serious (on assumed delays)
+     - The delay to each partition's pin is set from the mean arrival at SS, and a per-partition
+       step then evens hold at FF on the extracted wires; shift hold is repaired at both corners
+       on the top's own registers.
+     - Flat mode shift timing at SS and FF, and sign-off's mode shift hold at both corners.
+   * - 18
+     - The requirements have the partitions abut the south edge; the band puts them 1.08 um
+       above it.
+     - moderate
+     - The departure and its reason are written in :doc:`floorplan` (port band). The floorplan
+       check holds the partitions on the band's top and allows only port buffers, taps and fill
+       under them.
+     - ``make floorplan-check-lichen`` and its bad case ``floorplan_bad_band``.
+   * - 19
+     - ``tx_clk`` now passes a buffer before the partition pin, and the 350 ps insertion target
+       does not say where it is measured from.
+     - minor
+     - The insertion is measured from the top's port, which includes the buffer.
+     - The clock report at SS and FF.
+   * - 20
+     - The memories' own 0.6 um M6 straps take about 3.5 M6 tracks a micron over the memory
+       row, so a macro pair leaves about 1,290 east-west tracks for up to 1,057 nets (1.22 a net,
+       where the first strip overflowed at 1.13).
+     - minor
+     - None needed while global routing shows no overflow there.
+     - Global route of the top (no overflow in the release run).
+   * - 21
+     - Figures in the floorplan and power pages still gave the die of 130.68 um: the bands
+       around the memory row, the north feed row and the width sum.
+     - minor
+     - Corrected from the placed die (bands 17.28 and 9.60 um, north feed row 124.56 um).
+     - Floorplan check.
+
+Five further cases held: the ``rx_clk`` capture window with a buffer on the data and on the clock
+(setup has about 390 ps, and hold limits the insertion to about 119 ps at SS), the outline
+(68,874 um2 against 69,000) and the two buffer rows for 264 south pins a partition, the drop budget
+split, the fabric's M7 stripes, and ``core_clk`` insertion and ``test_clk`` port skew.

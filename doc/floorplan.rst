@@ -86,7 +86,8 @@ rows the band keeps two rows' height without rows, for three reasons:
   port's end, and the router left a short on M5 at every port.
 * Supply straps above M5 are kept out of the band by an obstruction during the power grid, so that
   no M5 stub of the grid stands in a pin's track. The band's rails are fed from the M5 straps in
-  the channels and at the die's ends. The obstruction is removed before placement.
+  the channels and at the die's ends, through an M4 pair in the band's upper half (Power grid,
+  Top). The obstruction is removed before placement.
 
 The band adds 1.08 um to the die's height, which stays inside the goal of 69,000 um2, and the
 strip's height is unchanged, so the memory row and the bumps above it stay where they were. The

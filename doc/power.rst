@@ -113,6 +113,23 @@ M8 straps are counted down from a VDD strap that ends 0.25 um under the north ed
 rows along that edge within 2 um of M8. In an earlier layout of run 15, with the last M8 strap 6 um
 lower and no M3 straps, the top row read 39 mV of drop on VDD while the row under it read 6 mV.
 
+The port band under the partitions takes no strap above M5, so its rails are fed only from the M5
+straps in the three channels and at the die's ends, 130 um apart, and the channels' straps carry
+the band's current 70 um down from the strip. With the rails alone and one pair in each channel, the
+middle of each partition's stretch read 60.9 mV of drop on VDD and 35.4 mV on VSS in an analysis of
+the placed top (activity 0.2, fed at the bumps), where the strip's worst point read 36.7 and
+30.1 mV. Two changes bring the band below the strip:
+
+* An M4 pair runs the whole width of the band above the buffers' rows (0.12 um wide, VSS centred
+  at 0.636 um and VDD at 0.876 um). It meets the channel straps through stacks, and the thin M3
+  straps tie it to the rails every 2.7 um per net. This alone gives 20.0 mV on VDD and 17.2 mV on
+  VSS, of which about 15 mV on VDD is already lost at the foot of the channels.
+* Each channel gets a second M5 pair, 2.4 um from its centre on the side away from the memories.
+  With both, the band reads 15.7 mV on VDD and 12.8 mV on VSS on the same placement.
+
+The port wires cross the M4 pair on M5, and where a wire must move sideways above the buffers it
+does so on M6, because the pair takes most of the M4 tracks there.
+
 Each stack from M5 to M8 has seven rows of cuts at a 78 nm pitch, so its M6 and M7 landings stay
 under the 0.64 um that those layers allow across a wire, and the V6 cuts keep their 45 nm of
 space. The stacks from the partitions' M6 pins to M9 have two columns at a 0.34 um pitch for the
