@@ -189,8 +189,9 @@ shifts stay under one leaf buffer and need no hold buffer. The copies of the clo
 netlist, and equivalence with the RTL is left to sign-off's equivalence check.
 
 The partitions' clock pins have a branch of their own: a BUFx24 beside the select, an INVx13
-halfway along each run of about 180 um, and an INVx13 above each pair of partitions. The extracted
-layout gives these latencies from the port:
+halfway along each run of about 180 um, and an INVx13 above each pair of partitions. The routed
+layout of the release run (run 17, the clock report on sign-off's extraction) gives these
+latencies from the port:
 
 .. list-table::
    :header-rows: 1
@@ -198,23 +199,23 @@ layout gives these latencies from the port:
    * - Sinks
      - Slow corner
      - Fast corner
-   * - top registers
-     - 277 to 351 ps (mean 322 ps)
-     - 185 to 249 ps (mean 224 ps)
-   * - register files
-     - 281 to 312 ps
-     - 194 to 223 ps
+   * - top registers and memories
+     - 271.2 to 325.8 ps (skew 54.7 ps)
+     - 177.2 to 226.3 ps (skew 49.1 ps)
    * - partition clock pins
-     - 151 to 154 ps
-     - 111 to 115 ps
-   * - partition registers (pin plus the partition's own tree, from its timing view)
-     - 308 to 348 ps
-     -
+     - 151.8 to 153.8 ps
+     - 112.1 to 113.7 ps
+   * - partition pin to latest partition register
+     - 217.9 ps
+     - 135.7 ps
+   * - partition registers, latest
+     - 371.8 ps (skew 24.5 ps in a partition)
+     - 249.4 ps
 
-So the registers of both levels lie within 74 ps of each other, inside the 100 ps allowed across the
-hierarchy. The latest top registers, 14 behind one copy of a skid register's clock gate, are 1 ps
-over the 350 ps limit. The partition pins are about 30 ps later than the planned 120 ps, because
-the branch is built of default-width wire over some 250 um.
+At the slow corner the registers of both levels lie within 100.6 ps of each other, 0.6 ps over
+the 100 ps allowed across the hierarchy, which the clock report lists as its one miss; at the fast
+corner they lie within 72.2 ps. The partition pins are about 30 ps later than the planned 120 ps,
+because the branch is built of default-width wire over some 250 um.
 
 Test clock
 ----------
