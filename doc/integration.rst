@@ -8,17 +8,64 @@ face the PHY with straight stubs. The ports, the registers and the link format a
 :doc:`interface`, and the floorplan and the power grid are derived in :doc:`floorplan` and
 :doc:`power`.
 
-Figures below come from the routed levels: the partition of run 11 (signed off), the top of run
-12 (not signed off, as the README says), and the project's own checks on both in run 13. Where these
-notes measured a figure themselves, they say so.
+Figures below come from the release run (run 17), which rebuilt both levels from a clean checkout
+of commit 637d6c7, ran sign-off on each and then the project's own checks on the routed netlists
+with sign-off's extraction. The partition passes its sign-off in that run, and the top does not
+(its IR drop, DRC, LVS and slack checks fail). Where these notes measured a figure themselves, they
+say so.
 
 Outline and pins
 ----------------
 
-The routed block is 522.72 by 130.68 um. The four partitions (122.256 by 70.2 um each) stand on the
-south edge at x = 4.32, 134.784, 265.248 and 395.712 um, and the top's strip with the 18 memories
-runs above them over the whole width. The table gives the edge of each group of pins, and the
-hand-off's pin order files give every pin's place.
+The routed block is 522.72 by 131.76 um (68,874 um2). The four partitions (121.824 by 70.2 um,
+8,552 um2 each) stand on a port band of 1.08 um along the south edge, and the top's strip with the
+18 memories runs above them over the whole width. The band holds one buffer for each PHY, clock and
+reset port of the south edge, in line with the partition pin that it feeds (:doc:`floorplan`, Port
+band), so every south port stands directly below its partition pin. The partitions are placed as
+follows, with 8.208 um channels between them:
+
+.. list-table:: Partitions and their south ports in the release run (run 17), um
+   :header-rows: 1
+
+   * - Instance
+     - Lower-left corner (x, y)
+     - Ports below it
+     - ``rx_rst_n_N``
+     - ``rx_clk_N``
+     - ``tx_clk_N``
+     - ``tx_rst_n_N``
+   * - ``u_chan_0``
+     - 5.184, 1.08
+     - 6.396 to 123.804
+     - 64.620
+     - 65.580
+     - 66.588
+     - 67.596
+   * - ``u_chan_1``
+     - 135.216, 1.08
+     - 136.428 to 253.836
+     - 194.652
+     - 195.612
+     - 196.620
+     - 197.628
+   * - ``u_chan_2``
+     - 265.248, 1.08
+     - 266.460 to 383.868
+     - 324.684
+     - 325.644
+     - 326.652
+     - 327.660
+   * - ``u_chan_3``
+     - 395.280, 1.08
+     - 396.492 to 513.900
+     - 454.716
+     - 455.676
+     - 456.684
+     - 457.692
+
+The next table gives the edge of each group of pins. Positions are measured along the edge from
+the south-west corner, as the routed layout of the release run places the pins. The hand-off's
+pin order files give every pin's place.
 
 .. list-table::
    :header-rows: 1
@@ -26,27 +73,29 @@ hand-off's pin order files give every pin's place.
    * - Edge
      - Layer
      - Pins
-     - Position along the edge (um from the south-west corner)
+     - Position along the edge (um)
    * - south
      - M5
-     - ``phy_rx_data_N``, ``phy_rx_valid_N``, ``phy_tx_data_N``, ``rx_clk_N``, ``tx_clk_N``,
-       ``rx_rst_n_N``, ``tx_rst_n_N``, each partition's group directly below it
-     - 5.5 to 514.8, with ``rx_clk_N`` at 64.956, 195.420, 325.884 and 456.348, and ``tx_clk_N``
-       1.008 um east of it
+     - 1,056 pins: ``phy_rx_data_N``, ``phy_rx_valid_N``, ``phy_tx_data_N``, ``rx_clk_N``,
+       ``tx_clk_N``, ``rx_rst_n_N``, ``tx_rst_n_N``, each partition's group directly below it
+     - 6.396 to 513.900, clocks and resets as in the table above
    * - north
      - M5
-     - ``sw_tx_*`` west of the centre, ``sw_rx_*`` east of it, ``core_clk`` and ``core_rst_n``
-       between them
-     - ``sw_tx_data`` 30.2 to 254.0, ``core_clk`` 261.852, ``sw_rx_data`` 268.7 to 492.5
+     - 1,054 pins: ``sw_tx_*`` west of the centre, ``sw_rx_*`` east of it, ``core_rst_n`` and
+       ``core_clk`` between them
+     - ``sw_tx_data`` 30.204 to 254.028, the other ``sw_tx_*`` to 260.124, ``core_rst_n``
+       260.844, ``core_clk`` 261.852, ``sw_rx_*`` from 262.572, ``sw_rx_data`` 268.716 to
+       492.492
    * - west
      - M4
-     - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, then the register port
-       (``cfg_*``)
-     - test pins 1.3 to 68.9, ``cfg_clk`` 70.572, ``cfg_rdata`` up to 129.3
+     - 208 pins: ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, then the
+       register port (``cfg_*``)
+     - ``test_clk`` 1.260, ``scan_in`` 2.988 to 36.204, ``scan_out`` 36.780 to 69.996,
+       ``cfg_clk`` 71.628, ``cfg_rdata`` 108.732 to 130.428
    * - east
-     - 
+     -
      - none
-     - 
+     -
 
 The chip keeps a third of the M7 tracks over the block for its fabric buses. They are reserved as
 routing obstructions in north-south stripes 8 um wide every 24 um, the first from x = 8 um, which
@@ -68,57 +117,115 @@ Routing and supply layers
      - M1 and M2 rails, M3 and M5 straps, M6 straps as its supply pins
    * - top ``lichen``
      - M2 to M7 (clocks M4 to M7), pins on M5 and M4, M7 outside the bus stripes only
-     - M1 and M2 rails, M5 and M6 straps, M8 straps of 1.6 um every 10.8 um, and M9 straps of
-       1.6 um, two pairs in each 16 um gap between the bus stripes, so M8 and M9 carry power only
+     - M1 and M2 rails, thin M3 straps, an M4 pair along the port band, M5 straps in pairs every
+       5.4 um with a second pair in each channel between partitions, M6 pairs, a grid of its own
+       over each memory, and M8 and M9 straps of 2 um that alternate VDD and VSS every 3 um (M8
+       east and west over the strip, M9 north and south over the whole die), so M8 and M9 carry
+       power only
 
-The partitions' M6 supply pins meet the top's M9 straps through stacked vias. The chip's own grid
-above M9 and its bumps are not part of the block.
+The partitions' M6 supply pins meet the top's M9 straps through stacked vias. The port band takes
+no strap above M5, so its rails are fed along the M4 pair from the M5 straps in the channels and
+at the die's ends. The chip's own grid above M9 and its bumps are not part of the block.
 
-Note that the top's abstract (``lichen.lef``) does not show this yet. It obstructs every layer from
-M1 to M9 over the whole block, the M7 bus stripes included, and gives VDD and VSS only as thin
-shapes at the east and west edges on M1, M2, M6 and M8, with no pin on the M9 straps. Until the
-abstract opens the stripes and shows the M9 straps as pins, the chip team takes both from the GDS.
+Note that the top's abstract (``lichen.lef``) does not show this yet. In the release run it
+obstructs every layer from M1 to M9 over the whole block, the M7 bus stripes included, and gives
+VDD and VSS only as thin shapes at the edges: on M1, M2, M4, M6 and M8 at the east and west
+edges, and on M9 as 40 nm slivers at the north and south ends of each strap. Until the abstract
+opens the stripes and shows the M9 straps as pins, the chip team takes both from the GDS.
 
 Bumps and power pins
 --------------------
 
 VDD and VSS enter through the chip's bumps onto the block's M9 straps. The block was designed for
-16 um bumps on a 40 um grid, in rows of alternating nets with a VDD row and a VSS row over the
-memory row, and columns centred on the die. Each bump feeds every M9 strap of its net that lies
-under its pad, at the pad's centre row, and these feed points are the sources of sign-off's drop
+16 um bumps on a 40 um grid, in rows of alternating nets with a VDD row 20 um above and a VSS row
+20 um below the centre of the memory row (105.36 um). The 13 columns are centred on the die, from
+x = 21.36 to 501.36 um. Each bump feeds every M9 strap of its net that lies under its pad, which
+gives three points a bump and 78 for each net. The points lie at the centre of the part of the pad
+over the die, so the north VDD row and the south VSS row, whose pads reach past the die's edges,
+are fed 0.8 and 1.32 um inside their centres. These feed points are the sources of sign-off's drop
 analysis of the top.
 
-The table is read from ``signoff/lichen_power.toml`` as committed at e6e3a73, which ``make
-power-sources`` writes from the routed top. Every ``make handoff`` lists the file's points again in
-the hand-off's manifest, so a change of the bump rows shows there first, and this table must then
-be refreshed from it. All points are on M9 (um).
+The table is read from ``signoff/lichen_power.toml`` as committed at 637d6c7, which the top's
+sign-off of the release run used, and which the finish stage of that run wrote again with the same
+points. ``make power-sources`` writes the file from the routed top, and every ``make handoff`` lists
+its points again in the hand-off's manifest, so a change of the bump rows shows there first, and
+this table must then be refreshed from it. All points are on M9 (um).
 
 .. list-table::
    :header-rows: 1
 
    * - Net
+     - Bump row y
      - Feed row y
      - Points
      - Feed points x
    * - VDD
-     - 45.36
-     - 24
-     - 21, 29, 53, 69, 93, 101, 141, 149, 173, 189, 213, 221, 269, 293, 309, 333, 341, 381, 413,
-       429, 453, 461, 501, 509
-   * - VSS
-     - 6.68
-     - 18
-     - 17, 25, 65, 97, 137, 145, 185, 217, 257, 265, 305, 337, 377, 385, 425, 457, 497, 505
+     - 125.36
+     - 124.56
+     - 39
+     - 16.5, 22.5, 28.5, 52.5, 58.5, 64.5, 94.5, 100.5, 106.5, 136.5, 142.5, 148.5, 172.5, 178.5,
+       184.5, 214.5, 220.5, 226.5, 256.5, 262.5, 268.5, 292.5, 298.5, 304.5, 334.5, 340.5, 346.5,
+       376.5, 382.5, 388.5, 412.5, 418.5, 424.5, 454.5, 460.5, 466.5, 496.5, 502.5, 508.5
    * - VSS
      - 85.36
-     - 18
-     - the same as at 6.68
+     - 85.36
+     - 39
+     - 13.5, 19.5, 25.5, 55.5, 61.5, 67.5, 97.5, 103.5, 109.5, 133.5, 139.5, 145.5, 175.5, 181.5,
+       187.5, 217.5, 223.5, 229.5, 253.5, 259.5, 265.5, 295.5, 301.5, 307.5, 337.5, 343.5, 349.5,
+       373.5, 379.5, 385.5, 415.5, 421.5, 427.5, 457.5, 463.5, 469.5, 493.5, 499.5, 505.5
+   * - VDD
+     - 45.36
+     - 45.36
+     - 39
+     - the same as at 124.56
+   * - VSS
+     - 5.36
+     - 6.68
+     - 39
+     - the same as at 85.36
 
-Note that the file holds one VDD row, 60 um below the centre of the memory row (105.36 um), and no
-point in a VDD row over the memories. The static drop of the top is at most 2.5% of the supply and
-0.5% inside a partition, 3% together. The partition meets its share (0.313% on VDD, run 11). The
-top does not: 16.3% on VDD and 5.8% on VSS at 259 mW in run 12, worst at the retransmit store's
-memories, so the bump rows and the top's grid are still open work.
+The static drop is at most 0.5% of the supply inside a partition, from its M6 supply pins, and
+2.5% at the top, from the bumps to the partition pins and the top's own cells, 3% together.
+Sign-off of the release run reads:
+
+.. list-table:: Static drop in the release run (run 17)
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Limit
+     - Drop
+     - Worst point (x, y in um, in the level's own outline)
+   * - partition
+     - VDD
+     - 0.5%
+     - 0.343% (2.40 mV)
+     - (35.3, 0.3)
+   * - partition
+     - VSS
+     - 0.5%
+     - 0.287% (2.01 mV)
+     - (25.5, 2.7)
+   * - top
+     - VDD
+     - 2.5%
+     - 5.594% (39.20 mV)
+     - (197.1, 0.3)
+   * - top
+     - VSS
+     - 2.5%
+     - 4.598% (32.20 mV)
+     - (197.1, 0.0)
+   * - both levels
+     - worse rail of each, added
+     - 3%
+     - 5.937%
+     -
+
+Each level is analysed at its power in the testbench's workload run at TT: 18.17 mW for the
+partition and 262.3 mW for the whole block at the top. The top misses its share on both rails, and
+the sum misses 3%. The worst point of both rails is the same port buffer in the band under
+partition 1 (``port_buffer15868``), so the band's feed is still open work.
 
 Clocks
 ------
@@ -143,66 +250,76 @@ Clocks
      - register port only
    * - ``test_clk``
      - tester, 100 MHz
-     - every domain in mode ``shift``
+     - every domain in mode ``shift``, through a placed distribution at the top to both of the
+       top's clock selects and to each partition's ``test_clk`` pin
 
 No phase relation between clocks is assumed anywhere in the block. The chip's tree for
 ``core_clk`` ends at the block's port and must be balanced against the latency inside the block.
-The table gives it from the port to the clock pins, with clocks propagated on the routed netlists
-of both levels and sign-off's extraction. These figures were measured for these notes on the
-layouts of runs 11 and 12 in OpenSTA, one corner a session, with the set-up of run 13.
 
-.. list-table:: ``core_clk`` latency from the port (ps)
+The table gives it from the port, as the project's clock report of the release run reads it in mode
+``func``, with clocks propagated on the routed netlists of both levels and sign-off's extraction.
+
+.. list-table:: ``core_clk`` latency from the port in the release run (run 17), ps
    :header-rows: 1
 
    * - Clock pins
-     - SS min
-     - SS mean
-     - SS max
-     - FF min
-     - FF mean
-     - FF max
-   * - top registers and memories
-     - 267.6
-     - 309.7
-     - 343.3
-     - 181.7
-     - 213.5
-     - 238.7
-   * - memories alone (estimate)
-     - 267.6
-     - 278.8
-     - 288.7
-     - 181.7
-     - 192.2
-     - 201.2
-   * - partition pins
-     - 154.0
-     - 156.2
-     - 158.5
-     - 115.2
-     - 116.8
-     - 118.5
-   * - partition registers
-     - 340.8
-     - 353.9
-     - 365.1
-     - 230.6
-     - 241.3
-     - 252.6
+     - SS
+     - FF
+     - Limit
+   * - top registers and memories, earliest
+     - 271.2
+     - 177.2
+     - at least 270 (plan, SS)
+   * - top registers and memories, latest
+     - 325.8
+     - 226.3
+     - at most 350
+   * - top registers, mean (the top's sign-off)
+     - 305.9
+     - 211.0
+     -
+   * - top skew
+     - 54.7
+     - 49.1
+     - at most 80
+   * - partition ``core_clk`` pins (four copies)
+     - 151.8 to 153.8
+     - 112.1 to 113.7
+     -
+   * - partition pin to its latest register
+     - 217.9
+     - 135.6 to 135.7
+     - at most 250 (plan, SS)
+   * - partition registers, latest
+     - 369.6 to 371.8
+     - 247.7 to 249.4
+     - at most 590
+   * - skew within a partition
+     - 24.5
+     - 16.7
+     - at most 80
+   * - skew across the hierarchy
+     - 100.6
+     - 72.2
+     - at most 100
 
-The first row counts 5,535 clock pins, 36 of them on the 18 memories, and the last row 6,160
-registers in each partition. The partition pins are the first cells behind each copy's
-``core_clk`` pin, and the partition's own tree adds 187 to 207 ps at SS behind them. The
-switch-side budgets below count from the mean arrival at the top's registers (309.7 ps at SS), and
-the hand-off constraints name one register clock pin at that mean.
+The partition pins are the first cells behind each copy's ``core_clk`` pin, and the partition's own
+tree adds the pin-to-register figure behind them.
+
+At SS the skew across the hierarchy is 100.6 ps, 0.6 ps over its limit of 100 ps, so the clock
+report of the release run misses this one target.
+
+The switch-side budgets below count from the mean arrival at the top's registers, 305.8 ps at SS
+with sign-off's parasitics in the release run, and the hand-off constraints name one register clock
+pin at that mean (``u_top_rx.u_write_xbar.write_data[95]$_DFF_P_/CLK``, at 305.7 ps).
 
 PHY and switch-core timing at the pins
 --------------------------------------
 
-The chip's timing of the block boundary uses these budgets, which the block meets at the slow and
+The chip's timing of the block boundary uses these budgets. The block meets them at the slow and
 fast corners in mode ``func``.
 
-.. list-table::
+.. list-table:: Port timing in the release run (run 17)
    :header-rows: 1
 
    * - Ports
@@ -212,27 +329,29 @@ fast corners in mode ``func``.
    * - ``phy_rx_data_N``, ``phy_rx_valid_N``
      - ``rx_clk_N`` at the pin
      - data changes 100 to 550 ps after the clock edge
-     - worst lane setup +270.1 ps (SS), hold +52.9 ps (FF), run 13 lane report
+     - all 16 lanes pass; worst setup +222.3 ps (SS), hold +66.3 ps (FF), lane report
    * - ``phy_tx_data_N``
      - ``tx_clk_N`` at the pin
      - 450 ps setup and 40 ps hold at the PHY
-     - output setup +144.5 ps (SS, run 11), hold at least +40.0 ps (FF, the partition's worst
-       output hold, run 11)
+     - output setup +82.6 ps (SS, flat timing), hold at least +41.9 ps (FF, the top's worst output hold in its sign-off)
    * - ``sw_*``
      - ``core_clk``, mean register arrival
      - 450 ps input delay, 500 ps output delay
-     - setup +67.5 ps (SS), hold +2.3 ps (FF), both on inputs, run 12
+     - setup +59.1 ps (SS, on an input), hold at least +5.5 ps (FF, the top's worst path), the top's sign-off
    * - ``cfg_*``
      - ``cfg_clk``, mean register arrival
      - 5 ns in and out
-     - met, as the top's mode ``func`` passes at SS, TT and FF (run 12)
+     - met, as the top's mode ``func`` passes at SS, TT and FF
 
-So the receive capture needs its data stable from 179.9 ps before an ``rx_clk_N`` edge at the pins
-(1000 - 550 - 270.1) to 47.1 ps after it (100 - 52.9), a window of 227 ps inside the PHY's 550 ps.
-The lanes are captured right at their pins on a short ``rx_clk`` spine, 141 to 148 ps from the pin
-at SS with at most 6.3 ps of spread within a lane (run 13). In the layout of run 12 the PHY ports
-of the top lie on the partitions' pins with no wire between them, so the partition's figures are
-those at the die edge.
+So the receive capture needs its data stable from 227.7 ps before an ``rx_clk_N`` edge at the pins
+(1000 - 550 - 222.3) to 33.7 ps after it (100 - 66.3), a window of 261 ps inside the PHY's 550 ps.
+
+The lanes are captured right at their pins on a short ``rx_clk`` spine, 133.7 to 138.9 ps from the
+partition pin at SS with at most 5.1 ps of spread within a lane (clock report of the release run).
+
+Each PHY port passes through one buffer in the port band on its way to or from its partition pin
+(the ``rx_clk_N`` port reaches its partition pin 53.0 ps after the port at SS), and the lane report
+and flat timing start at the top's ports, so these figures hold at the die edge.
 
 Resets
 ------
@@ -240,6 +359,10 @@ Resets
 Every reset port is active low, may be asserted at any time, and must be held for at least four
 cycles of the slower clock of the domains it reaches. The block synchronizes the release in each
 domain itself. In ``test_mode`` the synchronizers are bypassed and the resets come from the ports.
+The bypass is an AND-OR kit cell (AO22) behind each synchronizer rather than a synthesized
+multiplexer, so that with ``test_mode`` at 0 a port's reset reaches the logic only through its
+synchronizer. ``test_mode`` must therefore be held at 0 in functional operation, because at 1 it
+hands every reset straight to its port.
 
 The two dies of a link must reset ``core_clk`` together, with their assertions overlapping, because
 a core reset restarts the sequence numbers at 0 on both sides. After the reset each receiver
@@ -285,9 +408,9 @@ delay, and 128 would be reached at about 122 ns at the earliest. The PHY's one-w
 the delay that this run covers, and the margin above it is about 2 ns.
 
 Full rate needs a far shorter flight, because the 128-cell window must cover the whole
-acknowledgement round trip. The throughput figures (1.1628 cycles per cell in each direction) were
-measured with a PHY delay of 3 words. ``REPLAY_TIMEOUT`` must exceed that round trip, including
-the PHY latency in both directions.
+acknowledgement round trip. The throughput figures (1.1628 cycles per cell in each direction, the
+workload run of the testbench in the release run) were measured with a PHY delay of 3 words.
+``REPLAY_TIMEOUT`` must exceed that round trip, including the PHY latency in both directions.
 
 Configuration
 -------------
@@ -303,7 +426,8 @@ Test
 Mode ``shift`` selects ``test_clk`` for every domain when ``test_mode`` is 1, and ``scan_en``
 enables the shift. Chains stay within one clock domain and one level, and each holds at most 1,000
 flops. ``scan_in`` and ``scan_out`` bits ``12N+11:12N`` carry partition ``N``'s twelve chains, and
-bits 59:48 the top's. The lengths are those of the layout's chain reports of runs 11 and 12.
+bits 59:48 the top's. The lengths are those of the layout's chain reports in the release run (the
+top's chains after they were reordered leaf by leaf along the clock tree).
 
 .. list-table::
    :header-rows: 1
@@ -342,10 +466,23 @@ bits 59:48 the top's. The lengths are those of the layout's chain reports of run
      - 67
 
 That is 8,848 scan flops in each partition and 5,578 in the top. The scan flops of ASAP7 have only
-an inverted output, so a chain may invert its data. Two parts of the test mode are still open: the
-top misses setup and hold in mode ``shift`` (run 12, because the partition's views carry mode
-``func`` only and ``test_clk`` has no tree of its own at the top), and the scan shift simulation of
-the routed netlists loses the first bit of 25 of the 60 chains (run 13).
+an inverted output, so a chain may invert its data. Every clock gate, those that synthesis infers
+included, has its test enable on ``scan_en``, so every flop behind a gate shifts while ``scan_en``
+is 1. We traced this for these notes on the routed netlists of the release run: the test enables
+of all 88 gates of the partition and all 50 of the top lead back to the ``scan_en`` port through
+buffers and pairs of inverters only.
+
+The scan shift simulation of the release run shifts a pattern through all 60 chains of the routed
+netlists and reads it back unchanged (60 chains shift 64 bits each through 846 cycles).
+
+In mode ``shift`` the top's sign-off reads setup +3.08 ns and hold -1.8 ps at SS and setup +4.50 ns
+and hold +1.9 ps at FF.
+
+Flat timing of the whole block in mode ``shift`` misses (setup +3.10 ns at SS, setup +4.51 ns at FF,
+hold -2.6 ps at SS, hold +2.6 ps at FF).
+
+The hold miss at SS runs from ``phy_rx_data_1[16]`` to
+``u_chan_1/u_rx_path.g_lane[0].u_lane.capture_data[16]$_DFF_P_``.
 
 Hand-off views
 --------------
@@ -382,11 +519,13 @@ differs from the routed layout, or if a constraint file does not read cleanly on
 The memories have no layout in the kit, so they are empty cells in the top's GDS, and the chip
 team must replace them with production memories of the same size and port arrangement.
 
-The partition's Liberty is to hold both modes at each corner, the ``func`` arcs under
-``when: !test_mode`` and the ``shift`` arcs under ``when: test_mode``, each corner written in a
-session of its own from constraints without the clock port's driving cell. The views of the layout
-of run 11 still carry mode ``func`` only, and so do the top's views. The manifest states, for
-every Liberty file, which modes it holds, as read from its arcs.
+In the release run the partition's Liberty holds both modes at each corner, the ``func`` arcs
+under ``when: !test_mode`` and the ``shift`` arcs under ``when: test_mode``. Each mode and corner
+is written in a session of its own, from constraints without the clock port's driving cell, and
+the two modes of a corner are then merged into one file. The
+top's views carry mode ``func`` only, so the chip times mode ``shift`` across the block on the
+netlists and parasitics, as the project's flat timing does. The manifest states, for every Liberty
+file, which modes it holds, as read from its arcs.
 
 The committed constraints count the switch-side and register budgets from the mean clock arrival
 at the registers through a helper of the sign-off command, which the chip team does not have. The
@@ -403,6 +542,6 @@ Estimates
 
 The memories are the ASAP7 platform's ``fakeregfile_128x64``, whose timing view is typical only.
 They are derated by 10% at every corner. Every figure that depends on them is an estimate: the
-top's setup and hold, the top's timing views, the latency to the memories' clock pins above, and
-the top's power and static drop, which count each memory as 3.5 mW. The partition holds no memory,
+top's setup and hold, the top's timing views, the top's clock latencies above, which include the
+memories' clock pins, and the top's power and static drop, which count each memory as 3.5 mW. The partition holds no memory,
 so its figures are not estimates.

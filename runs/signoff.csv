@@ -15,16 +15,45 @@ chan,bench_single_class_tx_cycles_per_cell,1.1623
 chan,bench_steady_end_ns,6775
 chan,bench_steady_start_ns,2775
 chan,bench_tx_cycles_per_cell,1.1628
-chan,cell_area_um2,5682.58
-chan,core_area_um2,8582.37
-chan,die_area_um2,8582.37
-chan,excepted_endpoints,1346
+chan,cell_area_um2,5683.68
+chan,core_area_um2,8552.04
+chan,die_area_um2,8552.04
+chan,excepted_endpoints,1350
 chan,exceptions,16
-chan,hold_slack_ns,0.012249
+chan,hold_slack_ns,0.011302
 chan,max_delays_ns,1
 chan,period_ns,1
-chan,power_mw,17.5537
-chan,setup_slack_ns,0.10848
-chan,synth_cells,23785
-chan,timed_endpoints,45480
-chan,wire_length_um,204288
+chan,power_mw,18.1701
+chan,setup_slack_ns,0.083689
+chan,synth_cells,23679
+chan,timed_endpoints,45502
+chan,wire_length_um,213684
+lichen,bench_bit_errors,14
+lichen,bench_crc_errors,14
+lichen,bench_cycles,7855
+lichen,bench_marker_error_replays,5
+lichen,bench_registers_beats,472
+lichen,bench_replays,14
+lichen,bench_replays_per_crc_error,1
+lichen,bench_reset_rx_replays,6
+lichen,bench_reset_tx_replays,5
+lichen,bench_rx_cycles_per_cell,1.1628
+lichen,bench_short_timeout_replays,242
+lichen,bench_single_class_rx_cycles_per_cell,1.1623
+lichen,bench_single_class_tx_cycles_per_cell,1.1623
+lichen,bench_steady_end_ns,6775
+lichen,bench_steady_start_ns,2775
+lichen,bench_tx_cycles_per_cell,1.1628
+lichen,cell_area_um2,5272.86
+lichen,core_area_um2,68873.6
+lichen,die_area_um2,68873.6
+lichen,excepted_endpoints,408
+lichen,exceptions,12
+lichen,hold_slack_ns,-0.001782
+lichen,max_delays_ns,1
+lichen,period_ns,1
+lichen,power_mw,262.279
+lichen,setup_slack_ns,0.059136
+lichen,synth_cells,17712
+lichen,timed_endpoints,35832
+lichen,wire_length_um,596305
