@@ -179,3 +179,13 @@ Hold is the worse of SS and FF. Area is the standard-cell area without macros.
      - 0
      - 0 (router)
      - 
+   * - :doc:`17_release`
+     - both
+     - e145a85 (chan), 637d6c7 (lichen)
+     - sign-off, from a clean checkout
+     - +83.7 (chan), +59.1 (lichen)
+     - 0
+     - -1.8 (lichen, shift SS)
+     - 0
+     - 352 (lichen, gds/wires)
+     - 
