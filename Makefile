@@ -58,7 +58,7 @@ early-lichen: $(BUILD)/lichen/synth/lichen.v
 .PHONY: ci
 # The three chains (each level's function checks, and the partition's layout steps) run side by side
 # on five cores each.
-CI_STEPS := lock function-chan function-lichen synth-chan pd-chan floorplan-check-chan floorplan-check-bad \
+CI_STEPS := lock function-chan function-lichen synth-chan pd-chan floorplan-check-chan floorplan-check-bad gds-merge-check \
   equiv-chan early-chan synth-lichen early-lichen
 
 ci:

@@ -28,14 +28,15 @@ PARTITION_LEF = $(CHAN_VIEWS)/chan.lef
 PARTITION_LIBS = $(foreach corner,slow typical fast,$(CHAN_VIEWS)/chan_$(corner).lib)
 CORNERS = slow typical fast
 
-# GDS merge with the platform's layer map; the register file has no layout of its own.
+# GDS merge with the platform's layer map; the register file has no layout of its own. A partition's
+# GDS is merged as a partition: its own cells keep their layouts under its name as a prefix.
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 GDS_ALLOW_EMPTY ?= fake.*
 STREAM = taskset -c $(PNR_CPUS) $(KLAYOUT) -zz -r flow/stream_gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd "allow_empty=$(GDS_ALLOW_EMPTY)"
 
-.PHONY: pd pd-chan pd-lichen pd-pictures floorplan-check floorplan-check-bad
+.PHONY: pd pd-chan pd-lichen pd-pictures floorplan-check floorplan-check-bad gds-merge-check
 .PHONY: gds gds-chan gds-lichen views-chan views-lichen eco-chan eco-lichen
 
 pd: pd-chan pd-lichen pd-pictures floorplan-check
@@ -146,7 +147,7 @@ $(LICHEN_DIR)/6_final.odb $(LICHEN_DIR)/final.def $(LICHEN_DIR)/final.v $(LICHEN
 	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/finish.tcl > $(LICHEN_DIR)/6_final.log 2>&1 || (tail -20 $(LICHEN_DIR)/6_final.log; exit 1)
 
 $(LICHEN_DIR)/final.gds: $(LICHEN_DIR)/final.def $(CHAN_VIEWS)/chan.gds flow/stream_gds.py
-	$(STREAM) -rd def_file=$< -rd out_file=$@ -rd "lef_files=$(CELL_LEFS) $(PARTITION_LEF)" -rd "gds_files=$(CELL_GDS) $(CHAN_VIEWS)/chan.gds" > $(LICHEN_DIR)/gds.log 2>&1 || (tail -20 $(LICHEN_DIR)/gds.log; exit 1)
+	$(STREAM) -rd def_file=$< -rd out_file=$@ -rd "lef_files=$(CELL_LEFS) $(PARTITION_LEF)" -rd "gds_files=$(CELL_GDS)" -rd partition_gds=$(CHAN_VIEWS)/chan.gds > $(LICHEN_DIR)/gds.log 2>&1 || (tail -20 $(LICHEN_DIR)/gds.log; exit 1)
 
 # top views
 $(LICHEN_VIEWS)/lichen_views.sdc: $(LICHEN_SDC)
@@ -166,7 +167,7 @@ $(LICHEN_DIR)/7_eco.odb: $(LICHEN_DIR)/6_final.odb $(SIGNOFF_DIR)/lichen/parasit
 	  SPEF_DIR=$(SIGNOFF_DIR)/lichen/parasitics SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF) $(PD_RUN) flow/lichen/eco.tcl > $(LICHEN_DIR)/7_eco.log 2>&1 || (tail -20 $(LICHEN_DIR)/7_eco.log; exit 1)
 
 $(LICHEN_DIR)/eco.gds: $(LICHEN_DIR)/7_eco.odb $(CHAN_VIEWS)/chan.gds flow/stream_gds.py
-	$(STREAM) -rd def_file=$(LICHEN_DIR)/7_eco.def -rd out_file=$@ -rd "lef_files=$(CELL_LEFS) $(PARTITION_LEF)" -rd "gds_files=$(CELL_GDS) $(CHAN_VIEWS)/chan.gds" > $(LICHEN_DIR)/eco_gds.log 2>&1 || (tail -20 $(LICHEN_DIR)/eco_gds.log; exit 1)
+	$(STREAM) -rd def_file=$(LICHEN_DIR)/7_eco.def -rd out_file=$@ -rd "lef_files=$(CELL_LEFS) $(PARTITION_LEF)" -rd "gds_files=$(CELL_GDS)" -rd partition_gds=$(CHAN_VIEWS)/chan.gds > $(LICHEN_DIR)/eco_gds.log 2>&1 || (tail -20 $(LICHEN_DIR)/eco_gds.log; exit 1)
 
 # pictures
 pd-pictures: $(CHAN_DIR)/place.png $(LICHEN_DIR)/place.png
@@ -222,3 +223,19 @@ floorplan-check-bad:
 	grep -x 'lichen: [1-9][0-9]* failed' $(FLOORPLAN_BAD)/band.log
 	grep '^FAIL  2 PHY ports .*, 1 not)' $(FLOORPLAN_BAD)/band.log
 	grep "^FAIL  .* cells in the port band.*'rebuffer1'" $(FLOORPLAN_BAD)/band.log
+
+# The GDS merge on a small case: a top and a partition that both define a via of one name with
+# different landings. Merged as a partition, each keeps its own layout; merged as a plain library,
+# the merge must stop on the shared name, so this target passes only when it does.
+GDS_MERGE_CASE = $(PD_DIR)/gds_merge_case
+GDS_MERGE = $(KLAYOUT) -zz -r flow/stream_gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(GDS_MERGE_CASE)/top.def \
+  -rd "lef_files=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(GDS_MERGE_CASE)/part.lef"
+gds-merge-check: flow/stream_gds.py tests/cases/gds_merge_case.py
+	rm -rf $(GDS_MERGE_CASE)
+	$(KLAYOUT) -zz -r tests/cases/gds_merge_case.py -rd out=$(GDS_MERGE_CASE)
+	$(GDS_MERGE) -rd out_file=$(GDS_MERGE_CASE)/good.gds -rd partition_gds=$(GDS_MERGE_CASE)/part.gds > $(GDS_MERGE_CASE)/good.log 2>&1
+	grep -x 'part.gds: partition part, 1 cells of its own renamed with the prefix part_' $(GDS_MERGE_CASE)/good.log
+	$(KLAYOUT) -zz -r tests/cases/gds_merge_case.py -rd check=$(GDS_MERGE_CASE)/good.gds
+	! $(GDS_MERGE) -rd out_file=$(GDS_MERGE_CASE)/bad.gds -rd gds_files=$(GDS_MERGE_CASE)/part.gds > $(GDS_MERGE_CASE)/bad.log 2>&1
+	grep -x 'error: part.gds: 1 cells share a name with a different layout already in top: VIA_VIA45_1_2_58_58' $(GDS_MERGE_CASE)/bad.log
+	test ! -e $(GDS_MERGE_CASE)/bad.gds
