@@ -107,12 +107,76 @@ def level(label, def_path, netlist_path):
             "removed": removed, "blocks": blocks}
 
 
+HOLD = re.compile(r"^(hold\d+|eco_hold_\d+)$")
+CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+OUTPUTS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
+
+
+def hold_stages(stages):
+    """Hold buffers first seen at each stage, from the stage DEFs in order."""
+    seen = set()
+    found = []
+    for label, path in stages:
+        _, components = read_components(path)
+        names = {name for name, _ in components if HOLD.match(name)}
+        found.append((label, len(names - seen)))
+        seen |= names
+    return found
+
+
+def hold_loads(netlist_path, module):
+    """What each chain of hold buffers pads: the pin it ends on, and the register's group, as
+    (group, pin) with the number of hold buffers, shared out where a chain ends on several pins."""
+    with open(netlist_path) as text:
+        body = text.read()
+    start = re.search(rf"module\s+\\?{re.escape(module)}\b", body)
+    if not start:
+        sys.exit(f"error: no module {module} in {netlist_path}")
+    body = body[start.end():body.index("endmodule", start.end())]
+    cells = {}
+    driver = {}
+    loads = {}
+    for master, name, connections in CELL.findall(body):
+        if master in ("input", "output", "inout", "wire", "assign"):
+            continue
+        name = name.strip().lstrip("\\")
+        pins = [(pin, net.strip()) for pin, net in CONNECTION.findall(connections)]
+        cells[name] = pins
+        for pin, net in pins:
+            if pin in OUTPUTS:
+                driver[net] = name
+            else:
+                loads.setdefault(net, []).append((name, pin))
+    groups = {}
+    for name, pins in cells.items():
+        if not HOLD.match(name):
+            continue
+        inputs = [net for pin, net in pins if pin == "A"]
+        if inputs and HOLD.match(driver.get(inputs[0], "")):
+            continue
+        chain, ends, todo = 0, [], [name]
+        while todo:
+            cell = todo.pop()
+            chain += 1
+            for net in [net for pin, net in cells[cell] if pin == "Y"]:
+                for load, pin in loads.get(net, []):
+                    (todo if HOLD.match(load) else ends).append(load if HOLD.match(load) else (load, pin))
+        for load, pin in ends:
+            group = ".".join(re.sub(r"\[\d+\]", "[]", load).split(".")[:3])
+            groups[(group, pin)] = groups.get((group, pin), 0) + chain / len(ends)
+    return groups
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--partition-netlist", required=True, help="synthesized netlist of the partition")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--top-netlist", required=True, help="synthesized netlist of the top")
+    parser.add_argument("--partition-stage", nargs=2, action="append", default=[], metavar=("STAGE", "DEF"),
+                        help="the partition's DEF after a stage, in order, for its hold buffers by stage")
+    parser.add_argument("--partition-routed-netlist", help="routed netlist of the partition, for what its hold buffers pad")
     args = parser.parse_args()
 
     partition = level("partition", args.partition_def, args.partition_netlist)
@@ -136,6 +200,28 @@ def main():
     print()
     print(f"block placed: {copies} x {partition['placed']:,} + {top['placed']:,} = {total:,} "
           f"({total / SPECIFIED_BLOCK:.0%} of the specified {SPECIFIED_BLOCK:,}); at synthesis {synthesized:,}")
+
+    if args.partition_stage:
+        print()
+        print(f"{partition['design']} hold buffers by the stage that added them")
+        stages = hold_stages(args.partition_stage + [["final", args.partition_def]])
+        for label, count in stages:
+            print(f"  {label:<24} {count:>9,}")
+        if sum(count for _, count in stages) != partition["counts"]["hold buffers"]:
+            sys.exit("error: the stages' hold buffers do not add up to the final count")
+    if args.partition_routed_netlist:
+        groups = hold_loads(args.partition_routed_netlist, partition["design"])
+        total_hold = sum(groups.values())
+        by_pin = {}
+        for (group, pin), count in groups.items():
+            by_pin[pin] = by_pin.get(pin, 0) + count
+        print()
+        print(f"{partition['design']} hold buffers by the pin they pad ({total_hold:,.0f})")
+        for pin, count in sorted(by_pin.items(), key=lambda item: -item[1]):
+            print(f"  {pin:<24} {count:>9,.0f}")
+        print(f"{partition['design']} hold buffers, the largest groups")
+        for (group, pin), count in sorted(groups.items(), key=lambda item: -item[1])[:8]:
+            print(f"  {count:>6,.0f}  {pin:<3} {group}")
 
 
 if __name__ == "__main__":
