@@ -150,14 +150,41 @@ $(LICHEN_DIR)/final.gds: $(LICHEN_DIR)/final.def $(CHAN_VIEWS)/chan.gds flow/str
 	$(STREAM) -rd def_file=$< -rd out_file=$@ -rd "lef_files=$(CELL_LEFS) $(PARTITION_LEF)" -rd "gds_files=$(CELL_GDS)" -rd partition_gds=$(CHAN_VIEWS)/chan.gds > $(LICHEN_DIR)/gds.log 2>&1 || (tail -20 $(LICHEN_DIR)/gds.log; exit 1)
 
 # top views
-$(LICHEN_VIEWS)/lichen_views.sdc: $(LICHEN_SDC)
+# As the partition's: each mode and corner in a session of its own, merged into one view per corner.
+$(LICHEN_VIEWS)/modes/lichen_func.sdc: $(LICHEN_SDC)
 	mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(LICHEN_VIEWS)/lichen_%.lib: $(LICHEN_DIR)/6_final.odb $(LICHEN_VIEWS)/lichen_views.sdc flow/lichen/views.tcl
-	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_VIEWS)/lichen_views.sdc PARTITION_VIEWS=$(CHAN_VIEWS) CORNER=$* $(PD_RUN) flow/lichen/views.tcl > $(LICHEN_VIEWS)/$*.log 2>&1 || (tail -20 $(LICHEN_VIEWS)/$*.log; exit 1)
+$(LICHEN_VIEWS)/modes/lichen_shift.sdc: $(LICHEN_SHIFT_SDC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
 
-$(LICHEN_VIEWS)/lichen.lef: $(LICHEN_VIEWS)/lichen_slow.lib
+LICHEN_VIEW_INPUTS = $(LICHEN_DIR)/6_final.odb flow/lichen/views.tcl flow/lichen/abstract.tcl
+lichen_mode_view = RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_VIEWS)/modes/lichen_$(1).sdc MODE=$(1) CORNER=$* LIBERTY=$@ $(2) \
+  PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/views.tcl > $(LICHEN_VIEWS)/modes/$(1)_$*.log 2>&1 \
+  || (tail -20 $(LICHEN_VIEWS)/modes/$(1)_$*.log; exit 1)
+
+$(LICHEN_VIEWS)/modes/lichen_func_%.lib: $(LICHEN_VIEWS)/modes/lichen_func.sdc $(LICHEN_VIEW_INPUTS)
+	$(call lichen_mode_view,func,$(if $(filter slow,$*),ABSTRACT=$(LICHEN_VIEWS)/lichen.lef))
+
+$(LICHEN_VIEWS)/modes/lichen_shift_%.lib: $(LICHEN_VIEWS)/modes/lichen_shift.sdc $(LICHEN_VIEW_INPUTS)
+	$(call lichen_mode_view,shift)
+
+$(LICHEN_VIEWS)/lichen_%.lib: $(LICHEN_VIEWS)/modes/lichen_func_%.lib $(LICHEN_VIEWS)/modes/lichen_shift_%.lib flow/merge_modes.py
+	python3 flow/merge_modes.py --library lichen_$* --pin test_mode --mode 0 $(word 1,$^) --mode 1 $(word 2,$^) -o $@ \
+	  > $(LICHEN_VIEWS)/modes/merge_$*.log 2>&1 || (tail -20 $(LICHEN_VIEWS)/modes/merge_$*.log; exit 1)
+
+.SECONDARY: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(LICHEN_VIEWS)/modes/lichen_$(mode)_$(corner).lib))
+
+$(LICHEN_VIEWS)/lichen.lef: $(LICHEN_VIEWS)/modes/lichen_func_slow.lib
+
+# The abstract must refuse a block that has a shape of its own in a bus stripe.
+.PHONY: abstract-bad
+abstract-bad: $(LICHEN_DIR)/6_final.odb flow/lichen/abstract.tcl tests/cases/abstract_stripe_intruder.tcl
+	mkdir -p $(LICHEN_VIEWS)/bad
+	! RESULTS=$(LICHEN_DIR) ODB=$(LICHEN_DIR)/6_final.odb LEF=$(LICHEN_VIEWS)/bad/lichen.lef \
+	  $(PD_RUN) tests/cases/abstract_stripe_intruder.tcl > $(LICHEN_VIEWS)/bad/abstract.log 2>&1
+	grep "^error: 1 shapes of the block on M7 inside a bus stripe" $(LICHEN_VIEWS)/bad/abstract.log
 
 # top ECO on sign-off's parasitics
 eco-lichen: $(LICHEN_DIR)/eco.gds
@@ -196,9 +223,13 @@ doc/images/chan_routed.png: $(CHAN_DIR)/final.def flow/gds_picture.py
 
 # Placed cells of both levels by the step that added them
 .PHONY: cell-count
+# The partition's hold buffers are broken down by the stage that added them and by the pin each
+# chain of them pads.
 cell-count: $(CHAN_DIR)/final.def $(LICHEN_DIR)/final.def scripts/cell_count.py
 	python3 scripts/cell_count.py --partition-def $(CHAN_DIR)/final.def --partition-netlist $(CHAN_NETLIST) \
-	  --top-def $(LICHEN_DIR)/final.def --top-netlist $(LICHEN_NETLIST)
+	  --top-def $(LICHEN_DIR)/final.def --top-netlist $(LICHEN_NETLIST) \
+	  --partition-stage placement $(CHAN_DIR)/3_place.def --partition-stage "clock tree" $(CHAN_DIR)/4_cts.def \
+	  --partition-stage "global route" $(CHAN_DIR)/5_route.def --partition-routed-netlist $(CHAN_DIR)/final.v
 
 # floorplan and scan plan
 .PHONY: floorplan-check-chan floorplan-check-lichen

@@ -155,12 +155,53 @@ def merge_pin(first, second, pin, values, renames):
         for timing in source.groups("timing"):
             kind = timing.attribute("timing_type")
             if kind and kind.endswith("clock_tree_path"):
+                timing = rename_templates(timing, renames) if mode_index else timing
                 if kind in clock_trees:
-                    raise ValueError(f"pin {first.name}: {kind} in more than one mode")
-                clock_trees[kind] = mode_index
+                    clock_trees[kind] = envelope(clock_trees[kind], timing, kind, first.name)
+                else:
+                    clock_trees[kind] = timing
+                continue
             timing = condition(timing, pin, values[mode_index])
             merged.append(rename_templates(timing, renames) if mode_index else timing)
+    merged.extend(clock_trees.values())
     return Group(first.head, merged)
+
+
+# Clock tree paths
+# A clock pin's insertion delay takes no condition. Where both modes give one, the view keeps their
+# envelope, point by point on the same table: the smaller of the two for the earliest path and the
+# larger for the latest, so that the chip's clock balancing covers either mode.
+def envelope(first, second, kind, pin_name):
+    pick = min if kind.startswith("min") else max
+    tables = {}
+    for group in second.groups():
+        tables[group.head] = group
+    children = []
+    for child in first.children:
+        if not isinstance(child, Group):
+            children.append(child)
+            continue
+        partner = tables.get(child.head)
+        if partner is None:
+            raise ValueError(f"pin {pin_name}: {kind} tables differ between the modes ({child.head})")
+        first_values = table_values(child)
+        second_values = table_values(partner)
+        if len(first_values) != len(second_values):
+            raise ValueError(f"pin {pin_name}: {kind} tables differ in size between the modes")
+        combined = [pick(a, b) for a, b in zip(first_values, second_values)]
+        text = ",".join(f"{value:g}" for value in combined)
+        kept = [item for item in child.children if not (isinstance(item, str) and item.lstrip().startswith("values"))]
+        children.append(Group(child.head, kept + [f'values("{text}");']))
+    return Group(first.head, children)
+
+
+def table_values(group):
+    for child in group.children:
+        if isinstance(child, str):
+            match = re.match(r'\s*values\s*\(\s*"([^"]*)"\s*\)\s*;?', child)
+            if match:
+                return [float(value) for value in match.group(1).split(",")]
+    raise ValueError(f"no one-row values in {group.head}")
 
 
 def rename_templates(node, renames):
