@@ -42,6 +42,7 @@ foreach inst [$block getInsts] {
   }
 }
 set memory_spans [lsort -real -index 0 $memory_spans]
+set extra_m5_pairs {}
 foreach west [lrange $memory_spans 0 end-1] east [lrange $memory_spans 1 end] {
   set low [expr {[lindex $west 1] + 1.0}]
   set high [expr {[lindex $east 0] - 1.0}]
@@ -52,6 +53,7 @@ foreach west [lrange $memory_spans 0 end-1] east [lrange $memory_spans 1 end] {
   if {$first + 0.396 + 0.1 > $high} {
     add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 \
       -offset [expr {($low + $high) / 2 - 0.144}] -number_of_straps 1
+    lappend extra_m5_pairs [expr {($low + $high) / 2 - 0.144}]
   }
 }
 
@@ -82,6 +84,7 @@ foreach west [lrange $partition_spans 0 end-1] east [lrange $partition_spans 1 e
     }
   }
   add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset $best_offset -number_of_straps 1
+  lappend extra_m5_pairs $best_offset
 }
 
 # Thin M3 straps between the rails
@@ -91,11 +94,20 @@ foreach west [lrange $partition_spans 0 end-1] east [lrange $partition_spans 1 e
 add_pdn_stripe -grid core -layer M3 -width 0.018 -spacing 0.378 -pitch 2.7 -offset 0.098
 
 # M4 pair in the port band
-# No strap above M5 may enter the band, so its rails are fed only from the M5 straps in the channels
-# and at the die's ends, 130 um apart. An M4 pair above the buffers' rows carries the band's current
-# to those straps, and the M3 straps tie it to the rails every 2.7 um. The port wires cross it on M5.
+# An M4 pair above the buffers' rows carries the band's current along the band to the M5 stubs that
+# feed it, and the M3 straps tie it to the rails every 2.7 um. The port wires cross it on M5.
 set band_pair_offset [expr {$port_rows * $row_height + 0.096}]
 add_pdn_stripe -grid core -layer M4 -width 0.12 -spacing 0.12 -pitch 2.7 -offset $band_pair_offset \
+  -number_of_straps 1
+
+# M8 pair in the port band, fed from every M9 strap
+# The M9 straps run over the band to the south edge, one of each net every 6 um, and the port wires
+# leave M6 and above free there. An M8 pair across the band meets every M9 strap of its net, and
+# stacks from M8 reach the M5 stubs that the grid keeps between the pins (those that touch no pin
+# and stand under no bus stripe), which meet the M4 pair. The band is then fed every few stubs from
+# above, where it was fed only from the channels, 122 um apart (5.6% of drop at sign-off).
+set band_m8_offset 0.45
+add_pdn_stripe -grid core -layer M8 -width 0.32 -spacing 0.09 -pitch 2.0 -offset $band_m8_offset \
   -number_of_straps 1
 
 # M8 and M9 at their widest
@@ -180,6 +192,123 @@ foreach inst [$block getInsts] {
 define_pdn_grid -macro -name partitions -cells $partition_master -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
 
+# Pins' tracks in the band
+# Each south port's wire runs straight up its pin's M5 track through the band to the buffer and the
+# partition pin above it. The band's M6 obstruction from the floorplan kept every M5 strap out of the
+# band but a few, and with it any stack to the M8 pair. For the grid it gives way to M5 obstructions
+# on the pins' tracks, as wide as the pins, from which the grid keeps the layer's spacing, so that it
+# keeps every M5 stub between the pins and none in a track. The floorplan's obstruction is put back
+# after the grid.
+set m5 [[ord::get_db_tech] findLayer M5]
+set m6 [[ord::get_db_tech] findLayer M6]
+set band_top [expr {round($port_band * $dbu)}]
+set die_bottom [[$block getDieArea] yMin]
+set band_obstructions {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M6" && [$box yMin] == $die_bottom && [$box yMax] == $band_top} {
+    lappend band_obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+set track_obstructions {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m5 && [$box yMin] <= $die_bottom} {
+        lappend track_obstructions [odb::dbObstruction_create $block $m5 [$box xMin] $die_bottom [$box xMax] $band_top]
+      }
+    }
+  }
+}
+puts "grid: [llength $track_obstructions] pin tracks kept clear in the port band"
+
+# Feed pairs in the band
+# The core grid's M5 straps, every 5.4 um, fall between the pins (0.432 um apart) only here and
+# there, and a third of those stand under a bus stripe, where no stack may reach M8: such stubs were
+# up to 75 um apart. So the band gets pairs of its own under the partitions, 0.12 um wide, VSS and
+# VDD in two neighbouring gaps between pins, at least 5 um apart, wherever the column above is
+# clear of bus stripes, memories and the core grid's straps. Each pair stops at the partition:
+# M5 obstructions over its column from the partitions' top edge up keep it out of the strip, and go
+# after the grid.
+set south_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m5 && [$box yMin] <= $die_bottom} {
+        lappend south_pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+}
+set south_pins [lsort -real $south_pins]
+proc feed_column_clear {low high} {
+  global fabric_stripe_offset fabric_stripe_pitch fabric_stripe_width memory_spans
+  # bus stripes, with room for the stack's M7 landing
+  set k [expr {floor(($low - $fabric_stripe_offset) / $fabric_stripe_pitch)}]
+  foreach j [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+    set start [expr {$fabric_stripe_offset + $j * $fabric_stripe_pitch - 0.3}]
+    if {$high > $start && $low < $start + $fabric_stripe_width + 0.6} {
+      return 0
+    }
+  }
+  # memories with their halo and grid
+  foreach span $memory_spans {
+    if {$high > [lindex $span 0] - 1.5 && $low < [lindex $span 1] + 1.5} {
+      return 0
+    }
+  }
+  # the core grid's straps, VSS at 1.4 + 5.4 k and VDD 0.288 um east of it, 0.216 um wide, and
+  # the pairs added in the channels
+  set k [expr {floor(($low - 1.4) / 5.4)}]
+  set pairs [concat [lmap j [list [expr {$k - 1}] $k [expr {$k + 1}]] {expr {1.4 + $j * 5.4}}] $::extra_m5_pairs]
+  foreach pair $pairs {
+    if {$high > $pair - 0.108 - 0.3 && $low < $pair + 0.288 + 0.108 + 0.3} {
+      return 0
+    }
+  }
+  return 1
+}
+set feed_pairs {}
+set last_feed -1e9
+foreach a [lrange $south_pins 0 end-2] b [lrange $south_pins 1 end-1] c [lrange $south_pins 2 end] {
+  if {abs($b - $a - 0.432) > 0.001 || abs($c - $b - 0.432) > 0.001} {
+    continue
+  }
+  set vss [expr {($a + $b) / 2}]
+  set vdd [expr {($b + $c) / 2}]
+  if {$vss - $last_feed < 5.0 || ![feed_column_clear [expr {$vss - 0.06}] [expr {$vdd + 0.06}]]} {
+    continue
+  }
+  set inside 0
+  foreach span $partition_spans {
+    if {$vss > [lindex $span 0] && $vdd < [lindex $span 1]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    continue
+  }
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.312 -pitch 5.4 -offset $vss -number_of_straps 1
+  lappend feed_pairs [list $vss $vdd]
+  set last_feed $vss
+}
+set feed_obstructions {}
+set die_top [[$block getDieArea] yMax]
+foreach pair $feed_pairs {
+  lassign $pair vss vdd
+  lappend feed_obstructions [odb::dbObstruction_create $block $m5 [expr {round(($vss - 0.06) * $dbu)}] \
+    [expr {round($strip_bottom * $dbu)}] [expr {round(($vdd + 0.06) * $dbu)}] $die_top]
+}
+puts "grid: [llength $feed_pairs] feed pairs in the port band"
+
 pdngen
+
+foreach obstruction [concat $track_obstructions $feed_obstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+foreach box $band_obstructions {
+  odb::dbObstruction_create $block $m6 {*}$box
+}
 
 save_stage 2_pdn
