@@ -130,8 +130,15 @@ foreach gate $gates {
   }
 }
 
+# The trunk's root follows a small buffer beside the select. The partitions' flops come after their
+# own trees, up to 372 ps from the port at the slow corner, while the top's earliest were at 271 ps,
+# 100.6 ps apart against the 100 ps allowed across the hierarchy. The buffer moves every top sink
+# some 14 ps later (the top's latest were 326 ps against 350), and takes one large input off the
+# select.
 lassign [$select getLocation] select_x select_y
-set root_net [trunk_buffer clock_trunk_root $select_x [expr {$select_y - round($row_height * $dbu)}] $core_root]
+set trunk_input [trunk_buffer clock_trunk_delay $select_x [expr {$select_y - round($row_height * $dbu)}] $core_root \
+  $trunk_delay_cell]
+set root_net [trunk_buffer clock_trunk_root $select_x [expr {$select_y - 3 * round($row_height * $dbu)}] $trunk_input]
 set level [list [list $points $root_net $core_root]]
 foreach depth {1 2 3} {
   set next {}

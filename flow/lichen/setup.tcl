@@ -40,9 +40,12 @@ set bump_pitch 40.0
 # port buffers in the band: transmit data, receive data with valid and resets, and each clock
 # The receive side's buffers are hold buffers. In mode shift the partitions' own trees leave a narrow
 # hold window at the fast corner between what they capture from the ports and what they launch to
-# them, and the slower inputs widen it at the cost of receive setup, which has room.
+# them, and the slower inputs widen it at the cost of receive setup, which has room. With the
+# three-stage cell, shift hold into the partitions' PHY inputs missed by 1.8 ps at the slow corner
+# (2 of 19,655 ends); the four-stage cell adds about 17 ps there and 8 ps at the fast corner, where
+# receive setup had 222 ps to spare.
 set port_buffer BUFx2_ASAP7_75t_R
-set port_input_buffer HB3xp67_ASAP7_75t_R
+set port_input_buffer HB4xp67_ASAP7_75t_R
 set receive_clock_port_buffer BUFx4_ASAP7_75t_R
 set transmit_clock_port_buffer BUFx12f_ASAP7_75t_SL
 set min_routing_layer M2
@@ -59,6 +62,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_cluster_diameter 100
 set trunk_buffer BUFx24_ASAP7_75t_SL
+set trunk_delay_cell BUFx3_ASAP7_75t_SL
 set trunk_height 8.1
 set partition_clock_inverter INVx13_ASAP7_75t_SL
 set clock_ports {core_clk cfg_clk}
