@@ -68,7 +68,7 @@ a buffer of its own in the band, in line with its pin:
    * - ``phy_tx_data_N``
      - BUFx2 (RVT)
    * - ``phy_rx_data_N``, ``phy_rx_valid_N``, ``rx_rst_n_N``, ``tx_rst_n_N``
-     - HB3xp67 (RVT)
+     - HB4xp67 (RVT)
    * - ``rx_clk_N``
      - BUFx4 (RVT)
    * - ``tx_clk_N``
@@ -84,10 +84,11 @@ rows the band keeps two rows' height without rows, for three reasons:
 * Each port and its pin share one M5 track, and the buffer's wire reaches the pin only along that
   track from below. With 0.14 um between the port's shape and the pin, the wire could not clear the
   port's end, and the router left a short on M5 at every port.
-* Supply straps above M5 are kept out of the band by an obstruction during the power grid, so that
-  no M5 stub of the grid stands in a pin's track. The band's rails are fed from the M5 straps in
-  the channels and at the die's ends, through an M4 pair in the band's upper half (Power grid,
-  Top). The obstruction is removed before placement.
+* While the power grid is built, M5 obstructions on the pins' tracks keep every M5 stub of the grid
+  out of a track. The band's rails are fed from above: an M8 pair along the band meets every M9
+  strap, and stacks from it reach M5 stubs between the pins, which meet an M4 pair in the band's
+  upper half (Power grid, Top). Above M5 the band holds only those stacks and the M8 pair, and an
+  M6 obstruction keeps the router's M6 out of it until placement.
 
 The band adds 1.08 um to the die's height, which stays inside the goal of 69,000 um2, and the
 strip's height is unchanged, so the memory row and the bumps above it stay where they were. The
@@ -97,7 +98,10 @@ band's wires come straight up onto them.
 The receive side's buffers are slow on purpose. In mode ``shift`` the partitions' trees speed up
 more at the fast corner than the top's, which leaves a narrow hold window at the fast corner
 between what a partition captures from its ports and what it launches to them. The hold buffers
-widen that window at the cost of receive setup, which has room. ``tx_clk`` gets a strong buffer,
+widen that window at the cost of receive setup, which has room. With HB3xp67, mode ``shift`` hold
+into two PHY inputs of partition 1 missed by 1.8 ps at SS in run 17; HB4xp67 adds about 17 ps at
+SS and 8 ps at FF on every PHY input, and in run 18 shift hold at the top reads +9.5 ps at SS and
++2.1 ps at FF, flat +23.0 and +2.2 ps. ``tx_clk`` gets a strong buffer,
 because the transmit outputs have the least setup margin of the PHY ports. The port buffers and
 their nets are kept from repair, which would otherwise remove them or pad their nets. Global
 placement keeps every other cell out of the band, and once the port buffers stand, the rest of the
@@ -158,8 +162,14 @@ Clock trunk
 -----------
 
 The ``core_clk`` tree has a trunk of placed buffers in the band above the partitions. A root buffer
-beside the clock select at the north edge drives one node in each half, then four and then eight
-taps. The top's registers are split at their median x three times, so that every tap carries the
+beside the clock select at the north edge, behind a small delay buffer (BUFx3, SLVT), drives one
+node in each half, then four and then eight taps. The delay buffer is there for the skew across the
+hierarchy: the partitions' registers come after their own trees, up to 371.8 ps from the port at
+SS, while the top's earliest registers came at 271.2 ps in run 17, 100.6 ps apart against 100 ps.
+With the buffer, every top sink comes about 15 ps later; run 18 reads the top's registers at 286.9
+to 349.8 ps and the skew across the hierarchy at 84.5 ps (SS), 59.6 ps (FF). The top's latest
+registers are then 0.2 ps inside their own 350 ps target, and which tap is latest varies from
+layout to layout by some 10 ps, so this target has no margin left. The top's registers are split at their median x three times, so that every tap carries the
 same number of sinks (about 690), and each node stands at the mean x of the sinks below it. The
 tree builder builds a tree under each tap, with sinks clustered within 100 um. The trunk has no
 wide-wire rule, because the router writes any wide rule of this kit as default width, and a
@@ -258,3 +268,64 @@ The register files' M4 pins stand 48 nm from the end of a supply stripe inside t
 such a pin puts its M4 landing against the stripe, so M5 is closed over each macro's column of pins
 during routing, and the router reaches the pins along M4 from the channel. The first M5 supply pair
 of the top stands 1.3 um from the west edge, clear of the ends of the register port's M4 pins.
+
+Partition hold buffers
+----------------------
+
+The partition places 5,453 hold buffers beside 23,596 logic cells. ``make cell-count`` breaks them
+down by the stage that added them (from each stage's DEF) and by the pin that each chain of hold
+buffers ends on (from the routed netlist). The layout logs of the same build split each stage by
+mode. Figures from the partition of run 18, which is the same layout as run 17's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Mode ``func``
+     - Mode ``shift``
+     - Together
+   * - after the clock tree, on placement parasitics
+     - 3,949
+     - 474
+     - 4,423
+   * - at global route
+     - 505
+     - 525
+     - 1,030
+   * - after detailed routing
+     - 0
+     - 0
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin padded
+     - Hold buffers
+     - Largest groups
+   * - scan input (SI)
+     - 3,862
+     - receive lanes 1,381; transmit cell buffer 1,293; receive cell buffer 571; transmit lane
+       FIFOs 385
+   * - data input (D)
+     - 1,527
+     - receive lanes 564 (the capture registers and their pipelines); transmit cell buffer's beat
+       data 438; framer's delivered word 260; deskew output 142
+   * - other gate inputs
+     - 64
+     -
+
+So 71% of them pad scan links. The flow leaves ``scan_en`` free in mode ``func``, as sign-off's
+mode ``shift`` holds it at 1, so that the shift paths get their hold repair with the rest. A scan
+link runs from one flop's output straight into the next flop's scan input with no logic between, so
+it meets hold only by the clock-to-output delay against the hold time, the 15 ps hold margin of the
+partition's repair and the skew between the two flops. The partition stitches its chains by
+location within each domain, after the first global placement and before the tree is built, so a
+link often joins two flops under different leaves of the tree. In the routed partition, 2,152 of the
+8,836 links between scan flops stay under one leaf buffer, and none of those has a hold buffer;
+3,778 of the 6,684 links that cross leaves have one or more (read off the routed netlist by
+following each flop's scan input back to the flop that drives it). The top orders each chain by
+clock leaf after its tree is built, so that most links stay under one leaf buffer. The same
+ordering in the partition would keep most links under one leaf, and so would take most of those
+hold buffers out; it is not done in this release, because it changes the partition's layout after
+its sign-off. The data-input groups were not traced path by path.

@@ -118,20 +118,44 @@ Routing and supply layers
    * - top ``lichen``
      - M2 to M7 (clocks M4 to M7), pins on M5 and M4, M7 outside the bus stripes only
      - M1 and M2 rails, thin M3 straps, an M4 pair along the port band, M5 straps in pairs every
-       5.4 um with a second pair in each channel between partitions, M6 pairs, a grid of its own
-       over each memory, and M8 and M9 straps of 2 um that alternate VDD and VSS every 3 um (M8
-       east and west over the strip, M9 north and south over the whole die), so M8 and M9 carry
+       5.4 um with a second pair in each channel between partitions and stubs between the pins in
+       the port band, M6 pairs, a grid of its own over each memory, and M8 and M9 straps of 2 um
+       that alternate VDD and VSS every 3 um (M8 east and west over the strip, M9 north and south
+       over the whole die), with an M8 pair of 0.32 um along the port band, so M8 and M9 carry
        power only
 
-The partitions' M6 supply pins meet the top's M9 straps through stacked vias. The port band takes
-no strap above M5, so its rails are fed along the M4 pair from the M5 straps in the channels and
-at the die's ends. The chip's own grid above M9 and its bumps are not part of the block.
+The partitions' M6 supply pins meet the top's M9 straps through stacked vias. The port band's rails
+are fed along its M4 pair from M5 stubs between the pins, which stacks join to an M8 pair along the
+band, and that pair meets every M9 strap of its net (Power grid, Top, in the power page). The chip's
+own grid above M9 and its bumps are not part of the block.
 
-Note that the top's abstract (``lichen.lef``) does not show this yet. In the release run it
-obstructs every layer from M1 to M9 over the whole block, the M7 bus stripes included, and gives
-VDD and VSS only as thin shapes at the edges: on M1, M2, M4, M6 and M8 at the east and west
-edges, and on M9 as 40 nm slivers at the north and south ends of each strap. Until the abstract
-opens the stripes and shows the M9 straps as pins, the chip team takes both from the GDS.
+The top's abstract (``lichen.lef``) shows both. It obstructs M1 to M6 and M8 over the whole block,
+leaves M7 open over the 22 bus stripes, and gives VDD and VSS as the block's M9 straps, each whole,
+87 of each net, with no M9 obstruction. The abstract is written only if no shape of the block (a
+routed wire, a supply shape or a via's landing) stands on M7 inside a stripe; ``make abstract-bad``
+shows it refusing a block with one such shape. From the abstract of the routed top::
+
+   PIN VSS
+     DIRECTION INOUT ;
+     USE GROUND ;
+     PORT
+       LAYER M9 ;
+         RECT  516.500 0.000 518.500 131.760 ;
+         RECT  510.500 0.000 512.500 131.760 ;
+         ...
+   OBS
+     ...
+     LAYER M6 ;
+      RECT  0 -0.023 522.72 131.777 ;
+     LAYER M7 ;
+      RECT  0.000 -0.023 8.000 131.777 ;
+      RECT  16.000 -0.023 32.000 131.777 ;
+      RECT  40.000 -0.023 56.000 131.777 ;
+      ...
+      RECT  496.000 -0.023 512.000 131.777 ;
+      RECT  520.000 -0.023 522.720 131.777 ;
+     LAYER M8 ;
+      RECT  0 -0.023 522.72 131.777 ;
 
 Bumps and power pins
 --------------------
@@ -522,10 +546,11 @@ team must replace them with production memories of the same size and port arrang
 In the release run the partition's Liberty holds both modes at each corner, the ``func`` arcs
 under ``when: !test_mode`` and the ``shift`` arcs under ``when: test_mode``. Each mode and corner
 is written in a session of its own, from constraints without the clock port's driving cell, and
-the two modes of a corner are then merged into one file. The
-top's views carry mode ``func`` only, so the chip times mode ``shift`` across the block on the
-netlists and parasitics, as the project's flat timing does. The manifest states, for every Liberty
-file, which modes it holds, as read from its arcs.
+the two modes of a corner are then merged into one file. The top's views are made the same way and
+hold both modes. A clock pin's insertion delay (``min_clock_tree_path`` and ``max_clock_tree_path``)
+takes no condition, so where both modes give one, the merged view keeps the smaller of the two for
+the earliest path and the larger for the latest. The manifest states, for every Liberty file, which
+modes it holds, as read from its arcs.
 
 The committed constraints count the switch-side and register budgets from the mean clock arrival
 at the registers through a helper of the sign-off command, which the chip team does not have. The

@@ -113,22 +113,56 @@ M8 straps are counted down from a VDD strap that ends 0.25 um under the north ed
 rows along that edge within 2 um of M8. In an earlier layout of run 15, with the last M8 strap 6 um
 lower and no M3 straps, the top row read 39 mV of drop on VDD while the row under it read 6 mV.
 
-The port band under the partitions takes no strap above M5, so its rails are fed only from the M5
-straps in the three channels and at the die's ends, 130 um apart, and the channels' straps carry
-the band's current 70 um down from the strip. With the rails alone and one pair in each channel, the
-middle of each partition's stretch read 60.9 mV of drop on VDD and 35.4 mV on VSS in an analysis of
-the placed top (activity 0.2, fed at the bumps), where the strip's worst point read 36.7 and
-30.1 mV. Two changes bring the band below the strip:
+The port band under the partitions holds the buffers of the PHY ports, whose wires run straight up
+their pins' M5 tracks to the partitions. Its supply went through three layouts:
 
-* An M4 pair runs the whole width of the band above the buffers' rows (0.12 um wide, VSS centred
-  at 0.636 um and VDD at 0.876 um). It meets the channel straps through stacks, and the thin M3
-  straps tie it to the rails every 2.7 um per net. This alone gives 20.0 mV on VDD and 17.2 mV on
-  VSS, of which about 15 mV on VDD is already lost at the foot of the channels.
-* Each channel gets a second M5 pair, 2.4 um from its centre on the side away from the memories.
-  With both, the band reads 15.7 mV on VDD and 12.8 mV on VSS on the same placement.
+* Run 17's first top: the band's rails fed only from the M5 straps in the three channels and at
+  the die's ends, 130 um apart, which carried the band's current 70 um down from the strip.
+  Sign-off read 18.8% on VDD at the port buffers.
+* Run 17's release layout: an M4 pair along the band above the buffers' rows (0.12 um wide, VSS
+  centred at 0.636 um and VDD at 0.876 um), tied to the rails every 2.7 um by the thin M3 straps,
+  and a second M5 pair in each channel. Sign-off read 5.594% (39.2 mV) on VDD and 4.598% on VSS at
+  ``port_buffer15868`` (197.1 um, mid-partition), the top's worst point.
+* Run 18: the band fed from above. The M9 straps run over the band to the south edge, one of each
+  net every 6 um, and no port wire uses M6 or above there. An M8 pair (0.32 um, VSS centred at
+  0.45 um and VDD at 0.86 um) runs along the band and meets every M9 strap of its net, and stacks
+  from it reach M5 stubs that stand between the pins and meet the M4 pair. While the grid is
+  built, M5 obstructions on the pins' tracks keep every stub out of a track (they replace the
+  band's M6 obstruction, which had kept all stubs out but a few), and 34 pairs of 0.12 um stubs
+  are added under the partitions, VSS and VDD in two neighbouring gaps between pins, at least
+  5 um apart, wherever the column above is clear of bus stripes, memories and the grid's own
+  straps. M5 obstructions from the partitions' top edge up keep these stubs out of the strip, and
+  go with the grid. The band then has 52 stacks to M8 on VDD and 48 on VSS, at most 30 um and
+  41 um apart.
 
-The port wires cross the M4 pair on M5, and where a wire must move sideways above the buffers it
-does so on M6, because the pair takes most of the M4 tracks there.
+Before run 18 was laid out, its band was estimated from run 17's reading. Of the 39.2 mV there,
+about 15 mV was lost in the channels' straps, so some 24 mV fell along the M4 pair over the 122 um
+between feeds. A uniform load between two feeds drops with the square of their distance, which
+gives 1.5 mV over 30 um and 2.7 mV over 41 um; the M9 strap from the VDD bump row at 45.36 um to the
+band adds about 2.7 mV for the partitions' share of its current, so the band was expected at 4 to
+6 mV. The layout's own analysis of the routed top (activity 0.2, fed at the bumps) read the band at
+2.4 mV on VDD and 1.7 mV on VSS, against 16.8 and 13.8 mV for run 17's layout. Sign-off's ir check
+on the routed top of run 18 read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Run 17
+     - Run 18, worst point
+     - Run 18, port band
+   * - VDD
+     - 5.594% (39.2 mV) at the port band
+     - 2.127% (14.9 mV) at the reorder store's bank 4 (421.0, 105.5 um)
+     - 1.03% (7.2 mV) at ``port_buffer15569`` (347.7, 0.27 um)
+   * - VSS
+     - 4.598% (32.2 mV) at the port band
+     - 2.197% (15.4 mV) at the same memory (421.0, 105.1 um)
+     - 0.60% (4.2 mV) at ``port_buffer15419`` (190.4, 0 um)
+
+The band's drop on VDD is about what the estimate gave, and the worst point of the top is back at
+the memory row, within the share. With the partition's 0.343%, the two levels add up to 2.54%
+against 3%.
 
 Each stack from M5 to M8 has seven rows of cuts at a 78 nm pitch, so its M6 and M7 landings stay
 under the 0.64 um that those layers allow across a wire, and the V6 cuts keep their 45 nm of

@@ -189,3 +189,13 @@ Hold is the worse of SS and FF. Area is the standard-cell area without macros.
      - 0
      - 352 (lichen, gds/wires)
      - 
+   * - :doc:`18_top_closure`
+     - lichen
+     - 895f9dc
+     - sign-off, slack, ir, power, lvs (drc on run 17's layout merged anew)
+     - +28.7 (func), +3,624 (shift)
+     - 0
+     - +2.1 (shift FF)
+     - 0
+     - 0 (lvs, gds/wires)
+     - 
