@@ -97,6 +97,14 @@ signoff-chan: gds-chan
 signoff-lichen: signoff-chan gds-lichen
 	signoff run signoff/lichen.toml -j 4 $(SIGNOFF_RECORD)
 
+# The release bars on the same build, after `make signoff` and a commit of the figures that it
+# recorded: every check runs, nothing may stand open, and the figures must lie within 2% of the
+# record. Each level's run has a folder of its own, so the sign-off reports stay as they are.
+.PHONY: signoff-release
+signoff-release:
+	signoff run signoff/chan.toml --release -j $(THREADS) --out $(BUILD)/release/chan
+	signoff run signoff/lichen.toml --release -j 4 --out $(BUILD)/release/lichen
+
 # hand-off views
 # GDS, abstract, timing views and netlist come from the layout flow, parasitics from sign-off's own
 # extraction of the same layout, and the pin orders are the committed ones. Every input is named by
