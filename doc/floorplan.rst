@@ -325,7 +325,13 @@ link often joins two flops under different leaves of the tree. In the routed par
 8,836 links between scan flops stay under one leaf buffer, and none of those has a hold buffer;
 3,778 of the 6,684 links that cross leaves have one or more (read off the routed netlist by
 following each flop's scan input back to the flop that drives it). The top orders each chain by
-clock leaf after its tree is built, so that most links stay under one leaf buffer. The same
-ordering in the partition would keep most links under one leaf, and so would take most of those
-hold buffers out; it is not done in this release, because it changes the partition's layout after
-its sign-off. The data-input groups were not traced path by path.
+clock leaf after its tree is built, so that most links stay under one leaf buffer. The data-input groups were not traced path by path.
+
+The same ordering was tried on the partition in a scratch build (run 18): its chains reordered by
+leaf after the tree, the rest of the flow unchanged. The partition then placed 1,813 hold buffers in
+place of 5,453 (230 on scan inputs in place of 3,862) and 27,736 cells in place of 31,332, and
+sign-off's slack, clocks, ir and drc checks passed on it. Its electrical check failed on two scan
+input ports (``scan_in[10]`` and ``scan_in[11]``) that then met a flop with no buffer between: the
+ordering script stitches each chain anew from the port's own net, which in the partition passes
+the port's buffer by, and the buffer, left without a load, is removed. That is to be fixed before
+the partition takes the ordering; release 1.1 keeps the partition as signed off.

@@ -125,6 +125,29 @@ corner's merge gives 4,475 timing groups under ``!test_mode``, 4,588 under ``tes
 clock tree paths. The abstract opens M7 over the 22 bus stripes and gives the 87 M9 straps of each
 net as supply pins; ``make abstract-bad`` shows it refusing a block with an M7 shape in a stripe.
 
+Partition hold buffers
+----------------------
+
+The partition's 5,453 hold buffers break down as the floorplan page shows: 71% pad scan links, and
+every padded link joins two flops under different leaves of the tree. As a trial, the partition's
+chains were reordered by clock leaf after its tree (``flow/scan_order.tcl``, which the top uses,
+sourced in the partition's tree stage) in a scratch build, and the partition laid out and signed
+off from there (``signoff run signoff/chan.toml -j 4`` with an ``--out`` of its own)::
+
+   hold buffers            5,453 -> 1,813   (scan inputs 3,862 -> 230)
+   placed cells           31,332 -> 27,736
+   PASS  slack        33 of 33 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[10], scan_in[11]
+
+The ordering script stitches each chain anew from the scan input port's own net; in the partition
+that net feeds the port's buffer, which the new stitch passes by and the script then removes as
+idle. The run was stopped after drc to free the machine for the release run, so its other checks
+were not read. The partition of release 1.1 stays as signed off, without the ordering.
+
 How the checks were run
 -----------------------
 
