@@ -155,6 +155,12 @@ foreach round {1 2 3} {
   }
 }
 puts "eco: $added hold buffers, [llength $skipped] ends left for setup"
+
+# Slew on the routed wires
+# Repair at global route keeps 10% of slew in hand, and the routed wires still took it past: in
+# run 18 a buffer of the scan enable's tree that repair had added drove 35 SE pins with 0.339 ns at
+# SS against 0.32. Here the slew is repaired on the extracted wires, with the same margin.
+repair_design -case_ports -slew_margin 10
 detailed_placement
 check_placement -verbose
 
