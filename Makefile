@@ -7,6 +7,8 @@ SHELL := bash
 
 BUILD := build
 THREADS := 8
+# cores for the top's sign-off, whose checks take the most memory
+TOP_THREADS := 4
 
 # sources, as each level's design description lists them
 design_files = $(foreach pattern,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json),$(or $(wildcard $(pattern)),$(pattern)))
@@ -95,15 +97,19 @@ signoff-chan: gds-chan
 	signoff run signoff/chan.toml -j $(THREADS) $(SIGNOFF_RECORD)
 
 signoff-lichen: signoff-chan gds-lichen
-	signoff run signoff/lichen.toml -j 4 $(SIGNOFF_RECORD)
+	signoff run signoff/lichen.toml -j $(TOP_THREADS) $(SIGNOFF_RECORD)
 
 # The release bars on the same build, after `make signoff` and a commit of the figures that it
 # recorded: every check runs, nothing may stand open, and the figures must lie within 2% of the
 # record. Each level's run has a folder of its own, so the sign-off reports stay as they are.
-.PHONY: signoff-release
-signoff-release:
+.PHONY: signoff-release signoff-release-chan signoff-release-lichen
+signoff-release: signoff-release-chan signoff-release-lichen
+
+signoff-release-chan:
 	signoff run signoff/chan.toml --release -j $(THREADS) --out $(BUILD)/release/chan
-	signoff run signoff/lichen.toml --release -j 4 --out $(BUILD)/release/lichen
+
+signoff-release-lichen:
+	signoff run signoff/lichen.toml --release -j $(TOP_THREADS) --out $(BUILD)/release/lichen
 
 # hand-off views
 # GDS, abstract, timing views and netlist come from the layout flow, parasitics from sign-off's own
