@@ -44,16 +44,16 @@ lichen,bench_single_class_tx_cycles_per_cell,1.1623
 lichen,bench_steady_end_ns,6775
 lichen,bench_steady_start_ns,2775
 lichen,bench_tx_cycles_per_cell,1.1628
-lichen,cell_area_um2,5272.86
+lichen,cell_area_um2,5334.59
 lichen,core_area_um2,68873.6
 lichen,die_area_um2,68873.6
 lichen,excepted_endpoints,408
 lichen,exceptions,12
-lichen,hold_slack_ns,-0.001782
+lichen,hold_slack_ns,0.001411
 lichen,max_delays_ns,1
 lichen,period_ns,1
-lichen,power_mw,262.279
-lichen,setup_slack_ns,0.059136
+lichen,power_mw,262.535
+lichen,setup_slack_ns,0.023627
 lichen,synth_cells,17712
-lichen,timed_endpoints,35832
-lichen,wire_length_um,596305
+lichen,timed_endpoints,35829
+lichen,wire_length_um,590116
