@@ -8,11 +8,11 @@ face the PHY with straight stubs. The ports, the registers and the link format a
 :doc:`interface`, and the floorplan and the power grid are derived in :doc:`floorplan` and
 :doc:`power`.
 
-Figures below come from the release run (run 17), which rebuilt both levels from a clean checkout
-of commit 637d6c7, ran sign-off on each and then the project's own checks on the routed netlists
-with sign-off's extraction. The partition passes its sign-off in that run, and the top does not
-(its IR drop, DRC, LVS and slack checks fail). Where these notes measured a figure themselves, they
-say so.
+Figures below come from the run of release 1.1 (run 19), which rebuilt both levels from a clean
+checkout of commit 2b71b1f, ran sign-off on each and then the project's own checks on the routed
+netlists with sign-off's extraction. Both levels pass their sign-off in that run. One of the
+project's own checks misses: flat timing in mode ``shift`` at FF, by 1.1 ps (Test, below). Where
+these notes measured a figure themselves, they say so.
 
 Outline and pins
 ----------------
@@ -24,7 +24,7 @@ reset port of the south edge, in line with the partition pin that it feeds (:doc
 band), so every south port stands directly below its partition pin. The partitions are placed as
 follows, with 8.208 um channels between them:
 
-.. list-table:: Partitions and their south ports in the release run (run 17), um
+.. list-table:: Partitions and their south ports in run 19, um
    :header-rows: 1
 
    * - Instance
@@ -169,8 +169,8 @@ over the die, so the north VDD row and the south VSS row, whose pads reach past 
 are fed 0.8 and 1.32 um inside their centres. These feed points are the sources of sign-off's drop
 analysis of the top.
 
-The table is read from ``signoff/lichen_power.toml`` as committed at 637d6c7, which the top's
-sign-off of the release run used, and which the finish stage of that run wrote again with the same
+The table is read from ``signoff/lichen_power.toml`` as committed at 2b71b1f, which the top's
+sign-off of run 19 used, and which the finish stage of that run wrote again with the same
 points. ``make power-sources`` writes the file from the routed top, and every ``make handoff`` lists
 its points again in the hand-off's manifest, so a change of the bump rows shows there first, and
 this table must then be refreshed from it. All points are on M9 (um).
@@ -210,9 +210,9 @@ this table must then be refreshed from it. All points are on M9 (um).
 
 The static drop is at most 0.5% of the supply inside a partition, from its M6 supply pins, and
 2.5% at the top, from the bumps to the partition pins and the top's own cells, 3% together.
-Sign-off of the release run reads:
+Sign-off of run 19 reads:
 
-.. list-table:: Static drop in the release run (run 17)
+.. list-table:: Static drop in run 19
    :header-rows: 1
 
    * - Level
@@ -233,23 +233,22 @@ Sign-off of the release run reads:
    * - top
      - VDD
      - 2.5%
-     - 5.594% (39.20 mV)
-     - (197.1, 0.3)
+     - 2.220% (15.54 mV)
+     - (421.0, 105.5), the reorder store's bank 4
    * - top
      - VSS
      - 2.5%
-     - 4.598% (32.20 mV)
-     - (197.1, 0.0)
+     - 2.234% (15.64 mV)
+     - (421.0, 105.1), the same memory
    * - both levels
      - worse rail of each, added
      - 3%
-     - 5.937%
-     -
+     - IRSUM
 
 Each level is analysed at its power in the testbench's workload run at TT: 18.17 mW for the
-partition and 262.3 mW for the whole block at the top. The top misses its share on both rails, and
-the sum misses 3%. The worst point of both rails is the same port buffer in the band under
-partition 1 (``port_buffer15868``), so the band's feed is still open work.
+partition and 262.5 mW for the whole block at the top. Both levels are within their shares. The
+port band under the partitions, fed from the M9 straps since run 18, reads 1.57% on VDD and 0.73% on
+VSS at its worst points.
 
 Clocks
 ------
@@ -280,10 +279,10 @@ Clocks
 No phase relation between clocks is assumed anywhere in the block. The chip's tree for
 ``core_clk`` ends at the block's port and must be balanced against the latency inside the block.
 
-The table gives it from the port, as the project's clock report of the release run reads it in mode
+The table gives it from the port, as the project's clock report of run 19 reads it in mode
 ``func``, with clocks propagated on the routed netlists of both levels and sign-off's extraction.
 
-.. list-table:: ``core_clk`` latency from the port in the release run (run 17), ps
+.. list-table:: ``core_clk`` latency from the port in run 19, ps
    :header-rows: 1
 
    * - Clock pins
@@ -291,51 +290,52 @@ The table gives it from the port, as the project's clock report of the release r
      - FF
      - Limit
    * - top registers and memories, earliest
-     - 271.2
-     - 177.2
+     - 288.0
+     - 192.4
      - at least 270 (plan, SS)
    * - top registers and memories, latest
-     - 325.8
-     - 226.3
+     - 349.8
+     - 245.1
      - at most 350
-   * - top registers, mean (the top's sign-off)
-     - 305.9
-     - 211.0
+   * - top registers, mean (the hand-off constraints' header)
+     - 324.3
+     - not read
      -
    * - top skew
-     - 54.7
-     - 49.1
+     - 61.8
+     - 52.7
      - at most 80
    * - partition ``core_clk`` pins (four copies)
-     - 151.8 to 153.8
-     - 112.1 to 113.7
+     - 152.4 to 153.1
+     - 113.7 to 115.2
      -
    * - partition pin to its latest register
-     - 217.9
-     - 135.6 to 135.7
+     - 218.0 to 218.2
+     - 135.7 to 135.8
      - at most 250 (plan, SS)
    * - partition registers, latest
-     - 369.6 to 371.8
-     - 247.7 to 249.4
+     - 370.5 to 371.3
+     - 249.4 to 250.9
      - at most 590
    * - skew within a partition
      - 24.5
      - 16.7
      - at most 80
    * - skew across the hierarchy
-     - 100.6
-     - 72.2
+     - 83.3
+     - 58.6
      - at most 100
 
 The partition pins are the first cells behind each copy's ``core_clk`` pin, and the partition's own
 tree adds the pin-to-register figure behind them.
 
-At SS the skew across the hierarchy is 100.6 ps, 0.6 ps over its limit of 100 ps, so the clock
-report of the release run misses this one target.
+A buffer ahead of the top's trunk moves every top register some 15 ps later than in release 1.0,
+which brings the skew across the hierarchy from 100.6 to 83.3 ps at SS. The top's latest registers
+stand 0.2 ps inside their 350 ps.
 
-The switch-side budgets below count from the mean arrival at the top's registers, 305.8 ps at SS
-with sign-off's parasitics in the release run, and the hand-off constraints name one register clock
-pin at that mean (``u_top_rx.u_write_xbar.write_data[95]$_DFF_P_/CLK``, at 305.7 ps).
+The switch-side budgets below count from the mean arrival at the top's registers, 324.3 ps at SS
+with sign-off's parasitics in run 19, and the hand-off constraints name one register clock pin at
+that mean (``u_top_rx.u_delivery.skid_data[14]$_DFF_P_/CLK``, at 324.3 ps).
 
 PHY and switch-core timing at the pins
 --------------------------------------
@@ -343,7 +343,7 @@ PHY and switch-core timing at the pins
 The chip's timing of the block boundary uses these budgets. The block meets them at the slow and
 fast corners in mode ``func``.
 
-.. list-table:: Port timing in the release run (run 17)
+.. list-table:: Port timing in run 19
    :header-rows: 1
 
    * - Ports
@@ -357,11 +357,11 @@ fast corners in mode ``func``.
    * - ``phy_tx_data_N``
      - ``tx_clk_N`` at the pin
      - 450 ps setup and 40 ps hold at the PHY
-     - output setup +82.6 ps (SS, flat timing), hold at least +41.9 ps (FF, the top's worst output hold in its sign-off)
+     - output setup +88.8 ps (SS, the top's sign-off), hold at least +47.1 ps (FF, the top's worst output hold in its sign-off)
    * - ``sw_*``
      - ``core_clk``, mean register arrival
      - 450 ps input delay, 500 ps output delay
-     - setup +59.1 ps (SS, on an input), hold at least +5.5 ps (FF, the top's worst path), the top's sign-off
+     - setup +23.6 ps (SS, on an input), hold at least +5.3 ps (FF, the top's worst path), the top's sign-off
    * - ``cfg_*``
      - ``cfg_clk``, mean register arrival
      - 5 ns in and out
@@ -371,7 +371,7 @@ So the receive capture needs its data stable from 227.7 ps before an ``rx_clk_N`
 (1000 - 550 - 222.3) to 33.7 ps after it (100 - 66.3), a window of 261 ps inside the PHY's 550 ps.
 
 The lanes are captured right at their pins on a short ``rx_clk`` spine, 133.7 to 138.9 ps from the
-partition pin at SS with at most 5.1 ps of spread within a lane (clock report of the release run).
+partition pin at SS with at most 5.1 ps of spread within a lane (clock report of run 19).
 
 Each PHY port passes through one buffer in the port band on its way to or from its partition pin
 (the ``rx_clk_N`` port reaches its partition pin 53.0 ps after the port at SS), and the lane report
@@ -433,7 +433,7 @@ the delay that this run covers, and the margin above it is about 2 ns.
 
 Full rate needs a far shorter flight, because the 128-cell window must cover the whole
 acknowledgement round trip. The throughput figures (1.1628 cycles per cell in each direction, the
-workload run of the testbench in the release run) were measured with a PHY delay of 3 words.
+workload run of the testbench in run 19) were measured with a PHY delay of 3 words.
 ``REPLAY_TIMEOUT`` must exceed that round trip, including the PHY latency in both directions.
 
 Configuration
@@ -450,7 +450,7 @@ Test
 Mode ``shift`` selects ``test_clk`` for every domain when ``test_mode`` is 1, and ``scan_en``
 enables the shift. Chains stay within one clock domain and one level, and each holds at most 1,000
 flops. ``scan_in`` and ``scan_out`` bits ``12N+11:12N`` carry partition ``N``'s twelve chains, and
-bits 59:48 the top's. The lengths are those of the layout's chain reports in the release run (the
+bits 59:48 the top's. The lengths are those of the layout's chain reports in run 19 (the
 top's chains after they were reordered leaf by leaf along the clock tree).
 
 .. list-table::
@@ -492,21 +492,23 @@ top's chains after they were reordered leaf by leaf along the clock tree).
 That is 8,848 scan flops in each partition and 5,578 in the top. The scan flops of ASAP7 have only
 an inverted output, so a chain may invert its data. Every clock gate, those that synthesis infers
 included, has its test enable on ``scan_en``, so every flop behind a gate shifts while ``scan_en``
-is 1. We traced this for these notes on the routed netlists of the release run: the test enables
+is 1. We traced this for these notes on the routed netlists of release 1.0's run (run 17): the test enables
 of all 88 gates of the partition and all 50 of the top lead back to the ``scan_en`` port through
 buffers and pairs of inverters only.
 
-The scan shift simulation of the release run shifts a pattern through all 60 chains of the routed
-netlists and reads it back unchanged (60 chains shift 64 bits each through 846 cycles).
+SCANLINE
 
-In mode ``shift`` the top's sign-off reads setup +3.08 ns and hold -1.8 ps at SS and setup +4.50 ns
-and hold +1.9 ps at FF.
+In mode ``shift`` the top's sign-off reads setup +3.62 ns and hold +6.7 ps at SS and setup +4.74 ns
+and hold +1.4 ps at FF.
 
-Flat timing of the whole block in mode ``shift`` misses (setup +3.10 ns at SS, setup +4.51 ns at FF,
-hold -2.6 ps at SS, hold +2.6 ps at FF).
-
-The hold miss at SS runs from ``phy_rx_data_1[16]`` to
-``u_chan_1/u_rx_path.g_lane[0].u_lane.capture_data[16]$_DFF_P_``.
+Flat timing of the whole block in mode ``shift``, with the hand-off constraints, reads setup
++3.64 ns and hold +3.3 ps at SS, and setup +4.76 ns and hold -1.1 ps at FF: six ends miss by 0.4 to
+1.1 ps, four registers that take a switch-side input straight from its pin
+(``u_top_tx.u_input.port_beat``) and two SE pins of the segmenter. Sign-off, which counts the
+switch-side budgets from the mean register arrival at each corner, reads the worst of them at
++1.4 ps; the hand-off constraints give the budgets against one register clock pin at the SS mean,
+which comes some 2.5 ps off the mean at FF. The chip's own timing of mode ``shift`` at FF with the
+hand-off constraints will see these six ends.
 
 Hand-off views
 --------------
@@ -543,7 +545,7 @@ differs from the routed layout, or if a constraint file does not read cleanly on
 The memories have no layout in the kit, so they are empty cells in the top's GDS, and the chip
 team must replace them with production memories of the same size and port arrangement.
 
-In the release run the partition's Liberty holds both modes at each corner, the ``func`` arcs
+In run 19 the partition's Liberty holds both modes at each corner, the ``func`` arcs
 under ``when: !test_mode`` and the ``shift`` arcs under ``when: test_mode``. Each mode and corner
 is written in a session of its own, from constraints without the clock port's driving cell, and
 the two modes of a corner are then merged into one file. The top's views are made the same way and

@@ -164,6 +164,10 @@ The band's drop on VDD is about what the estimate gave, and the worst point of t
 the memory row, within the share. With the partition's 0.343%, the two levels add up to 2.54%
 against 3%.
 
+The release run of 1.1 (run 19) laid out the same grid with the ECO's slew repair added and reads
+2.220% (15.5 mV) on VDD and 2.234% (15.6 mV) on VSS, both at bank 4 again. Its band reads 10.96 mV
+(1.57%) on VDD, at a filler at the band's west end (0.70, 0.27 um), and 5.12 mV (0.73%) on VSS.
+
 Each stack from M5 to M8 has seven rows of cuts at a 78 nm pitch, so its M6 and M7 landings stay
 under the 0.64 um that those layers allow across a wire, and the V6 cuts keep their 45 nm of
 space. The stacks from the partitions' M6 pins to M9 have two columns at a 0.34 um pitch for the
