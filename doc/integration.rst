@@ -506,8 +506,8 @@ Flat timing of the whole block in mode ``shift``, with the hand-off constraints,
 1.1 ps, four registers that take a switch-side input straight from its pin
 (``u_top_tx.u_input.port_beat``) and two SE pins of the segmenter. Sign-off, which counts the
 switch-side budgets from the mean register arrival at each corner, reads the worst of them at
-+1.4 ps; the hand-off constraints give the budgets against one register clock pin at the SS mean,
-which comes some 2.5 ps off the mean at FF. The chip's own timing of mode ``shift`` at FF with the
++1.4 ps; the hand-off constraints give the budgets against one register clock pin at the SS mean, so at
+FF they move with that one pin. The chip's own timing of mode ``shift`` at FF with the
 hand-off constraints will see these six ends.
 
 Hand-off views

@@ -199,3 +199,13 @@ Hold is the worse of SS and FF. Area is the standard-cell area without macros.
      - 0
      - 0 (lvs, gds/wires)
      - 
+   * - :doc:`19_release_1_1`
+     - both
+     - 2b71b1f (record 907320f)
+     - sign-off from a clean checkout, and the release bars
+     - +83.7 (chan), +23.6 (lichen)
+     - 0
+     - +1.4 (lichen, shift FF)
+     - 0
+     - 0
+     - 

@@ -9,9 +9,9 @@ The kit is ASAP7 and the core clock is 1.0 GHz.
 
 ![Routed block](doc/images/lichen_routed.png)
 
-*The routed block of the release run (522.72 by 131.76 um): the four partitions on the port band
-along the south edge, the top's strip with its 18 memories above them, the M8 and M9 straps and
-the clock trunk, drawn from the final DEF by `flow/gds_picture.py`. The partition alone is in
+*The routed block of release 1.1 (run 19, 522.72 by 131.76 um): the four partitions on the port
+band along the south edge, the top's strip with its 18 memories above them, the M8 and M9 straps
+and the clock trunk, drawn from the final DEF by `flow/gds_picture.py`. The partition alone is in
 [doc/images/chan_routed.png](doc/images/chan_routed.png).*
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and
@@ -25,38 +25,52 @@ in [runs/](runs/).
 
 ## Status
 
-The release run (run 17) rebuilt both levels from a clean checkout and ran the whole sign-off on
-each. The partition `chan` is signed off: SIGNOFF PASS at commit e145a85, with its figures in
-`runs/signoff.csv`. The top `lichen` is **not signed off**: SIGNOFF FAIL (24 checks pass; ir, drc, lvs and slack fail) at commit 637d6c7, with
-the misses listed in [signoff/pending](signoff/pending) and below. So the block as a whole is not
-signed off, and release 1.0 (tag `v1.0`) is made from this best routed database. How the run went, and why the
-top was laid out again between the two levels' runs, is in
-[runs/17_release.rst](runs/17_release.rst). RTL freeze was declared at e57d3da; one RTL change
-followed, with its reason from a sign-off report (the reset synchronizer's test bypass, 99f8824).
+Release 1.1 is made from one run (run 19): `make signoff` in a fresh clone with an empty `build/`
+at commit 2b71b1f rebuilt both levels to GDS and gave **SIGNOFF PASS** for the partition `chan`
+(27 checks) and for the top `lichen` (29 checks); after the figures it recorded were committed
+(907320f), `make signoff-release` ran sign-off with the release bars (`signoff run --release`) on
+the same build: SIGNOFF PASS for `chan` (28 checks) and for `lichen` (30 checks), each with its
+figures within the record. `make handoff` built every view of both levels from that build, its
+manifest naming commit 907320f and both runs; the run is in
+[runs/19_release_1_1.rst](runs/19_release_1_1.rst). One of the project's own checks misses: flat timing in mode
+`shift` at FF, with the hand-off constraints, reads hold -1.1 ps on six switch-side input and scan
+enable ends of the top, where sign-off reads +1.4 ps; it is listed in
+[signoff/pending](signoff/pending) and below. RTL freeze stands (e57d3da). How the top was closed
+is in [runs/18_top_closure.rst](runs/18_top_closure.rst).
 
-| Target | Limit | Measured (run 17) | Where |
+| Target | Limit | Measured (run 19) | Where |
 |---|---|---|---|
 | Partition size | about 26,000 cells | 23,679 at synthesis, 31,332 placed (23,596 logic, 5,453 hold buffers, 1,246 repair buffers, 649 clock tree, 381 port buffers, 7 tie cells; plus 31,745 taps, decaps and fill) | `make cell-count` |
-| Top's own size | about 19,000 cells | 17,712 at synthesis, 41,915 placed (17,532 logic, 18,303 repair buffers, 3,143 hold buffers, 1,067 port buffers, 1,279 tie cells) | `make cell-count` |
-| Whole block | about 123,000 placed cells | 167,243 placed (4 x 31,332 + 41,915), 112,428 at synthesis | `make cell-count` |
+| Top's own size | about 19,000 cells | 17,712 at synthesis, 43,252 placed (17,673 logic, 18,844 repair buffers, 3,998 hold buffers, 1,071 port buffers, 380 clock tree, 1,279 tie cells) | `make cell-count` |
+| Whole block | about 123,000 placed cells | 168,580 placed (4 x 31,332 + 43,252), 112,428 at synthesis | `make cell-count` |
 | `ELASTIC_DEPTH` | 3 to 6 | 6 | run 04 |
 | Outline | near 4:1; chan at most 8,600 um2, lichen at most 69,000 um2 | die 522.72 by 131.76 um (68,874 um2); partition 121.824 by 70.2 um (8,552 um2) | sign-off goals |
 | Setup and hold, partition | 0, both modes, SS and FF | func setup +83.7 ps (SS), hold +11.3 ps (FF); shift setup +4.76 ns, hold +11.3 ps | sign-off, chan |
-| Setup and hold, top | 0, both modes, SS and FF | func setup +59.1 ps (SS), hold +5.5 ps (FF); shift setup +3.08 ns (SS), hold -1.8 ps (SS, a miss on 2 of 19,655 ends) and +1.9 ps (FF) | sign-off, lichen |
-| Flat timing, whole block | 0, both modes, SS and FF | func: setup +59.2 ps, hold +30.3 ps (SS), +258.1 and +5.5 ps (FF); shift: setup +3.10 ns (SS), hold -2.6 ps (SS), +2.6 ps (FF) | `make checks` |
+| Setup and hold, top | 0, both modes, SS and FF | func setup +23.6 ps (SS), hold +5.3 ps (FF); shift setup +3.62 ns (SS), hold +6.7 ps (SS) and +1.4 ps (FF) | sign-off, lichen |
+| Flat timing, whole block | 0, both modes, SS and FF | func: setup +24.6 ps, hold +34.5 ps (SS), +246.9 and +5.3 ps (FF); shift: setup +3.64 ns, hold +3.3 ps (SS), setup +4.76 ns, hold -1.1 ps (FF, a miss on six ends) | `make checks` |
 | Throughput, each direction | at most 1.165 cycles per cell | 1.1628 transmit, 1.1628 receive; single class 1.1623 | testbench `workload` |
 | Acknowledgement loop | at most 17 cycles | 6 to 10 cycles (mean 6.5) | `make ack-loop`, b4d8e4a |
-| `core_clk`, top registers and memories | at most 350 ps, skew 80 ps | 271.2 to 325.8 ps, skew 54.7 ps (SS); 177.2 to 226.3 ps (FF) | `make checks` |
-| `core_clk`, partition registers from the port | at most 590 ps, skew 80 ps | latest 371.8 ps, skew 24.5 ps (SS); 249.4 ps (FF) | `make checks` |
-| `core_clk` skew across the hierarchy | at most 100 ps | 100.6 ps at SS (miss), 72.2 ps at FF | `make checks` |
+| `core_clk`, top registers and memories | at most 350 ps, skew 80 ps | 288.0 to 349.8 ps, skew 61.8 ps (SS); 192.4 to 245.1 ps (FF) | `make checks` |
+| `core_clk`, partition registers from the port | at most 590 ps, skew 80 ps | latest 370.9 ps, skew 24.5 ps (SS); 249.8 ps (FF) | `make checks` |
+| `core_clk` skew across the hierarchy | at most 100 ps | 83.3 ps at SS, 58.6 ps at FF | `make checks` |
 | `rx_clk`, pin to capture flops | 60 to 160 ps; 15 ps a lane, 40 ps a partition | 133.7 to 138.9 ps (SS), 83.3 to 89.8 ps (FF); at most 5.1 ps a lane, 23.5 ps a partition | `make checks` |
 | `tx_clk` | at most 350 ps, skew 80 ps | 148.1 ps, skew 4.1 ps (SS) | `make checks` |
-| Lane capture, 16 lanes at SS and FF | every lane within its window | all 16 pass at SS and FF; worst setup +222.3 ps (SS), worst hold +66.3 ps (FF) | [doc/lane_report.rst](doc/lane_report.rst) |
-| SLVT share | at most 25% per level | 2.1% partition, 6.8% top | `make checks` |
-| Static IR drop | 0.5% partition, 2.5% top, 3% together | partition 0.343%; top 5.594% on VDD and 4.598% on VSS at the port band (miss); 5.94% together (miss) | sign-off; `make checks` |
+| Lane capture, 16 lanes at SS and FF | every lane within its window | all 16 pass at SS and FF; worst setup +192.3 ps (SS), worst hold +77.4 ps (FF) | [doc/lane_report.rst](doc/lane_report.rst) |
+| SLVT share | at most 25% per level | 2.1% partition, 8.0% top | `make checks` |
+| Static IR drop | 0.5% partition, 2.5% top, 3% together | partition 0.343%; top 2.220% on VDD and 2.234% on VSS, both at the reorder store's bank 4 (the port band 1.57% and 0.73%); 2.577% together | sign-off; `make checks` |
+| Power | no limit | partition 18.17 mW; whole block 262.5 mW at TT in the workload run | sign-off |
 | Scan shift | every chain | all 60 chains shift 64 bits through 846 cycles; four-state check passes (75 control outputs) | `make checks` |
 | Coverage | 90% lines and branches | partition 99.2% and 98.7%; top 99.6% and 99.0% | sign-off |
 | Mutants | 26 of 30, 14 of 20 control | partition 93.3% and 90.0%; top 90.0% and 95.0% | sign-off; [survivors](runs/09_mutant_survivors.rst) |
+
+### Releases
+
+Release tags do not reach the repository's main branch, so each release is recorded here.
+
+| Version | Commit | Run | What it closed |
+|---|---|---|---|
+| 1.0 | 2512d6c | run 17 | Released not signed off: `chan` SIGNOFF PASS (at e145a85), `lichen` SIGNOFF FAIL on ir, drc, lvs and slack (at 637d6c7), with those misses on the pending list. |
+| 1.1 | 907320f (design at 2b71b1f) | run 19 | Both levels SIGNOFF PASS from one fresh clone at one commit, and the release bars: the GDS merge that dropped 352 via landings (drc, lvs), the port band's drop (ir, IR sum), mode `shift` hold on the PHY inputs (slack), the `core_clk` skew across the hierarchy, the top's views in both modes and its abstract with the bus stripes open and M9 supply pins. Open: flat shift hold at FF with the hand-off constraints (-1.1 ps). |
 
 ## Building and testing
 
@@ -66,17 +80,24 @@ The test command, which CI runs, is
 
 It checks the locked limits, runs the testbench on the RTL of both levels through the sign-off
 command with coverage and mutants, synthesizes the partition, places it, holds the placement to
-the floorplan and scan plan, proves the placed netlist equal to the RTL, and runs the early
-sign-off of both levels. A clean clone of e145a85 took 31 minutes on four shared cores here; the
-last landing's CI took 855 s.
+the floorplan and scan plan, checks the GDS merge on a small case (`make gds-merge-check`, which
+must also refuse a partition merged as a plain library), proves the placed netlist equal to the
+RTL, and runs the early sign-off of both levels. A clean clone of e145a85 took 31 minutes on four shared cores here; the
+last landing's CI took 696 s.
 
 Other targets: `make synth`, `make pd`, `make gds`, `make model` (protocol models, outside CI) and
 `make signoff`, which rebuilds both levels to GDS from a clean checkout, runs the whole sign-off
 on each (recording its figures in `runs/signoff.csv`) and then the project's own checks on the
-routed netlists (`make routed-checks`). `make handoff` then builds the hand-off folder
+routed netlists (`make routed-checks`). Once the figures that it recorded are committed,
+`make -j 2 signoff-release` runs sign-off with the release bars on both levels of the same build
+(`signoff run --release`: every check, nothing open, figures within 2% of the record).
+`make handoff` then builds the hand-off folder
 (`build/handoff`): GDS, LEF, netlist, SPEF per extraction corner, Liberty per corner, stand-alone
 SDC per mode and level, and the pin orders, with a manifest naming each file's commit and run.
-`make lane-report-doc` writes [doc/lane_report.rst](doc/lane_report.rst) from the lane report.
+`make lane-report-doc` writes [doc/lane_report.rst](doc/lane_report.rst) from the lane report,
+`make cell-count` counts the placed cells of both levels by the step that added them (with the
+partition's hold buffers by stage and by the pin they pad), and `make abstract-bad` shows the top's
+abstract refusing a block with a shape in a bus stripe.
 
 Required tools: the `signoff` command (the project's sign-off; only its SIGNOFF PASS signs a level
 off), OpenROAD and OpenSTA, KLayout, Verilator, rumur, and the synthesis, layout, simulation and
@@ -91,41 +112,46 @@ Closed:
   with the review of the later changes (port band, test clock, top grid).
 - Full-size RTL of both levels, passing all twelve testbench runs, coverage and mutants; elastic
   FIFO unit test at depths 3 to 6; acknowledgement-loop probe; protocol models.
-- The partition through the whole sign-off from a clean checkout: SIGNOFF PASS.
-- At the top: every PHY, clock and reset port buffered in the port band, trees for `cfg_clk` and
-  `test_clk`, mode `shift` timed with the partition's merged views, the power grid's DRC markers
-  and the memory row's drop, which runs 15 and 16 describe.
-- The scan shift simulation on the routed netlists, once synthesis's own clock gates take
-  `scan_en` (run 14).
-- The clock report judged on the specification's targets at SS and FF, the lane report with its
-  generated page, and the hand-off target with stand-alone constraints.
+- Both levels through the whole sign-off from one fresh clone at one commit (2b71b1f): SIGNOFF PASS
+  for `chan` and `lichen`, and SIGNOFF PASS for both with the release bars (run 19).
+- The GDS merge: a partition's own cells keep their layouts under its name, and a name met twice
+  with two layouts stops the merge (`make gds-merge-check`, in CI); sign-off's drc and lvs pass at
+  the top.
+- The port band's supply, fed from every M9 strap through an M8 pair and stubs between the pins:
+  the top reads 2.220% and 2.234% at the memory row, 2.577% over both levels (runs 18 and 19).
+- Mode `shift` hold on the PHY inputs (a slower input buffer on every PHY input) and the `core_clk`
+  skew across the hierarchy (83.3 ps at SS), with every clock target met.
+- The top's timing views hold both modes, and its abstract leaves the M7 bus stripes open and gives
+  the M9 straps as supply pins (`make abstract-bad` shows its check refusing a shape in a stripe).
+- The scan shift simulation, the four-state check, SLVT, the clock report, the lane report and the
+  IR sum on the routed netlists of run 19; `make handoff` on the same build.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-- The top's static drop at the port band: 5.594% on VDD and 4.598% on VSS against 2.5%, so
-  5.94% over both levels against 3%. The band under the partitions is fed only from the channels;
-  the strip and the memory row are within their share (runs 15 and 17).
-- 352 M4 via landings of the memories' own grid, at their south edge, are missing from the merged
-  GDS, which fails sign-off's drc and lvs on the same item; the cause in the GDS merge is not found.
-- Mode shift hold at SS: -1.8 ps at sign-off and -2.6 ps flat, on two PHY inputs of partition 1,
-  which no hold repair at the top pads.
-- `core_clk` skew across the hierarchy: 100.6 ps at SS against 100 ps.
-- `signoff run --release` was not run on either level (the top's run has open items), and
-  `make handoff` was not run on the release build; it built every view of both levels once on the
-  layouts before the release run (24 files and the manifest).
+- Flat timing in mode `shift` at FF with the hand-off constraints: hold -1.1 ps on six ends of the
+  top (four registers on switch-side inputs and two SE pins of the segmenter), where sign-off reads
+  +1.4 ps. The hand-off constraints give the switch-side budgets against one register clock pin
+  at the SS mean, where sign-off counts from the mean at each corner, and the top's ECO pads hold
+  on its own extraction and constraints, which did not pad these ends. Next: pad these ends in the ECO with the hand-off
+  constraints at FF, and run the release again.
 
 Known weaknesses, found by tests, probes or review:
 
-- The port band's supply: the band is fed from the channels only, 122 um apart, and its drop is
-  what keeps the top over its IR share; feeding it from the partitions' own grid through supply
-  pins on their south edge is the next step and is not built.
-- Mode shift hold across the partitions' PHY inputs has no margin at SS (the flat figure above),
-  and the partitions' hold window in shift is only about 30 ps wide at FF.
-- The top's repair adds 18,303 buffers at placement and global route (11,712 of them to fix setup
-  on the 512-bit paths across the strip), so the block places 36% more cells than the
-  specification's estimate.
-- The top's own timing views carry mode `func` only, and its abstract covers M1 to M9 over the
-  whole block, the fabric's M7 stripes included.
+- The top's latest registers stand 0.2 ps inside their 350 ps at SS (349.8 ps), and which tap of
+  the trunk comes latest varies by some 10 ps from layout to layout. The trunk's delay buffer that
+  brought the skew across the hierarchy under 100 ps moved them there.
+- Small hold margins at FF remain at sign-off: the top's mode `shift` +1.4 ps, its mode `func`
+  +5.3 ps.
+- The partition places 5,453 hold buffers, 71% of them on scan links that cross leaves of its clock
+  tree. Ordering its chains by leaf, as the top does, took them to 1,813 in a trial (run 18), which
+  failed the electrical check on two scan input ports whose buffers the ordering script removes;
+  that is not in this release.
+- The router reports 94 spacing markers on M5 and M6 between the band's VDD stubs and stack
+  landings and the partitions' abstract obstruction along their south edge; sign-off's drc on the
+  merged GDS passes, so they are the abstract's margin, not the layout's.
+- The top's repair adds 18,844 buffers at placement, global route and the ECO (in run 17, 11,712 of
+  its 18,303 fixed setup on the 512-bit paths across the strip), so the block places 37% more cells
+  than the specification's estimate.
 - The transmit lane FIFOs (depth 4) refill with about one cycle of margin per crossing: with an
   extra synchronizer stage and a core clock 1% slow, the lanes underrun in a block-level test.
 - In `stale_blocks` the credit reports reach the credit manager up to 126 deliveries old, close to
