@@ -242,7 +242,7 @@ def port_band(design, masters, settings, blocks, cells):
 
     # A buffer is asked for at its pin's x and legalized into one of the two rows. Where the pins are
     # densest (six in 2 um) three buffers share a row, so one can be pushed aside by a neighbour's
-    # width (0.324 um for HB3xp67). 0.5 um allows that and three sites.
+    # width (0.378 um for HB4xp67). 0.5 um allows that and two sites.
     tolerance = 0.5
 
     pin_net = {}

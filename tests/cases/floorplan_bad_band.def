@@ -13,8 +13,8 @@ COMPONENTS 10 ;
     - u_chan_1 chan + FIXED ( 102000 1080 ) N ;
     - u_chan_2 chan + FIXED ( 200000 1080 ) N ;
     - u_chan_3 chan + FIXED ( 298000 1080 ) N ;
-    - port_buffer0 HB3xp67_ASAP7_75t_R + SOURCE TIMING + FIXED ( 5076 0 ) N ;
-    - port_buffer1 HB3xp67_ASAP7_75t_R + SOURCE TIMING + FIXED ( 110000 270 ) FS ;
+    - port_buffer0 HB4xp67_ASAP7_75t_R + SOURCE TIMING + FIXED ( 5076 0 ) N ;
+    - port_buffer1 HB4xp67_ASAP7_75t_R + SOURCE TIMING + FIXED ( 110000 270 ) FS ;
     - rebuffer1 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 150012 0 ) N ;
     - FILLER_0_1 FILLER_ASAP7_75t_R + SOURCE DIST + FIXED ( 5400 0 ) N ;
     - port_band_row_0_tap_20 TAPCELL_ASAP7_75t_R + FIXED ( 19980 0 ) N ;
