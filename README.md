@@ -82,8 +82,8 @@ It checks the locked limits, runs the testbench on the RTL of both levels throug
 command with coverage and mutants, synthesizes the partition, places it, holds the placement to
 the floorplan and scan plan, checks the GDS merge on a small case (`make gds-merge-check`, which
 must also refuse a partition merged as a plain library), proves the placed netlist equal to the
-RTL, and runs the early sign-off of both levels. A clean clone of e145a85 took 31 minutes on four shared cores here; the
-last landing's CI took 696 s.
+RTL, and runs the early sign-off of both levels. A clean clone of 195860d ran `.ci/run` with an empty HOME in 11.5 minutes
+here (12 steps passed); the last landing's CI took 696 s.
 
 Other targets: `make synth`, `make pd`, `make gds`, `make model` (protocol models, outside CI) and
 `make signoff`, which rebuilds both levels to GDS from a clean checkout, runs the whole sign-off
