@@ -130,15 +130,12 @@ foreach gate $gates {
   }
 }
 
-# The trunk's root follows a small buffer beside the select. The partitions' flops come after their
-# own trees, up to 372 ps from the port at the slow corner, while the top's earliest were at 271 ps,
-# 100.6 ps apart against the 100 ps allowed across the hierarchy. The buffer moves every top sink
-# some 14 ps later (the top's latest were 326 ps against 350), and takes one large input off the
-# select.
+# The trunk's root is a buffer beside the select. Release 1.1 had a small delay buffer ahead of it,
+# which moved every top sink some 19 ps later for the skew across the hierarchy, and left the top's
+# latest registers 0.2 ps inside their 350 ps target. The early branches are raised to a floor
+# instead, once the trees are built (below).
 lassign [$select getLocation] select_x select_y
-set trunk_input [trunk_buffer clock_trunk_delay $select_x [expr {$select_y - round($row_height * $dbu)}] $core_root \
-  $trunk_delay_cell]
-set root_net [trunk_buffer clock_trunk_root $select_x [expr {$select_y - 3 * round($row_height * $dbu)}] $trunk_input]
+set root_net [trunk_buffer clock_trunk_root $select_x [expr {$select_y - 3 * round($row_height * $dbu)}] $core_root]
 set level [list [list $points $root_net $core_root]]
 foreach depth {1 2 3} {
   set next {}
@@ -275,6 +272,9 @@ puts "test clock: [llength $repairs] repair buffers removed, [llength $test_sele
 # Each gate of the wide switch-side registers spans half the strip, and its own tree would reach
 # them far later than the taps reach the rest. Copies of the gate take that tap's share of its
 # registers, on the tap's parent node, so that the gate's delay stands in for one trunk level.
+# The copies are a stronger and faster gate than synthesis chose: with the RVT gate of drive 1, the
+# two latest copies of run 19 took 48 ps from clock to gated clock at SS and held the top's latest
+# registers.
 # Each branch takes at most a set number of registers, west to east, to keep its tree shallow.
 set branch_nets {}
 foreach tap $taps {
@@ -312,7 +312,7 @@ foreach tap $taps {
       [$cell findITerm Y] connect $net
       set name "input port registers"
     } else {
-      set cell [odb::dbInst_create $block [$kind getMaster] [$kind getName]_copy$index]
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $gate_copy_cell] [$kind getName]_copy$index]
       foreach pin {ENA SE} {
         [$cell findITerm $pin] connect [[$kind findITerm $pin] getNet]
       }
@@ -412,6 +412,98 @@ foreach memory $memories {
   }
 }
 puts "memories: [llength $memories] clock buffers on the taps"
+
+# Early branches up to a floor
+# The skew across the hierarchy runs from the top's earliest sink to the partitions' latest
+# register, 371.3 ps from the port at SS. The branches hung early on purpose (input port registers,
+# the copies of the clock gates, the register files) would set the top's earliest some 19 ps
+# earlier without the trunk's delay buffer, so each branch whose earliest sink comes before the floor
+# gets delay buffers ahead of its root, one at a time, until it reaches the floor. The hold that the
+# lost earliness covered goes to the hold repair. These are placement estimates: in a trial of
+# release 1.2, sign-off read a branch's earliest sink from 6.7 ps earlier to 20.9 ps later than
+# this step did, the later ones where a delay buffer had gone in.
+proc clock_sinks {inst} {
+  set found {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend found [string map {[ \\[ ] \\]} [$load getName]]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $found
+}
+
+proc earliest_sink {pins} {
+  set earliest ""
+  foreach pin $pins {
+    set time [rise_arrival [get_pins $pin] core_clk slow]
+    if {$earliest eq "" || $time < $earliest} {
+      set earliest $time
+    }
+  }
+  return $earliest
+}
+
+estimate_parasitics -placement
+set index 0
+set raised 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^clock_port_[0-9]+$|_copy[0-9]+$|_clock_buffer$} $name]} {
+    continue
+  }
+  set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  set pin [string map {[ \\[ ] \\]} $name]/$input
+  set sinks [clock_sinks $inst]
+  set before [earliest_sink $sinks]
+  set earliest $before
+  set count 0
+  while {$earliest < $top_clock_floor && $count < 6} {
+    set iterm [$inst findITerm $input]
+    lassign [$iterm getAvgXY] found x y
+    set held [[$iterm getNet] isDoNotTouch]
+    [$iterm getNet] setDoNotTouch 0
+    set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $branch_delay_buffer \
+      -buffer_name clock_branch_delay_$index -net_name clock_branch_delay_$index \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    set cell [$block findInst [get_full_name $buffer]]
+    $cell setDoNotTouch 1
+    [[$cell findITerm A] getNet] setDoNotTouch $held
+    set output [[$cell findITerm Y] getNet]
+    $output setSigType CLOCK
+    $output setDoNotTouch 1
+    incr count
+    incr index
+    estimate_parasitics -placement
+    set earliest [earliest_sink $sinks]
+  }
+  if {$count} {
+    incr raised
+  }
+  puts [format "clock branch %s: %d sinks, earliest %.1f ps, %d delay buffers, then %.1f ps (floor %.1f)" \
+    $name [llength $sinks] $before $count $earliest $top_clock_floor]
+}
+puts "clock branches: $index delay buffers on $raised branches"
+detailed_placement
 
 # Scan chains by clock leaf
 source $flow_dir/scan_order.tcl

@@ -62,7 +62,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_cluster_diameter 100
 set trunk_buffer BUFx24_ASAP7_75t_SL
-set trunk_delay_cell BUFx3_ASAP7_75t_SL
+# earliest top sink at SS on placement estimates: the partitions' latest register (371.3 ps in
+# run 19) less 90 ps, with 10 ps for the routed wires; a delay buffer adds about 18 ps there
+set top_clock_floor 291
+set branch_delay_buffer BUFx2_ASAP7_75t_SL
 set trunk_height 8.1
 set partition_clock_inverter INVx13_ASAP7_75t_SL
 set clock_ports {core_clk cfg_clk}
@@ -75,6 +78,7 @@ set test_delay_buffer BUFx2_ASAP7_75t_R
 set test_delay_step 15
 set memory_clock_buffer BUFx12f_ASAP7_75t_SL
 set port_clock_buffer BUFx12f_ASAP7_75t_SL
+set gate_copy_cell ICGx2_ASAP7_75t_SL
 set branch_size 64
 set setup_margin 5
 set hold_margin 5
