@@ -56,11 +56,23 @@ set before [net_shapes $block]
 # wires are extracted. The resizer, run on extracted wires, padded some 3,800 buffers onto 99 such
 # ends, so each end that misses gets buffers of its own in front of its pin instead, one a round,
 # while its setup allows. In mode shift only this level's registers are padded, as at the tree stage.
-proc hold_ends {margin} {
+# Three rounds left an input of mode shift 4.7 ps short at FF in a trial of release 1.2, where the
+# budget's register clock pin is an early branch and the capturing register sits on a late tap.
+# Paths from the input ports and to the output ports keep a wider margin: their budgets count from
+# the mean clock arrival at each corner in sign-off, and from one register clock pin near it in the
+# hand-off constraints, and this session's own extraction read them up to 4 ps better than sign-off
+# did in run 19 (shift hold at FF, +5 ps here against +1.4 ps there, and -1.1 ps with the hand-off
+# constraints).
+proc hold_ends {margin port_margin} {
   set block [ord::get_db_block]
   set ends [dict create]
   foreach scene {slow fast shift_slow shift_fast} {
-    foreach end [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 -slack_max $margin] {
+    set paths [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 -slack_max $margin]
+    lappend paths {*}[find_timing_paths -path_delay min -scene $scene -from [all_inputs -no_clocks] \
+      -group_path_count 100000 -slack_max $port_margin]
+    lappend paths {*}[find_timing_paths -path_delay min -scene $scene -to [all_outputs] \
+      -group_path_count 100000 -slack_max $port_margin]
+    foreach end $paths {
       set pin [get_property $end endpoint]
       set name [get_full_name $pin]
       if {[string match shift_* $scene]} {
@@ -110,8 +122,8 @@ set hold_buffer [[ord::get_db] findMaster $eco_hold_buffer]
 set added 0
 set index 0
 set skipped {}
-foreach round {1 2 3} {
-  set ends [dict filter [hold_ends $eco_hold_margin] script {name pin} {expr {$name ni $skipped}}]
+for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+  set ends [dict filter [hold_ends $eco_hold_margin $eco_port_hold_margin] script {name pin} {expr {$name ni $skipped}}]
   if {![dict size $ends]} {
     break
   }

@@ -79,10 +79,65 @@ proc partition_hold {inst direction} {
 
 # Hold window of each partition on the routed wires
 # The routes move a partition's test pin against the top's registers by up to 20 ps, so a
-# partition whose window has tipped by more than a delay step gets one delay buffer more or less in
-# front of its test pin, as the tree stage placed them.
+# partition's test pin may take one delay buffer more or less than the tree stage gave it. A change
+# is kept only where it widens the narrower side of the window, hold into the partition's pins or
+# out of them, and is undone otherwise: a delay buffer adds some 25 to 30 ps at SS on the routed
+# wires, and in a trial of release 1.2 a buffer added because the window had tipped by more than a
+# step took hold into one partition from +24.5 ps to -3.6 ps.
+proc partition_window {cell} {
+  return [list [partition_hold $cell input] [partition_hold $cell output]]
+}
+
+proc window_floor {window} {
+  return [tcl::mathfunc::min {*}$window]
+}
+
+proc test_pin_driver {pin} {
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# One delay buffer less in front of a partition's test pin: the driver goes and the pin takes its input.
+proc remove_test_delay {pin} {
+  set net [$pin getNet]
+  set driver [test_pin_driver $pin]
+  set upstream [[$driver findITerm A] getNet]
+  $net setDoNotTouch 0
+  $upstream setDoNotTouch 0
+  $pin disconnect
+  $driver setDoNotTouch 0
+  odb::dbInst_destroy $driver
+  if {[$net getITermCount] == 0} {
+    odb::dbNet_destroy $net
+  }
+  $pin connect $upstream
+  $upstream setDoNotTouch 1
+}
+
+proc add_test_delay {inst cell} {
+  global test_delay_buffer
+  set block [ord::get_db_block]
+  set pin [$inst findITerm test_clk]
+  [$pin getNet] setDoNotTouch 0
+  lassign [$pin getAvgXY] found x y
+  set buffer [insert_buffer -load_pins [get_pins [get_full_name $cell]/test_clk] -buffer_cell $test_delay_buffer \
+    -buffer_name test_clock_delay_eco -net_name test_clock_delay_eco \
+    -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]]
+  set added [$block findInst [get_full_name $buffer]]
+  $added setDoNotTouch 1
+  foreach iterm [$added getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
 proc rebalance_partition_windows {step} {
-  global partition_master test_delay_buffer
+  global partition_master
   set block [ord::get_db_block]
   set changed 0
   set partitions {}
@@ -95,42 +150,32 @@ proc rebalance_partition_windows {step} {
     set pin [$inst findITerm test_clk]
     set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
     for {set round 0} {$round < 3} {incr round} {
-      set input [partition_hold $cell input]
-      set output [partition_hold $cell output]
-      set net [$pin getNet]
-      set driver {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
+      set window [partition_window $cell]
+      lassign $window input output
+      set driver [test_pin_driver $pin]
       if {$input < $output - $step && $driver ne "" && [string match test_clock_delay_* [$driver getName]]} {
-        set upstream [[$driver findITerm A] getNet]
-        $net setDoNotTouch 0
-        $upstream setDoNotTouch 0
-        $pin disconnect
-        $driver setDoNotTouch 0
-        odb::dbInst_destroy $driver
-        if {[$net getITermCount] == 0} {
-          odb::dbNet_destroy $net
+        set master [[$driver getMaster] getName]
+        remove_test_delay $pin
+        set after [partition_window $cell]
+        if {[window_floor $after] <= [window_floor $window]} {
+          add_test_delay $inst $cell
+          puts [format "test_clk to %s: one delay buffer less would give hold %.1f ps into it and %.1f ps out of it, against %.1f and %.1f; kept" \
+            [$inst getName] {*}$after $input $output]
+          break
         }
-        $pin connect $upstream
-        $upstream setDoNotTouch 1
-        puts [format "test_clk to %s: one delay buffer less, hold %.1f ps into it and %.1f ps out of it before" [$inst getName] $input $output]
+        puts [format "test_clk to %s: one delay buffer less, hold %.1f ps into it and %.1f ps out of it, from %.1f and %.1f" \
+          [$inst getName] {*}$after $input $output]
       } elseif {$output < $input - $step} {
-        $net setDoNotTouch 0
-        lassign [$pin getAvgXY] found x y
-        set buffer [insert_buffer -load_pins [get_pins [get_full_name $cell]/test_clk] -buffer_cell $test_delay_buffer \
-          -buffer_name test_clock_delay_eco -net_name test_clock_delay_eco \
-          -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]]
-        set added [$block findInst [get_full_name $buffer]]
-        $added setDoNotTouch 1
-        foreach iterm [$added getITerms] {
-          if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-            [$iterm getNet] setDoNotTouch 1
-          }
+        add_test_delay $inst $cell
+        set after [partition_window $cell]
+        if {[window_floor $after] <= [window_floor $window]} {
+          remove_test_delay $pin
+          puts [format "test_clk to %s: one delay buffer more would give hold %.1f ps into it and %.1f ps out of it, against %.1f and %.1f; not added" \
+            [$inst getName] {*}$after $input $output]
+          break
         }
-        puts [format "test_clk to %s: one delay buffer more, hold %.1f ps into it and %.1f ps out of it before" [$inst getName] $input $output]
+        puts [format "test_clk to %s: one delay buffer more, hold %.1f ps into it and %.1f ps out of it, from %.1f and %.1f" \
+          [$inst getName] {*}$after $input $output]
       } else {
         break
       }
