@@ -138,7 +138,8 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level))) sign
 HANDOFF_TIMER = taskset -c $(PNR_CPUS) sta -threads 1 -exit flow/handoff_sdc.tcl
 define handoff_sdc
 mkdir -p $(@D)
-STEP=resolve LEVEL=$(1) NETLIST=$(layout_dir_$(1))/final.v $(2) SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/SS.spef SDC=$< OUT=$@ \
+STEP=resolve LEVEL=$(1) NETLIST=$(layout_dir_$(1))/final.v $(2) SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/SS.spef \
+  FAST_SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/FF.spef SDC=$< OUT=$@ \
   WRITTEN=$(@D)/$(1)_$*.committed.sdc $(HANDOFF_TIMER) > $(@D)/$(1)_$*.resolve.log 2>&1 \
   || { grep -h "handoff\|rror" $(@D)/$(1)_$*.resolve.log; exit 1; }
 STEP=check LEVEL=$(1) NETLIST=$(layout_dir_$(1))/final.v $(2) SDC=$@ REFERENCE=$(@D)/$(1)_$*.committed.sdc \
@@ -147,12 +148,13 @@ STEP=check LEVEL=$(1) NETLIST=$(layout_dir_$(1))/final.v $(2) SDC=$@ REFERENCE=$
 grep -h "^handoff" $(@D)/$(1)_$*.check.log
 endef
 
-$(HANDOFF_WORK)/chan_%.sdc: sdc/chan_%.sdc $(CHAN_DIR)/final.v $(SIGNOFF_DIR)/chan/parasitics/SS.spef flow/handoff_sdc.tcl
+$(HANDOFF_WORK)/chan_%.sdc: sdc/chan_%.sdc $(CHAN_DIR)/final.v $(SIGNOFF_DIR)/chan/parasitics/SS.spef \
+  $(SIGNOFF_DIR)/chan/parasitics/FF.spef flow/handoff_sdc.tcl
 	$(call handoff_sdc,chan)
 
 $(HANDOFF_WORK)/lichen_%.sdc: sdc/lichen_%.sdc $(LICHEN_DIR)/final.v $(SIGNOFF_DIR)/lichen/parasitics/SS.spef \
-  $(CHAN_VIEWS)/chan_slow.lib flow/handoff_sdc.tcl
-	$(call handoff_sdc,lichen,PARTITION_LIB=$(CHAN_VIEWS)/chan_slow.lib)
+  $(SIGNOFF_DIR)/lichen/parasitics/FF.spef $(CHAN_VIEWS)/chan_slow.lib $(CHAN_VIEWS)/chan_fast.lib flow/handoff_sdc.tcl
+	$(call handoff_sdc,lichen,PARTITION_LIB=$(CHAN_VIEWS)/chan_slow.lib PARTITION_FAST_LIB=$(CHAN_VIEWS)/chan_fast.lib)
 
 # The bad cases must fail, so this target passes only when both checks reject theirs: an SDC that
 # still sources the helper and names a port that the partition lacks, and a hand-off with no SDC.

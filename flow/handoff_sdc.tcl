@@ -1,28 +1,45 @@
 # Stand-alone hand-off constraints of a routed level, in OpenSTA
 # Environment: STEP (resolve or check), LEVEL, NETLIST, SDC (the file to read), WRITTEN (write_sdc of
-# the session), optional PARTITION_LIB (the partition's view, at the top), SPEF (resolve), OUT
+# the session), optional PARTITION_LIB and PARTITION_FAST_LIB (the partition's views at SS and FF, at
+# the top), SPEF and FAST_SPEF (resolve), OUT
 # (resolve: the stand-alone SDC), REFERENCE (check: WRITTEN of the resolve step), LOG (check).
 
 set step $::env(STEP)
 set level $::env(LEVEL)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# slow corner, as sign-off times setup
-foreach flavour {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_2*.lib*]] 0]
+# Libraries: the resolve step reads SS and FF, each with its parasitics, so that the register chosen
+# for the port budgets lies near the mean clock arrival at both corners, as sign-off counts the
+# budgets from the mean at each. The check step reads SS alone.
+proc read_corner_libraries {tag partition_lib {corner ""}} {
+  global lib_dir
+  set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  foreach flavour {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty {*}$option [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_2*.lib*]] 0]
+    }
+  }
+  read_liberty {*}$option $lib_dir/fakeregfile_128x64.lib
+  if {$partition_lib ne ""} {
+    read_liberty {*}$option $partition_lib
   }
 }
-read_liberty $lib_dir/fakeregfile_128x64.lib
-if {[info exists ::env(PARTITION_LIB)]} {
-  read_liberty $::env(PARTITION_LIB)
+set partition_libs [list [expr {[info exists ::env(PARTITION_LIB)] ? $::env(PARTITION_LIB) : ""}] \
+  [expr {[info exists ::env(PARTITION_FAST_LIB)] ? $::env(PARTITION_FAST_LIB) : ""}]]
+if {$step eq "resolve"} {
+  define_corners ss ff
+  read_corner_libraries SS [lindex $partition_libs 0] ss
+  read_corner_libraries FF [lindex $partition_libs 1] ff
+} else {
+  read_corner_libraries SS [lindex $partition_libs 0]
 }
 read_verilog $::env(NETLIST)
 link_design $level
 
 # Arrival of a clock at a pin, midway between early and late, in ps
-proc clock_arrival {pin clock} {
-  with_output_to_variable text [list report_arrival -digits 3 $pin]
+proc clock_arrival {pin clock {corner ""}} {
+  set option [expr {$corner eq "" ? {} : [list -scene $corner]}]
+  with_output_to_variable text [list report_arrival {*}$option -digits 3 $pin]
   if {![regexp "\\($clock \\^\\) r (\[0-9.-\]+):(\[0-9.-\]+)" $text -> early late]} {
     return ""
   }
@@ -47,7 +64,8 @@ proc literal {options} {
 }
 
 if {$step eq "resolve"} {
-  read_spef $::env(SPEF)
+  read_spef -corner ss $::env(SPEF)
+  read_spef -corner ff $::env(FAST_SPEF)
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   foreach clock [all_clocks] {
@@ -73,8 +91,9 @@ if {$step eq "resolve"} {
       set options [set ::$variable]
       dict set resolved $variable [literal $options]
       set pin [lindex $options [expr {[lsearch -exact $options -reference_pin] + 1}]]
-      lappend notes [format "#   %-9s mean %6.1f ps, %s at %s ps" $clock \
-        [mean_clock_arrival $clock] [get_full_name $pin] [clock_arrival $pin $clock]]
+      lappend notes [format "#   %-9s mean %6.1f ps SS, %6.1f ps FF; %s at %s ps SS, %s ps FF" $clock \
+        [mean_clock_arrival $clock ss] [mean_clock_arrival $clock ff] [get_full_name $pin] \
+        [clock_arrival $pin $clock ss] [clock_arrival $pin $clock ff]]
       continue
     }
     foreach variable [dict keys $resolved] {
@@ -92,8 +111,8 @@ if {$step eq "resolve"} {
   set out [open $::env(OUT) w]
   puts $out [lindex $body 0]
   puts $out "# Stand-alone copy of [file tail $::env(SDC)] for the routed netlist $level.v, written by make handoff."
-  puts $out "# Port budgets that count from the mean clock arrival at the registers are given against a"
-  puts $out "# register clock pin at that mean (SS, with sign-off's parasitics):"
+  puts $out "# Port budgets that count from the mean clock arrival at the registers are given against the"
+  puts $out "# register clock pin nearest that mean at both SS and FF (sign-off's parasitics of each):"
   foreach note $notes {
     puts $out $note
   }
