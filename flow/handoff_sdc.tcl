@@ -121,7 +121,36 @@ if {$step eq "resolve"} {
   puts $out "# routed clock trees"
   puts $out "set_propagated_clock \[all_clocks\]"
   close $out
+  # With both corners loaded, a constraint on a library cell is written once for each corner's
+  # library of that name (the register files' derates, twice over, in release 1.2's run), and the
+  # session of the check step has one corner. write_sdc gives each constraint once per object, so
+  # a command equal to an earlier one comes from the second library and is dropped; comments and
+  # blank lines stay.
   write_sdc -no_timestamp $::env(WRITTEN)
+  set file [open $::env(WRITTEN)]
+  set commands {}
+  set command ""
+  foreach line [split [read $file] \n] {
+    append command $line
+    if {[string index $line end] eq "\\"} {
+      append command \n
+      continue
+    }
+    lappend commands $command
+    set command ""
+  }
+  close $file
+  set kept {}
+  set seen [dict create]
+  foreach command $commands {
+    if {[regexp {^\s*(#|$)} $command] || ![dict exists $seen $command]} {
+      lappend kept $command
+      dict set seen $command 1
+    }
+  }
+  set file [open $::env(WRITTEN) w]
+  puts -nonewline $file [join $kept \n]
+  close $file
   puts "handoff: wrote $::env(OUT)"
   exit 0
 }
