@@ -133,9 +133,12 @@ foreach gate $gates {
 # The trunk's root is a buffer beside the select. Release 1.1 had a small delay buffer ahead of it,
 # which moved every top sink some 19 ps later for the skew across the hierarchy, and left the top's
 # latest registers 0.2 ps inside their 350 ps target. The early branches are raised to a floor
-# instead, once the trees are built (below).
+# instead, once the trees are built (below). The root is a mid-size buffer, since its input loads the
+# select together with the partitions' root: in a trial of release 1.2 a BUFx10 there brought the
+# partition pins 3 to 8 ps earlier than a BUFx24, for 2.5 ps on the top's latest registers.
 lassign [$select getLocation] select_x select_y
-set root_net [trunk_buffer clock_trunk_root $select_x [expr {$select_y - 3 * round($row_height * $dbu)}] $core_root]
+set root_net [trunk_buffer clock_trunk_root $select_x [expr {$select_y - 3 * round($row_height * $dbu)}] $core_root \
+  $trunk_root_cell]
 set level [list [list $points $root_net $core_root]]
 foreach depth {1 2 3} {
   set next {}

@@ -62,6 +62,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_cluster_diameter 100
 set trunk_buffer BUFx24_ASAP7_75t_SL
+# the trunk's root shares the select's output with the partitions' root: a BUFx24 there (2.35 fF)
+# took the partition pins 5 to 6.5 ps later than behind release 1.1's small delay buffer
+set trunk_root_cell BUFx10_ASAP7_75t_SL
 # earliest top sink at SS on placement estimates: the partitions' latest register (371.3 ps in
 # run 19) less 90 ps, with 10 ps for the routed wires; a delay buffer adds about 18 ps there
 set top_clock_floor 291
