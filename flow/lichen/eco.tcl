@@ -62,12 +62,15 @@ set before [net_shapes $block]
 # the mean clock arrival at each corner in sign-off, and from one register clock pin near it in the
 # hand-off constraints, and this session's own extraction read them up to 4 ps better than sign-off
 # did in run 19 (shift hold at FF, +5 ps here against +1.4 ps there, and -1.1 ps with the hand-off
-# constraints).
-proc hold_ends {margin port_margin} {
+# constraints). Mode shift keeps a wider margin too: in a trial of release 1.2 sign-off read a path
+# between two registers of the register block at -1.0 ps at FF in mode shift, which this session
+# had left at 5 ps or more.
+proc hold_ends {margin shift_margin port_margin} {
   set block [ord::get_db_block]
   set ends [dict create]
   foreach scene {slow fast shift_slow shift_fast} {
-    set paths [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 -slack_max $margin]
+    set paths [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 \
+      -slack_max [expr {[string match shift_* $scene] ? $shift_margin : $margin}]]
     lappend paths {*}[find_timing_paths -path_delay min -scene $scene -from [all_inputs -no_clocks] \
       -group_path_count 100000 -slack_max $port_margin]
     lappend paths {*}[find_timing_paths -path_delay min -scene $scene -to [all_outputs] \
@@ -123,7 +126,7 @@ set added 0
 set index 0
 set skipped {}
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
-  set ends [dict filter [hold_ends $eco_hold_margin $eco_port_hold_margin] script {name pin} {expr {$name ni $skipped}}]
+  set ends [dict filter [hold_ends $eco_hold_margin $eco_shift_hold_margin $eco_port_hold_margin] script {name pin} {expr {$name ni $skipped}}]
   if {![dict size $ends]} {
     break
   }
@@ -151,16 +154,23 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
       incr index
     }
     set buffer [odb::dbInst_create $block $hold_buffer eco_hold_$index]
-    set output [odb::dbNet_create $block eco_hold_${index}_net]
+    set padded [odb::dbNet_create $block eco_hold_${index}_net]
     if {$iterm ne "NULL"} {
       $iterm disconnect
-      $iterm connect $output
+      $iterm connect $padded
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $padded
     } else {
-      $bterm disconnect
-      $bterm connect $output
+      # An output port keeps its net, and so its name in the written netlist: the cells move to the
+      # new net ahead of the buffer. With the port moved instead, the netlist renamed the net (an
+      # assign to the port), and a timer reading it with the extraction lost those nets' wires.
+      foreach other [$net getITerms] {
+        $other disconnect
+        $other connect $padded
+      }
+      [$buffer findITerm A] connect $padded
+      [$buffer findITerm Y] connect $net
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr added

@@ -95,6 +95,7 @@ set memory_pin_keepout 0.08
 
 # hold repair on the routed wires
 set eco_hold_margin 5
+set eco_shift_hold_margin 8
 set eco_port_hold_margin 10
 set eco_hold_rounds 8
 set eco_hold_buffer BUFx2_ASAP7_75t_R
