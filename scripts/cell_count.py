@@ -13,7 +13,7 @@ PHYSICAL = [("taps and end caps", re.compile(r"^TAPCELL")), ("decaps", re.compil
 ADDED = [
     ("scan output inverters", re.compile(r"_inverter$")),
     ("hold buffers", re.compile(r"^(hold\d+|eco_hold_\d+)$")),
-    ("clock tree", re.compile(r"^(clkbuf_|clock_(trunk|partitions)|clock_port_\d+$|clone_\d+_.*clock_mux)"
+    ("clock tree", re.compile(r"^(clkbuf_|clock_(trunk|partitions|branch_delay_\d+$)|clock_port_\d+$|clone_\d+_.*clock_mux)"
                               r"|_clock_buffer$|_copy\d+$|_test_delay_\d+$|^test_clock_")),
     ("port buffers", re.compile(r"^(input|output)\d+$|^port_buffer\d*$|_port_buffer\d*$|^scan_out_\d+_buffer$|^scan_en_buffer\d*$")),
     ("repair buffers", re.compile(r"^(rebuffer|load_slew|max_length|max_cap|wire|split|clkgate_enable)\d+$")),
