@@ -44,16 +44,16 @@ lichen,bench_single_class_tx_cycles_per_cell,1.1623
 lichen,bench_steady_end_ns,6775
 lichen,bench_steady_start_ns,2775
 lichen,bench_tx_cycles_per_cell,1.1628
-lichen,cell_area_um2,5334.59
+lichen,cell_area_um2,5353.98
 lichen,core_area_um2,68873.6
 lichen,die_area_um2,68873.6
 lichen,excepted_endpoints,408
 lichen,exceptions,12
-lichen,hold_slack_ns,0.001411
+lichen,hold_slack_ns,0.000419
 lichen,max_delays_ns,1
 lichen,period_ns,1
-lichen,power_mw,262.535
-lichen,setup_slack_ns,0.023627
+lichen,power_mw,262.625
+lichen,setup_slack_ns,0.017396
 lichen,synth_cells,17712
 lichen,timed_endpoints,35829
-lichen,wire_length_um,590116
+lichen,wire_length_um,591936
