@@ -162,16 +162,10 @@ Clock trunk
 -----------
 
 The ``core_clk`` tree has a trunk of placed buffers in the band above the partitions. A root buffer
-beside the clock select at the north edge, behind a small delay buffer (BUFx3, SLVT), drives one
-node in each half, then four and then eight taps. The delay buffer is there for the skew across the
-hierarchy: the partitions' registers come after their own trees, up to 371.8 ps from the port at
-SS, while the top's earliest registers came at 271.2 ps in run 17, 100.6 ps apart against 100 ps.
-With the buffer, every top sink comes about 15 ps later; run 18 reads the top's registers at 286.9
-to 349.8 ps and the skew across the hierarchy at 84.5 ps (SS), 59.6 ps (FF). The top's latest
-registers are then 0.2 ps inside their own 350 ps target, and which tap is latest varies from
-layout to layout by some 10 ps, so this target has no margin left. The top's registers are split at their median x three times, so that every tap carries the
-same number of sinks (about 690), and each node stands at the mean x of the sinks below it. The
-tree builder builds a tree under each tap, with sinks clustered within 100 um. The trunk has no
+(BUFx10, SLVT) beside the clock select at the north edge drives one node in each half, then four and
+then eight taps. The top's registers are split at their median x three times, so that every tap
+carries the same number of sinks (about 690), and each node stands at the mean x of the sinks below
+it. The tree builder builds a tree under each tap, with sinks clustered within 100 um. The trunk has no
 wide-wire rule, because the router writes any wide rule of this kit as default width, and a
 repeater stands on each long run from the select instead. The select itself is an SLVT cell.
 
@@ -185,47 +179,92 @@ tap's parent node:
      - Branch
      - Why
    * - registers behind the four switch-side clock gates
-     - a copy of the gate for each branch
+     - a copy of the gate for each branch, an ICGx2 SLVT cell
      - one gate spans half the strip, and its own tree would reach its registers late
    * - registers whose data input is a switch-side input pin
      - a buffer for each branch
-     - they are clocked about 30 ps ahead of the mean, which covers most of their input hold
+     - clocked ahead of the mean, which covers part of their input hold
    * - the register files
      - a buffer beside each macro's clock pins, on the root of the nearest tap's tree
-     - the macro is clocked about 30 ps ahead of its registers, which covers most of its 50 ps hold need
+     - clocked ahead of their registers, which covers part of the macro's 50 ps hold need
+
+These branches come out early, and the earliest of them set the skew across the hierarchy against
+the partitions' latest registers. Once the trees are built, every such branch whose earliest sink
+comes before a floor of 291 ps at SS, on placement estimates, gets delay buffers (BUFx2, SLVT) ahead
+of its root, one at a time, until it reaches the floor; the hold that the lost earliness covered
+goes to the hold repair. The floor is the partitions' latest register of release 1.1 (371.3 ps)
+less 90 ps, with 10 ps for the routed wires. In the release 1.2 run (run 20) this step put 150
+delay buffers on 76 branches.
+
+Up to release 1.1 the trunk's root stood behind a small delay buffer (BUFx3, SLVT), which moved
+every top sink about 19 ps later for the same skew, and the copies of the clock gates were the RVT
+drive-1 cells that synthesis chose. In run 19 the two latest copies took some 48 ps from clock to
+gated clock, and their registers, at 349.8 ps, were the top's latest, 0.2 ps inside the 350 ps
+target. Release 1.2 removed the delay buffer, made the copies ICGx2 SLVT cells and added the floor
+(the record of run 20 gives its trials). The top's latest are now the trees of the trunk's taps, and
+its spread went from 288.0 to 349.8 ps (run 19) to 289.8 to 325.9 ps (run 20), at SS with
+sign-off's extraction.
+
+The root's size matters because the select drives it beside the partitions' own root. With the
+delay buffer gone and a BUFx24 root (2.35 fF of input against the delay buffer's 0.63 fF), the
+first fresh run of release 1.2 read the partition pins 5 to 6.5 ps later than run 19 did, and the
+skew across the hierarchy at 96.2 ps at SS. A BUFx10 root (1.20 fF) brought them back, for 2.5 ps
+on the top's latest registers.
 
 After the tree is built, each scan chain keeps its flops but takes them leaf by leaf, so that most
 shifts stay under one leaf buffer and need no hold buffer. The copies of the clock gates change the
 netlist, and equivalence with the RTL is left to sign-off's equivalence check.
 
 The partitions' clock pins have a branch of their own: a BUFx24 beside the select, an INVx13
-halfway along each run of about 180 um, and an INVx13 above each pair of partitions. The routed
-layout of the release run (run 17, the clock report on sign-off's extraction) gives these
-latencies from the port:
+halfway along each run of about 180 um, and an INVx13 above each pair of partitions. The project's
+clock report, on sign-off's extraction of the routed layouts, gives these latencies from the port
+before the change (run 19) and after it (run 20):
 
 .. list-table::
    :header-rows: 1
 
    * - Sinks
-     - Slow corner
-     - Fast corner
+     - SS, run 19
+     - SS, run 20
+     - FF, run 19
+     - FF, run 20
    * - top registers and memories
-     - 271.2 to 325.8 ps (skew 54.7 ps)
-     - 177.2 to 226.3 ps (skew 49.1 ps)
+     - 288.0 to 349.8 ps
+     - 289.8 to 325.9 ps
+     - 192.4 to 245.1 ps
+     - 198.7 to 227.8 ps
+   * - top skew
+     - 61.8 ps
+     - 36.0 ps
+     - 52.7 ps
+     - 29.0 ps
    * - partition clock pins
-     - 151.8 to 153.8 ps
-     - 112.1 to 113.7 ps
+     - 152.4 to 153.1 ps
+     - 150.1 to 156.3 ps
+     - 113.7 to 115.2 ps
+     - 111.2 to 116.4 ps
    * - partition pin to latest partition register
-     - 217.9 ps
-     - 135.7 ps
+     - 218.0 to 218.2 ps
+     - 217.9 to 218.4 ps
+     - 135.7 to 135.8 ps
+     - 135.6 to 135.9 ps
    * - partition registers, latest
-     - 371.8 ps (skew 24.5 ps in a partition)
-     - 249.4 ps
+     - 371.3 ps
+     - 374.8 ps
+     - 250.9 ps
+     - 252.3 ps
+   * - skew across the hierarchy
+     - 83.3 ps
+     - 84.9 ps
+     - 58.6 ps
+     - 53.6 ps
 
-At the slow corner the registers of both levels lie within 100.6 ps of each other, 0.6 ps over
-the 100 ps allowed across the hierarchy, which the clock report lists as its one miss; at the fast
-corner they lie within 72.2 ps. The partition pins are about 30 ps later than the planned 120 ps,
-because the branch is built of default-width wire over some 250 um.
+The top's latest registers are now 24.1 ps inside their 350 ps, and the skew across the hierarchy
+stays under 90 ps at both corners. The floor step judges branches on placement estimates, and
+sign-off reads them up to about 11 ps earlier where no delay buffer went in (the skid gate's copies
+in the delivery unit, in the first fresh run) and up to about 21 ps later where one did. A higher
+floor (298 ps), tried on a copy of that run's placement, put a register file's clock pin at
+397.4 ps at global route and missed setup there, and was stopped before sign-off.
 
 Test clock
 ----------
