@@ -209,3 +209,13 @@ Hold is the worse of SS and FF. Area is the standard-cell area without macros.
      - 0
      - 0
      - 
+   * - :doc:`20_release_1_2`
+     - both
+     - 312ea9c (record 8b81d15)
+     - sign-off from a clean checkout, the project's checks, and the release bars
+     - +83.7 (chan), +17.4 (lichen)
+     - 0
+     - +0.4 (lichen, shift FF)
+     - 0
+     - 0
+     - 
