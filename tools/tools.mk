@@ -5,8 +5,9 @@ EQCHECK := eqcheck
 LAYPNR := laypnr
 POPPY := poppy
 
-# the layout flow's scripts run in the place-and-route tool
+# the layout flow's scripts run in the place-and-route tool, with its own settings
 PNR := $(LAYPNR)
+export LAYOUT_SETTINGS := tools/layout_settings.tcl
 
 # versions the scripts were written against
 GATESYN_VERSION := 0.19.0
