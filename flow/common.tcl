@@ -76,13 +76,31 @@ proc load_stage {name {corners slow}} {
   global results_dir
   read_timing_views $corners
   read_db $results_dir/$name.odb
+  if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+  }
 }
 
 # Wire parasitics for placement estimates
-proc set_wire_values {} {
+proc set_wire_values {{signal_layers {}}} {
   global platform_dir
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+  if {[llength $signal_layers]} {
+    set_wire_rc -signal -layers $signal_layers
+  }
+}
+
+# Delay cells for hold repair
+# The delay cells fall under the bar on fractional drives, which is meant for logic. Hold repair may
+# take them, since one gives the delay of two to four small buffers.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {args} {
+  global hold_delay_cells
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $hold_delay_cells
 }
 
 proc snap {value grid} {

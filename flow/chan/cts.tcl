@@ -114,6 +114,11 @@ foreach port $clock_ports {
 }
 detailed_placement
 
+# Scan chains by clock leaf
+# In release 1.2, 71% of the partition's 5,453 hold buffers padded scan links between flops on
+# different leaves of the tree.
+source $flow_dir/scan_order.tcl
+
 # Port budgets against the built tree
 # The SDC counts port delays from the mean arrival at the registers, which exists only now.
 set ::clock_tree_built 1
@@ -126,7 +131,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 
 # Shift mode

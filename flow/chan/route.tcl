@@ -22,7 +22,7 @@ global_route -congestion_report_file $results_dir/5_route_congestion.rpt
 estimate_parasitics -global_routing
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 
 # Shift mode hold
 add_shift_mode

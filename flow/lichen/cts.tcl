@@ -525,7 +525,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 puts "hold buffers: [expr {[llength [$block getInsts]] - $before}]"
 detailed_placement
 

@@ -210,7 +210,7 @@ proc repair_shift_hold {margin} {
   set before [llength [$block getInsts]]
   set setup_before [worst_slack setup {slow fast}]
   puts "shift hold before repair: [worst_slack hold {shift_slow shift_fast}] ps"
-  repair_timing -hold -hold_margin $margin -setup_margin $shift_setup_reserve
+  repair_hold -hold_margin $margin -setup_margin $shift_setup_reserve
   set added [expr {[llength [$block getInsts]] - $before}]
   puts "shift hold after repair: [worst_slack hold {shift_slow shift_fast}] ps, $added cells added"
   puts "functional setup: $setup_before ps before, [worst_slack setup {slow fast}] ps after"

@@ -35,7 +35,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-set placer_options [list -incremental -density $placement_density -routability_driven]
+set placer_options [list -incremental -density $placement_density -routability_driven -keep_resize_below_overflow 0]
 if {$timed} {
   lappend placer_options -timing_driven
 }
@@ -121,6 +121,9 @@ foreach inst [$block getInsts] {
 }
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_buffer -net_name scan_en_buffered \
   -location [list [expr {2 * $row_height}] [expr {$strip_bottom + $row_height}]]
+
+# Tie cells
+source $flow_dir/tie_share.tcl
 
 # Electrical repair and legal placement
 estimate_parasitics -placement

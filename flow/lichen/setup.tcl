@@ -51,6 +51,7 @@ set transmit_clock_port_buffer BUFx12f_ASAP7_75t_SL
 set min_routing_layer M2
 set max_routing_layer M7
 set placement_density 0.6
+set tie_bin 20.0
 
 # scan
 set scan_ports {48 49 50 51 52 53 54 55 56 57 58 59}
