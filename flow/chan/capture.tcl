@@ -20,7 +20,7 @@ proc capture_registers {lane} {
         set master [$inst getMaster]
         if {[$master isSequential]} {
           lappend registers $inst
-        } elseif {[string match BUF* [$master getName]]} {
+        } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal]} {
               lappend nets [$output getNet]
