@@ -180,3 +180,30 @@ pin-orders: $(PD_DIR)/chan/final.def $(PD_DIR)/lichen/final.def
 power-sources: $(PD_DIR)/lichen/power_sources.toml
 	{ echo "# Bump feed points of the top for sign-off, written by make power-sources from the layout flow's"; \
 	  echo "# finish stage (flow/lichen/bumps.tcl)."; cat $<; } > signoff/lichen_power.toml
+
+# Sign-off power of both levels and the whole block by class, from the sign-off reports and the
+# synthesized netlists as they stand, so nothing is rebuilt. POWER_FORMAT=--csv or --rst gives the
+# tables for the documents.
+POWER_FORMAT ?=
+.PHONY: power-classes power-classes-bad
+power-classes: scripts/power_classes.py scripts/cell_count.py
+	python3 scripts/power_classes.py --partition-table $(SIGNOFF_DIR)/chan/power/instances.tsv \
+	  --partition-report $(SIGNOFF_DIR)/chan/report.json --partition-netlist $(CHAN_NETLIST) \
+	  --top-table $(SIGNOFF_DIR)/lichen/power/instances.tsv --top-report $(SIGNOFF_DIR)/lichen/report.json \
+	  --top-netlist $(LICHEN_NETLIST) --config signoff/lichen.toml $(POWER_FORMAT)
+
+# The small case passes whole. Cut short by its last two rows, or without its leakage column, the
+# partition's table must fail.
+POWER_BAD = $(BUILD)/power_classes_bad
+POWER_CASE = --partition-report tests/cases/power_classes_chan.json --partition-netlist tests/cases/power_classes_chan.v \
+  --top-table tests/cases/power_classes_lichen.tsv --top-report tests/cases/power_classes_lichen.json \
+  --top-netlist tests/cases/power_classes_lichen.v --config tests/cases/power_classes.toml
+power-classes-bad: scripts/power_classes.py scripts/cell_count.py
+	mkdir -p $(POWER_BAD)
+	python3 scripts/power_classes.py --partition-table tests/cases/power_classes_chan.tsv $(POWER_CASE) > $(POWER_BAD)/whole.log
+	head -n -2 tests/cases/power_classes_chan.tsv > $(POWER_BAD)/truncated.tsv
+	! python3 scripts/power_classes.py --partition-table $(POWER_BAD)/truncated.tsv $(POWER_CASE) > $(POWER_BAD)/truncated.log
+	grep "^FAIL chan: classes add up to 1.41 mW, sign-off gives 1.71 mW" $(POWER_BAD)/truncated.log
+	cut -f 1-4,6 tests/cases/power_classes_chan.tsv > $(POWER_BAD)/no_leakage.tsv
+	! python3 scripts/power_classes.py --partition-table $(POWER_BAD)/no_leakage.tsv $(POWER_CASE) > $(POWER_BAD)/no_leakage.log
+	grep "^FAIL .*no_leakage.tsv has no column leakage_w" $(POWER_BAD)/no_leakage.log

@@ -258,3 +258,157 @@ figure must be read again with the partitions counted.
 The bank 4 figure has little margin left (1.9 mV). Moving the memory pairs so that each pair's pin
 channel lies under a bus stripe, with both macros beside it, would feed every memory from both
 sides.
+
+Power by class
+--------------
+
+Sign-off computes the power of each level at the typical corner, in mode ``func``, over the workload
+run of the testbench, and lists every instance with its power. ``make power-classes`` sorts these
+instances by the flow step that added them, with the name rules of the cell count, and adds the
+classes up against sign-off's totals at each level and for the whole block. It reads the sign-off
+reports and the synthesized netlists of the build as they stand and starts no run.
+``POWER_FORMAT=--rst`` prints the figures as tables and ``POWER_FORMAT=--csv`` as CSV.
+
+The partition's timing view carries no power, so the top's table lists 0 mW for the four partitions
+and sign-off adds each copy's own run (18.17 mW) to the top's total. Each memory draws 5.55 mW from
+its Liberty, to which sign-off adds the 3.5 mW that every SRAM counts. That Liberty is typical only,
+so the memory figures and the totals that hold them are estimates. The block column adds four
+partitions to the top class by class, which is why it has no figure for the partitions themselves.
+
+The table gives run 20 (release 1.2) at TT over the workload (7,854.5 ns). The release 1.3 columns
+are filled from the same target on the release 1.3 build. Scan output inverters, restructured gates,
+taps, decaps and fill draw nothing in run 20 and no cell is left without a class, so these rows are
+left out.
+
+.. list-table:: Power by class at TT over the workload (mW)
+   :header-rows: 1
+
+   * - Class
+     - Top, run 20
+     - Top, release 1.3
+     - Partition, run 20
+     - Partition, release 1.3
+     - Block, run 20
+     - Block, release 1.3
+   * - Memories, from their Liberty (18)
+     - 99.94
+     -
+     -
+     -
+     - 99.94
+     -
+   * - Memories, 3.5 mW each
+     - 63.00
+     -
+     -
+     -
+     - 63.00
+     -
+   * - Partitions, in the top's table
+     - 0.00
+     -
+     -
+     -
+     - 0.00
+     -
+   * - Partitions, own sign-off figure times four
+     - 72.68
+     -
+     -
+     -
+     -
+     -
+   * - Logic from synthesis
+     - 8.93
+     -
+     - 13.38
+     -
+     - 62.47
+     -
+   * - Clock tree
+     - 4.73
+     -
+     - 3.07
+     -
+     - 17.00
+     -
+   * - Repair buffers
+     - 11.65
+     -
+     - 0.83
+     -
+     - 14.98
+     -
+   * - Hold buffers
+     - 1.06
+     -
+     - 0.66
+     -
+     - 3.70
+     -
+   * - Port buffers
+     - 0.63
+     -
+     - 0.23
+     -
+     - 1.53
+     -
+   * - Tie cells
+     - 0.00
+     -
+     - 0.00
+     -
+     - 0.00
+     -
+   * - Total, equal to sign-off's
+     - 262.62
+     -
+     - 18.17
+     -
+     - 262.62
+     -
+   * - Of it leakage
+     - 2.382
+     -
+     - 0.035
+     -
+     - 2.524
+     -
+
+Leakage over the whole block, by class:
+
+.. list-table:: Leakage of the block at TT (mW)
+   :header-rows: 1
+
+   * - Class
+     - Run 20
+     - Release 1.3
+   * - Memories, from their Liberty
+     - 2.320
+     -
+   * - Clock tree
+     - 0.142
+     -
+   * - Repair buffers
+     - 0.032
+     -
+   * - Logic from synthesis
+     - 0.026
+     -
+   * - Hold buffers
+     - 0.002
+     -
+   * - Port buffers
+     - 0.001
+     -
+   * - Total
+     - 2.524
+     -
+
+In run 20 the memories take 162.9 mW, 62% of the block, and the four partitions 72.7 mW. Of the
+27.0 mW in the top's own cells, 11.65 mW is in repair buffers, more than in its logic from
+synthesis (8.93 mW). In the partition the logic from synthesis takes 13.38 of the 18.17 mW and the
+clock tree 3.07 mW. Hold buffers take 3.70 mW over the block (1.4%), and leakage is about 1% of the
+block, nearly all of it in the memories. Sign-off's own clock figure (4.78 mW at the top and
+3.21 mW in the partition) groups cells by the clock network rather than by the step that added
+them, and it is a little higher than the clock tree class.
