@@ -5,6 +5,7 @@ PNR ?= openroad
 PNR_THREADS ?= 8
 PNR_CPUS ?= 0-7
 PICTURE ?= openroad
+EXTRACTOR ?= openroad
 CHAN_NETLIST ?= build/synth/chan/chan.v
 LICHEN_NETLIST ?= build/synth/lichen/lichen.v
 CHAN_SDC ?= sdc/chan_func.sdc
@@ -66,7 +67,7 @@ $(CHAN_DIR)/2_pdn.odb: $(CHAN_DIR)/1_floorplan.odb flow/chan/pdn.tcl
 $(CHAN_DIR)/3_place.odb $(CHAN_DIR)/chan.lef &: $(CHAN_DIR)/2_pdn.odb flow/chan/place.tcl flow/chan/abstract.tcl flow/scan_stitch.tcl
 	RESULTS=$(CHAN_DIR) SDC=$(CHAN_SDC) $(PD_RUN) flow/chan/place.tcl > $(CHAN_DIR)/3_place.log 2>&1 || (tail -20 $(CHAN_DIR)/3_place.log; exit 1)
 
-$(CHAN_DIR)/4_cts.odb: $(CHAN_DIR)/3_place.odb flow/chan/cts.tcl flow/chan/capture.tcl flow/chan/modes.tcl $(CHAN_SHIFT_SDC)
+$(CHAN_DIR)/4_cts.odb: $(CHAN_DIR)/3_place.odb flow/chan/cts.tcl flow/chan/capture.tcl flow/chan/modes.tcl flow/scan_order.tcl $(CHAN_SHIFT_SDC)
 	RESULTS=$(CHAN_DIR) SDC=$(CHAN_SDC) SHIFT_SDC=$(CHAN_SHIFT_SDC) $(PD_RUN) flow/chan/cts.tcl > $(CHAN_DIR)/4_cts.log 2>&1 || (tail -20 $(CHAN_DIR)/4_cts.log; exit 1)
 
 $(CHAN_DIR)/5_route.odb: $(CHAN_DIR)/4_cts.odb flow/chan/route.tcl flow/chan/modes.tcl $(CHAN_SHIFT_SDC)
@@ -130,7 +131,7 @@ $(LICHEN_DIR)/1_floorplan.odb: $(LICHEN_NETLIST) $(PARTITION_LEF) $(PARTITION_LI
 $(LICHEN_DIR)/2_pdn.odb: $(LICHEN_DIR)/1_floorplan.odb flow/lichen/pdn.tcl
 	RESULTS=$(LICHEN_DIR) $(PD_RUN) flow/lichen/pdn.tcl > $(LICHEN_DIR)/2_pdn.log 2>&1 || (tail -20 $(LICHEN_DIR)/2_pdn.log; exit 1)
 
-$(LICHEN_DIR)/3_place.odb: $(LICHEN_DIR)/2_pdn.odb flow/lichen/place.tcl flow/scan_stitch.tcl
+$(LICHEN_DIR)/3_place.odb: $(LICHEN_DIR)/2_pdn.odb flow/lichen/place.tcl flow/scan_stitch.tcl flow/tie_share.tcl
 	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/place.tcl > $(LICHEN_DIR)/3_place.log 2>&1 || (tail -20 $(LICHEN_DIR)/3_place.log; exit 1)
 
 $(LICHEN_DIR)/4_cts.odb: $(LICHEN_DIR)/3_place.odb flow/lichen/cts.tcl flow/lichen/modes.tcl flow/scan_order.tcl $(LICHEN_SHIFT_SDC)
@@ -140,8 +141,8 @@ $(LICHEN_DIR)/5_route.odb: $(LICHEN_DIR)/4_cts.odb flow/lichen/route.tcl
 	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/route.tcl > $(LICHEN_DIR)/5_route.log 2>&1 || (tail -20 $(LICHEN_DIR)/5_route.log; exit 1)
 
 # hold repair on the routed top's own extracted wires
-$(LICHEN_DIR)/5_eco.odb: $(LICHEN_DIR)/5_route.odb flow/lichen/eco.tcl flow/lichen/modes.tcl $(LICHEN_SHIFT_SDC)
-	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) SHIFT_SDC=$(LICHEN_SHIFT_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) ECO_FROM=5_route ECO_TO=5_eco $(PD_RUN) flow/lichen/eco.tcl > $(LICHEN_DIR)/5_eco.log 2>&1 || (tail -20 $(LICHEN_DIR)/5_eco.log; exit 1)
+$(LICHEN_DIR)/5_eco.odb: $(LICHEN_DIR)/5_route.odb flow/lichen/eco.tcl flow/lichen/modes.tcl flow/extract.tcl $(LICHEN_SHIFT_SDC)
+	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) SHIFT_SDC=$(LICHEN_SHIFT_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) ECO_FROM=5_route ECO_TO=5_eco EXTRACTOR=$(EXTRACTOR) $(PD_RUN) flow/lichen/eco.tcl > $(LICHEN_DIR)/5_eco.log 2>&1 || (tail -20 $(LICHEN_DIR)/5_eco.log; exit 1)
 
 $(LICHEN_DIR)/6_final.odb $(LICHEN_DIR)/final.def $(LICHEN_DIR)/final.v $(LICHEN_DIR)/power_sources.toml &: $(LICHEN_DIR)/5_eco.odb flow/lichen/finish.tcl flow/lichen/bumps.tcl
 	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/finish.tcl > $(LICHEN_DIR)/6_final.log 2>&1 || (tail -20 $(LICHEN_DIR)/6_final.log; exit 1)

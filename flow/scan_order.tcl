@@ -54,7 +54,8 @@ proc remove_idle_buffers {nets} {
 
 set report [open $results_dir/scan_chains_ordered.rpt w]
 foreach port $scan_ports {
-  set head [[$block findBTerm "scan_in\[$port\]"] getNet]
+  # The chain's head is the net at the first scan input, behind the port's buffer.
+  set head [[next_scan_input [[$block findBTerm "scan_in\[$port\]"] getNet]] getNet]
   set flops {}
   set net $head
   while {[set iterm [next_scan_input $net]] ne "NULL"} {

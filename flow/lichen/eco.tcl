@@ -9,15 +9,27 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 
-# Parasitics: sign-off's, one file a corner, or our own extraction of the routed wires
-proc read_parasitics {} {
-  global platform_dir
+# Parasitics: sign-off's, one file a corner, or the same extraction of the stage as it stands
+# The place-and-route tool's own extraction reads about 9% more wire capacitance than sign-off's,
+# which put hold ends up to 3.2 ps better than sign-off read them in run 20. The stage is written out
+# as DEF and extracted by the same open tool and rules as sign-off's, whenever the wires have changed.
+proc read_parasitics {{extract 1}} {
+  global platform_dir results_dir flow_dir
   if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
     foreach {corner spef} [list slow $::env(SLOW_SPEF) fast $::env(FAST_SPEF) shift_slow $::env(SLOW_SPEF) shift_fast $::env(FAST_SPEF)] {
       read_spef -corner $corner $::env(SPEF_DIR)/$spef
     }
-  } else {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    return
+  }
+  set spef $results_dir/eco_extraction.spef
+  if {$extract} {
+    write_def $results_dir/eco_extraction.def
+    exec env RESULTS=$results_dir DEF=$results_dir/eco_extraction.def SPEF=$spef \
+      PARTITION_LEF=$::env(PARTITION_VIEWS)/chan.lef {*}$::env(EXTRACTOR) -exit $flow_dir/extract.tcl \
+      > $results_dir/eco_extraction.log 2>@1
+  }
+  foreach corner {slow fast shift_slow shift_fast} {
+    read_spef -corner $corner $spef
   }
 }
 
@@ -31,7 +43,7 @@ read_parasitics
 read_shift_sdc
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_parasitics
+read_parasitics 0
 report_timing_stage $::env(ECO_TO)_start {slow fast}
 
 # Pins and places of every signal net, to find what the repair touched
@@ -49,7 +61,6 @@ proc net_shapes {block} {
   }
   return $shapes
 }
-set before [net_shapes $block]
 
 # Hold repair
 # Hold is repaired on placement estimates at the tree stage, and some hundreds of ends miss once the
@@ -89,124 +100,145 @@ proc hold_ends {margin shift_margin port_margin} {
   }
   return $ends
 }
-remove_fillers
-global_route -start_incremental
-rebalance_partition_windows $test_delay_step
-
-# Port buffers
-# Repair at global route takes out buffers that it finds idle, some of them at switch-side ports,
-# and every switching port needs a buffer or an inverter.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$bterm getSigType] ne "SIGNAL"
-      || [$bterm getName] in [concat $clock_ports test_clk test_mode]} {
-    continue
-  }
-  # A port is bare when any cell other than a buffer meets it, even beside a buffer.
-  set bare 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![regexp {^(BUF|HB|INV)} [$master getName]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    set box [$bterm getBBox]
-    set core [$block getCoreArea]
-    set dbu [$block getDbUnitsPerMicron]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000) / double($dbu)}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000) / double($dbu)}]
-    insert_buffer -net [string map {[ \\[ ] \\]} [$net getName]] -buffer_cell $port_buffer \
-      -location [list $x $y] -buffer_name port_buffer -net_name port_buffer_net
-    puts "eco: buffer at port [$bterm getName]"
-  }
-}
 set hold_buffer [[ord::get_db] findMaster $eco_hold_buffer]
 set added 0
 set index 0
 set skipped {}
-for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
-  set ends [dict filter [hold_ends $eco_hold_margin $eco_shift_hold_margin $eco_port_hold_margin] script {name pin} {expr {$name ni $skipped}}]
-  if {![dict size $ends]} {
-    break
-  }
-  dict for {name pin} $ends {
-    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-    if {$setup ne "" && $setup < $eco_setup_reserve} {
-      lappend skipped $name
-      puts "eco: $name keeps its hold miss, setup slack $setup"
-      continue
+
+# Passes
+# After each pass the routed wires are extracted again and the ends are checked with the same
+# margins. In run 20 the slew repair after the hold rounds took 11 ps off one register-block path,
+# which the pass, still timing the wires from before its edits, had left at 14 ps.
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+  if {$pass > 1} {
+    if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+      break
     }
-    set plain [string map {\\ {}} $name]
-    set iterm [$block findITerm $plain]
-    if {$iterm ne "NULL"} {
-      set net [$iterm getNet]
-      lassign [$iterm getAvgXY] found x y
-    } else {
-      set bterm [$block findBTerm $plain]
+    read_parasitics
+    set ends [dict filter [hold_ends $eco_hold_margin $eco_shift_hold_margin $eco_port_hold_margin] script {name pin} {expr {$name ni $skipped}}]
+    puts "eco: pass $pass, [dict size $ends] ends under their margins on the routed wires"
+    if {![dict size $ends]} {
+      break
+    }
+  }
+  set before [net_shapes $block]
+  remove_fillers
+  global_route -start_incremental
+  if {$pass == 1} {
+    rebalance_partition_windows $test_delay_step
+
+    # Port buffers
+    # Repair at global route takes out buffers that it finds idle, some of them at switch-side ports,
+    # and every switching port needs a buffer or an inverter.
+    foreach bterm [$block getBTerms] {
       set net [$bterm getNet]
-      set box [$bterm getBBox]
-      set core [$block getCoreArea]
-      set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$hold_buffer getWidth])}]
-      set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$hold_buffer getHeight])}]
-    }
-    while {[$block findInst eco_hold_$index] ne "NULL"} {
-      incr index
-    }
-    set buffer [odb::dbInst_create $block $hold_buffer eco_hold_$index]
-    set padded [odb::dbNet_create $block eco_hold_${index}_net]
-    if {$iterm ne "NULL"} {
-      $iterm disconnect
-      $iterm connect $padded
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $padded
-    } else {
-      # An output port keeps its net, and so its name in the written netlist: the cells move to the
-      # new net ahead of the buffer. With the port moved instead, the netlist renamed the net (an
-      # assign to the port), and a timer reading it with the extraction lost those nets' wires.
-      foreach other [$net getITerms] {
-        $other disconnect
-        $other connect $padded
+      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch] || [$bterm getSigType] ne "SIGNAL"
+          || [$bterm getName] in [concat $clock_ports test_clk test_mode]} {
+        continue
       }
-      [$buffer findITerm A] connect $padded
-      [$buffer findITerm Y] connect $net
+      # A port is bare when any cell other than a buffer meets it, even beside a buffer.
+      set bare 0
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![regexp {^(BUF|HB|INV)} [$master getName]]} {
+          set bare 1
+        }
+      }
+      if {$bare} {
+        set box [$bterm getBBox]
+        set core [$block getCoreArea]
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000) / double($dbu)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000) / double($dbu)}]
+        insert_buffer -net [string map {[ \\[ ] \\]} [$net getName]] -buffer_cell $port_buffer \
+          -location [list $x $y] -buffer_name port_buffer -net_name port_buffer_net
+        puts "eco: buffer at port [$bterm getName]"
+      }
     }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr added
   }
-}
-puts "eco: $added hold buffers, [llength $skipped] ends left for setup"
-
-# Slew on the routed wires
-# Repair at global route keeps 10% of slew in hand, and the routed wires still took it past: in
-# run 18 a buffer of the scan enable's tree that repair had added drove 35 SE pins with 0.339 ns at
-# SS against 0.32. Here the slew is repaired on the extracted wires, with the same margin.
-repair_design -case_ports -slew_margin 10
-detailed_placement
-check_placement -verbose
-
-# New routes for the touched nets
-set touched 0
-dict for {name pins} [net_shapes $block] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+    set ends [dict filter [hold_ends $eco_hold_margin $eco_shift_hold_margin $eco_port_hold_margin] script {name pin} {expr {$name ni $skipped}}]
+    if {![dict size $ends]} {
+      break
     }
-    incr touched
+    dict for {name pin} $ends {
+      set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+      if {$setup ne "" && $setup < $eco_setup_reserve} {
+        lappend skipped $name
+        puts "eco: $name keeps its hold miss, setup slack $setup"
+        continue
+      }
+      set plain [string map {\\ {}} $name]
+      set iterm [$block findITerm $plain]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] found x y
+      } else {
+        set bterm [$block findBTerm $plain]
+        set net [$bterm getNet]
+        set box [$bterm getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$hold_buffer getWidth])}]
+        set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$hold_buffer getHeight])}]
+      }
+      while {[$block findInst eco_hold_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $hold_buffer eco_hold_$index]
+      set padded [odb::dbNet_create $block eco_hold_${index}_net]
+      if {$iterm ne "NULL"} {
+        $iterm disconnect
+        $iterm connect $padded
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $padded
+      } else {
+        # An output port keeps its net, and so its name in the written netlist: the cells move to the
+        # new net ahead of the buffer. With the port moved instead, the netlist renamed the net (an
+        # assign to the port), and a timer reading it with the extraction lost those nets' wires.
+        foreach other [$net getITerms] {
+          $other disconnect
+          $other connect $padded
+        }
+        [$buffer findITerm A] connect $padded
+        [$buffer findITerm Y] connect $net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
   }
-}
-puts "eco: $touched nets touched"
-global_route -end_incremental
+  puts "eco: $added hold buffers, [llength $skipped] ends left for setup"
 
-# Fill and detailed route
-filler_placement $filler_cells
-global_connect
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $results_dir/$::env(ECO_TO)_drc.rpt
+  # Slew on the routed wires
+  # Repair at global route keeps 10% of slew in hand, and the routed wires still took it past: in
+  # run 18 a buffer of the scan enable's tree that repair had added drove 35 SE pins with 0.339 ns at
+  # SS against 0.32. Here the slew is repaired on the extracted wires, with the same margin.
+  repair_design -case_ports -slew_margin 10
+  detailed_placement
+  check_placement -verbose
+
+  # New routes for the touched nets
+  set touched 0
+  dict for {name pins} [net_shapes $block] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr touched
+    }
+  }
+  puts "eco: $touched nets touched"
+  global_route -end_incremental
+
+  # Fill and detailed route
+  filler_placement $filler_cells
+  global_connect
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $results_dir/$::env(ECO_TO)_drc.rpt
+}
 
 save_stage $::env(ECO_TO)
 write_verilog $results_dir/$::env(ECO_TO).v
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+read_parasitics
 report_timing_stage $::env(ECO_TO) {slow fast}

@@ -48,12 +48,14 @@ odb::dbBlockage_destroy $band_blockage
 # Port buffers
 # Each south port that meets only a partition pin gets a buffer of its own in the band, straight
 # between the port and the pin. Repair would take such a buffer out again or pad its nets for hold,
-# so the buffers and their nets are kept as they are.
+# so the buffers and their nets are kept as they are. A port on another edge that meets only
+# partition pins gets its buffer at the port, and only the port's side is kept, so that repair can
+# buffer the run to the partitions.
 set port_buffer_insts {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set box [$bterm getBBox]
-  if {$net eq "NULL" || [$net isSpecial] || [$box yMin] > [$die yMin]} {
+  if {$net eq "NULL" || [$net isSpecial]} {
     continue
   }
   set blocks_only 1
@@ -66,7 +68,14 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set name [$bterm getName]
-  if {[string match rx_clk* $name]} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {$row_height / 2}]
+  if {[$box yMin] > [$die yMin]} {
+    # a port on another edge, such as a scan input into a partition, gets its buffer at the port
+    set x [expr {min(max($x, 2 * $row_height), [$die xMax] / double($dbu) - 2 * $row_height)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $port_band + $row_height), [$die yMax] / double($dbu) - $row_height)}]
+    set cell $port_buffer
+  } elseif {[string match rx_clk* $name]} {
     set cell $receive_clock_port_buffer
   } elseif {[string match tx_clk* $name]} {
     set cell $transmit_clock_port_buffer
@@ -75,13 +84,13 @@ foreach bterm [$block getBTerms] {
   } else {
     set cell $port_buffer
   }
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set buffer [insert_buffer -net [string map {[ \\[ ] \\]} [$net getName]] -buffer_cell $cell \
-    -location [list $x [expr {$row_height / 2}]] -buffer_name port_buffer -net_name port_buffer_net]
+    -location [list $x $y] -buffer_name port_buffer -net_name port_buffer_net]
   set inst [$block findInst [get_full_name $buffer]]
   $inst setDoNotTouch 1
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+    set kept [expr {[$box yMin] <= [$die yMin] || [$iterm getNet] eq [$bterm getNet]}]
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] && $kept} {
       [$iterm getNet] setDoNotTouch 1
     }
   }

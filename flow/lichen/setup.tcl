@@ -99,6 +99,7 @@ set eco_hold_margin 5
 set eco_shift_hold_margin 8
 set eco_port_hold_margin 10
 set eco_hold_rounds 8
+set eco_passes 3
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_setup_reserve 40
 
