@@ -30,9 +30,9 @@ TIMING = CORNER=$(1) MODE=$(2) SDC=$(TIMING_SDC_DIR)/lichen_$(2).sdc TOP_NETLIST
   TOP_SPEF=$(TOP_SPEF_$(1)) PARTITION_SPEF=$(PARTITION_SPEF_$(1))
 TIMING_INPUTS = scripts/timing_setup.tcl $(TIMING_SDC_DIR)/lichen_func.sdc $(TIMING_SDC_DIR)/lichen_shift.sdc
 
-.PHONY: checks checks-bad flat-timing clock-report lane-report vt-share ir-sum xcheck scan-shift
+.PHONY: checks checks-bad flat-timing clock-report lane-report vt-share ir-sum xcheck scan-shift eco-parasitics
 
-checks: flat-timing clock-report lane-report vt-share ir-sum xcheck scan-shift
+checks: flat-timing clock-report lane-report vt-share ir-sum xcheck scan-shift eco-parasitics
 
 # placed netlists and estimated parasitics
 # The layout's files are read as they stand and never named as prerequisites, so that no check
@@ -75,7 +75,7 @@ lane-report-%: $(TIMING_INPUTS) scripts/lane_report.tcl
 	rm -f $(CHECKS)/lanes/$*.rst $(CHECKS)/lanes/$*.csv
 	$(call TIMING,$*,func) TABLE=$(CHECKS)/lanes/$*.rst ROWS=$(CHECKS)/lanes/$*.csv \
 	  $(TIMER) -threads $(TIMER_THREADS) -exit scripts/lane_report.tcl > $(CHECKS)/lanes/$*.log 2>&1 \
-	  || { cat $(CHECKS)/lanes/$*.rst 2>/dev/null || grep -h "rror" $(CHECKS)/lanes/$*.log; exit 1; }
+	  || { cat $(CHECKS)/lanes/$*.rst 2>/dev/null || grep -h "^FAIL\|rror" $(CHECKS)/lanes/$*.log; exit 1; }
 	cat $(CHECKS)/lanes/$*.rst
 
 # The lane document is written from the rows that lane-report left in this build folder, so it is
@@ -85,6 +85,32 @@ lane-report-doc: scripts/lane_report_doc.py
 	python3 scripts/lane_report_doc.py --target lane-report-doc --build $(BUILD) \
 	  $(CHECKS)/lanes/ss.csv $(CHECKS)/lanes/ff.csv > $(CHECKS)/lanes/lane_report.rst
 	cp $(CHECKS)/lanes/lane_report.rst doc/lane_report.rst
+
+# the top ECO's parasitics against sign-off's, on the worst hold ends
+# Both sessions are set up as the ECO's, on the routed top and the sign-off run that the build holds,
+# and differ only in where the wires come from: the extraction that the ECO read last, or sign-off's.
+# ECO_OWN=extract times the router's own extraction instead, as the ECO of release 1.2 did.
+ECO_STAGE ?= 6_final
+ECO_OWN ?= eco
+ECO_OWN_SPEF = $(if $(filter eco,$(ECO_OWN)),SPEF_DIR=$(LICHEN_DIR) SLOW_SPEF=eco_extraction.spef FAST_SPEF=eco_extraction.spef)
+ECO_PARASITICS_DIR = $(CHECKS)/eco_parasitics
+ECO_SESSION = STEP=time RESULTS=$(LICHEN_DIR) STAGE=$(ECO_STAGE) PARTITION_VIEWS=$(CHAN_VIEWS) SDC=$(LICHEN_SDC) \
+  SHIFT_SDC=$(LICHEN_SHIFT_SDC)
+ECO_SIGNOFF_SPEF = SPEF_DIR=$(SIGNOFF_DIR)/lichen/parasitics SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF)
+ECO_COMPARE = STEP=compare SIGNOFF_TIMING=$(SIGNOFF_DIR)/lichen/timing tclsh scripts/eco_parasitics.tcl
+define eco_session
+$(ECO_SESSION) $(2) ENDS=$(1).tsv $(PNR) -threads $(TIMER_THREADS) -exit scripts/eco_parasitics.tcl > $(1).log 2>&1 \
+  || { grep -h "^FAIL\|rror" $(1).log; exit 1; }
+endef
+
+.PHONY: eco-parasitics eco-parasitics-bad
+eco-parasitics: scripts/eco_parasitics.tcl
+	mkdir -p $(ECO_PARASITICS_DIR)
+	$(call eco_session,$(ECO_PARASITICS_DIR)/own,$(ECO_OWN_SPEF))
+	$(call eco_session,$(ECO_PARASITICS_DIR)/signoff,$(ECO_SIGNOFF_SPEF))
+	OWN_ENDS=$(ECO_PARASITICS_DIR)/own.tsv SIGNOFF_ENDS=$(ECO_PARASITICS_DIR)/signoff.tsv REPORT=$(ECO_PARASITICS_DIR)/report.txt \
+	  $(ECO_COMPARE) > $(ECO_PARASITICS_DIR)/compare.log || { cat $(ECO_PARASITICS_DIR)/compare.log; exit 1; }
+	cat $(ECO_PARASITICS_DIR)/compare.log
 
 # threshold share and the summed IR drop
 vt-share:
@@ -119,8 +145,10 @@ scan-shift: $(CHECKS)/models/asap7_cells.v tb/scan_shift_tb.sv scripts/scan_chai
 	grep -h "scan_shift:" $(CHECKS)/scan/sim.log
 
 # Bad inputs: each check must fail on its own case, and say why.
-.PHONY: vt-share-bad ir-sum-cases ir-sum-bad xcheck-bad scan-shift-bad flat-timing-bad clock-report-bad lane-report-bad
-checks-bad: vt-share-bad ir-sum-cases ir-sum-bad xcheck-bad scan-shift-bad flat-timing-bad clock-report-bad lane-report-bad
+.PHONY: vt-share-bad ir-sum-cases ir-sum-bad xcheck-bad scan-shift-bad flat-timing-bad clock-report-bad lane-report-bad \
+  timing-parasitics-bad
+checks-bad: vt-share-bad ir-sum-cases ir-sum-bad xcheck-bad scan-shift-bad flat-timing-bad clock-report-bad lane-report-bad \
+  timing-parasitics-bad eco-parasitics-bad
 
 vt-share-bad:
 	! python3 scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v > $(CHECKS)/vt_share_bad.log
@@ -172,3 +200,22 @@ lane-report-bad: $(TIMING_INPUTS) scripts/lane_report.tcl tests/cases/lane_repor
 	! $(call TIMING,ss,func) EXTRA_SDC=tests/cases/lane_report_late_data.sdc TABLE=$(CHECKS)/bad/lanes.rst \
 	  ROWS=$(CHECKS)/bad/lanes.csv $(TIMER) -threads $(TIMER_THREADS) -exit scripts/lane_report.tcl > $(CHECKS)/bad/lanes.log 2>&1
 	grep -h "^2 .*miss" $(CHECKS)/bad/lanes.rst
+
+# The partition's parasitics with some nets taken out, read for all four copies. The session must
+# stop on the nets left without wires, before any timing.
+timing-parasitics-bad: $(TIMING_INPUTS) scripts/flat_timing.tcl tests/cases/timing_parasitics_dropped_nets.sed
+	mkdir -p $(CHECKS)/bad
+	sed -E -f tests/cases/timing_parasitics_dropped_nets.sed $(PARTITION_SPEF_ss) > $(CHECKS)/bad/chan.spef
+	! $(call TIMING,ss,func) PARTITION_SPEF=$(CHECKS)/bad/chan.spef REPORT=$(CHECKS)/bad/parasitics.rpt \
+	  $(TIMER) -threads $(TIMER_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/bad/parasitics.log 2>&1
+	grep -h "^FAIL parasitics ss  44 nets without parasitics, 4 partly annotated, [1-9][0-9]* reader warnings" \
+	  $(CHECKS)/bad/parasitics.log
+
+# A heavier load on one port in our extraction's session alone must show as that end's difference.
+eco-parasitics-bad: scripts/eco_parasitics.tcl tests/cases/eco_parasitics_port_load.sdc
+	mkdir -p $(CHECKS)/bad
+	$(call eco_session,$(CHECKS)/bad/eco_own,$(ECO_OWN_SPEF) EXTRA_SHIFT_SDC=tests/cases/eco_parasitics_port_load.sdc)
+	$(call eco_session,$(CHECKS)/bad/eco_signoff,$(ECO_SIGNOFF_SPEF))
+	! OWN_ENDS=$(CHECKS)/bad/eco_own.tsv SIGNOFF_ENDS=$(CHECKS)/bad/eco_signoff.tsv REPORT=$(CHECKS)/bad/eco_parasitics.txt \
+	  $(ECO_COMPARE) > $(CHECKS)/bad/eco_parasitics.log
+	grep -h '^FAIL eco_parasitics shift FF: .* at phy_tx_data_0\[50\] ' $(CHECKS)/bad/eco_parasitics.log
