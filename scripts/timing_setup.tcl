@@ -42,11 +42,86 @@ if {[llength $partitions] == 0} {
   puts "error: no instance of $partition_master in the top netlist"
   exit 1
 }
-read_spef $::env(TOP_SPEF)
+
+# The reader only warns about a SPEF net that the netlist lacks, so its messages are kept and counted.
+set spef_messages ""
+proc read_parasitics {args} {
+  global spef_messages corner
+  sta::redirect_string_begin
+  set failed [catch {read_spef {*}$args} error]
+  append spef_messages [sta::redirect_string_end]
+  if {$failed} {
+    puts $spef_messages
+    puts "FAIL parasitics $corner  $error"
+    exit 1
+  }
+}
+read_parasitics $::env(TOP_SPEF)
 foreach partition $partitions {
   # Brackets in a generated instance name must be escaped in a path.
-  read_spef -path [string map {[ \\[ ] \\]} [get_full_name $partition]] $::env(PARTITION_SPEF)
+  read_parasitics -path [string map {[ \\[ ] \\]} [get_full_name $partition]] $::env(PARTITION_SPEF)
 }
+puts -nonewline $spef_messages
+set spef_warnings [regexp -all -line {^Warning} $spef_messages]
+
+# parasitics on every loaded net
+# A driver without a load (an unused cell output or input port) has no wire and no net in the
+# extraction, and is left out. Every other driver must reach all its loads through parasitics, or
+# the session stops here, because the timer would time that net without a wire.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set missing {unannotated {} partly_annotated {}}
+set counted {}
+set listed {unannotated 0 partly_annotated 0}
+set unloaded 0
+set unread {}
+set section ""
+foreach line [split $text \n] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    set section [expr {$kind eq "unannotated" ? "unannotated" : "partly_annotated"}]
+    dict set counted $section $count
+    continue
+  }
+  if {$line eq "" || ($section eq "partly_annotated" && [regexp {^  \S+$} $line])} {
+    continue
+  }
+  if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} {
+    lappend unread $line
+    continue
+  }
+  if {[llength [set pin [get_pins -quiet $name]]] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet $name]
+  } else {
+    lappend unread $line
+    continue
+  }
+  dict incr listed $section
+  if {$section eq "unannotated" && ($net eq "" || ![llength [sta::net_load_pins $net]])} {
+    incr unloaded
+  } else {
+    dict lappend missing $section [expr {$net eq "" ? $name : [get_full_name $net]}]
+  }
+}
+foreach section {unannotated partly_annotated} {
+  if {![dict exists $counted $section] || [dict get $counted $section] != [dict get $listed $section]} {
+    lappend unread "$section drivers: [expr {[dict exists $counted $section] ? [dict get $counted $section] : "none"}] counted, [dict get $listed $section] listed"
+  }
+}
+set nets [concat [lsort [dict get $missing unannotated]] [lsort [dict get $missing partly_annotated]]]
+if {[llength $nets] || $spef_warnings || [llength $unread]} {
+  set line [format "FAIL parasitics %s  %d nets without parasitics, %d partly annotated, %d reader warnings" $corner \
+    [llength [dict get $missing unannotated]] [llength [dict get $missing partly_annotated]] $spef_warnings]
+  if {[llength $nets]} {
+    append line " ([join [lrange $nets 0 4] {, }][expr {[llength $nets] > 5 ? ", ..." : ""}])"
+  }
+  puts $line
+  foreach line $unread {
+    puts "FAIL parasitics $corner  not understood: $line"
+  }
+  exit 1
+}
+puts "PASS parasitics $corner  every loaded net annotated, $unloaded drivers without a load left out"
 
 # constraints, with port budgets against the built tree
 set ::clock_tree_built 1
