@@ -189,7 +189,13 @@ no more. In the last two trials our extraction reads a setup miss on
 Fix
 ---
 
-``eco.tcl`` is not changed here. We recommend two changes:
+Both changes below were made after this record was written (commit 3c4c6eb). The ECO now writes each
+routed state as DEF, has OpenROAD extract it as sign-off does (``flow/extract.tcl``), reads that file
+for all four scenes, and checks its routed result again for up to three passes. ``make
+eco-parasitics`` then compares the extraction that the ECO read last with sign-off's, and is part of
+``make checks``. The release 1.3 record gives its figures.
+
+The two changes as they were proposed:
 
 1. After the last ``extract_parasitics`` of ``eco.tcl``, call ``hold_ends`` again with the same
    margins, and run the pass again from ``remove_fillers`` to ``detailed_route`` while it finds ends
@@ -211,8 +217,7 @@ What was not checked
 --------------------
 
 Sign-off did not run on any trial layout. The loop of the first change was trialled as a second
-run of the whole script, not as a loop inside it. The OpenROAD extraction step is not written. The
-typical corner was not compared, and the OA332x1 arc difference was not followed further.
-``make eco-parasitics`` is not part of ``make checks``, and its bad case
+run of the whole script, not as a loop inside it. The typical corner was not compared, and the
+OA332x1 arc difference was not followed further. The check's bad case
 (``make eco-parasitics-bad``, a load of 40 fF on ``phy_tx_data_0[50]`` in mode ``shift`` in our
 session alone) failed as intended, 40.40 ps apart at that port.
