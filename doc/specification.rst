@@ -231,6 +231,170 @@ depends on it is an estimate. The project keeps its own simulation model, since 
 model does not match the abstract. The write mask is tied high, because every write is a whole
 word.
 
+Size
+----
+
+The placed size of a level is its synthesized netlist and the cells that the layout adds to it: the
+clock tree, buffers at the ports, tie cells, hold buffers and repair buffers. Only the repair
+buffers of the top depend much on the floorplan, because the nets in the strip run between the banks
+and the partitions over up to about 500 um. The plan counts each kind from the layout as built,
+trial 1 of release 1.3 (flow at 79b2296). Taps, decaps and fill are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Partition
+     - Top
+     - Block (4 partitions and top)
+   * - logic from synthesis
+     - 23,679
+     - 17,712
+     - 112,428
+   * - clock tree
+     - 430
+     - 575
+     - 2,295
+   * - port buffers
+     - 378
+     - 1,085
+     - 2,597
+   * - scan
+     - 0
+     - 0
+     - 0
+   * - tie cells
+     - 7
+     - 28
+     - 56
+   * - hold allowance
+     - 1,150
+     - 2,800
+     - 7,400
+   * - repair allowance (top: repeaters)
+     - 1,250
+     - 3,400
+     - 8,400
+   * - placed
+     - 26,894
+     - 25,600
+     - 133,176
+
+The block is planned at 133,176 placed cells. The requirements estimated about 123,000, and the
+partition stays near their 26,000, while the top exceeds their 19,000 mainly by its hold buffers and
+repeaters. Trial 1 of release 1.3 (flow at 79b2296) places 133,071 cells (4 x 26,813 + 25,819), 105
+fewer than planned, with 3,675 repair buffers at the top against the 3,400 allowed and 2,788 hold
+buffers against 2,800.
+
+The logic is the synthesized netlists. The layout removes a few of their gates and timing repair
+restructures others (77 and 215 removed, and 172 restructured at the top). These nearly cancel, and
+the plan counts the netlists as they are. Scan adds no cells, because each flop is swapped one for
+one for its scan twin after the floorplan and none needs an output inverter. The buffers at the scan
+ports count as port buffers.
+
+The partition buffers its inputs and its 12 scan outputs (378 cells). The top has a buffer for each
+of its 1,056 PHY ports in the band under the partitions (see :doc:`floorplan`, Port band) and 29
+more at the register port, the resets, the switch-side handshakes and the scan ports. The clock
+trees are planned at the size that the clock steps build, with the trunk, branches and delay buffers
+of the top. Tie cells are shared, and the 1,152 write-mask pins of the register files take a few of
+them instead of one each.
+
+Hold buffers pad mostly inputs. At the top about 1,500 pad the switch-side input registers, whose
+ports have a minimum input delay of 0, and about 800 pad register file inputs. In the partition
+about 630 pad paths from the PHY and top inputs and 500 pad internal paths. Few of those are scan
+links, because the chains are ordered by clock leaf.
+
+The nets of the partition are short. By the rule below its 23,900 signal trees ask for 94 buffers,
+as only 13 of them are longer than 100 um. Its repair buffers serve setup and fanout instead (in the
+final layout 23 trees with a median of 128 loads hold 544 of them), and most are added by the
+placer's own repair during timing-driven placement. They were 5% of its logic in release 1.2 and in
+trial 1 (1,246 and 1,267), and we allow 1,250.
+
+Repeaters at the top
+~~~~~~~~~~~~~~~~~~~~
+
+Every bank talks to all four partitions, and the crossbar nets run along the strip between them. We
+allow for them from the placed length of each signal tree and a repeater spacing for the layers that
+the router gives them.
+
+The router puts about 60% of the length of the crossbar nets on M2 to M4 and a quarter on M6 and M7
+(run record *Buffers and tie cells of release 1.2*, Layers and wire values). With the platform's
+layer values (``setRC.tcl``) that mix averages 25 ohm and 0.177 fF per um, so rc is 0.0044 ps/um2.
+The repeater is a BUFx4 (RVT) at SS. Its Liberty view gives 0.51 fF of input, a drive resistance of
+about 1.45 kohm (the slope of its delay tables, 1.64 kohm rising and 1.28 falling) and about 45 ps
+into a light load. A segment of length ``l`` takes
+``t_b + R_b (c l + C_in) + r l (c l / 2 + C_in)``, and its delay per um is least at::
+
+   l = sqrt(2 (t_b + R_b C_in) / (r c)) = sqrt(2 * 45.7 / 0.0044) = 145 um
+
+This leaves out the slew that each segment hands to the next buffer. Stepping a chain of segments
+through the delay and transition tables of the buffer moves the least delay to about 125 um, at
+1.14 ns per mm with 120 ps of slew at each far end, and the delay stays within 2% of that from 100
+to 150 um. We plan with 125 um. The slew limit does not bind first, since the far-end slew meets the 320 ps
+limit of the library only at about 235 um. With the signal wire values of the kit the same steps
+give about 210 um, close to the 203 um that the resizer gives in the same run record.
+
+Most long trees start at a drive-1 cell, a partition pin or a register file (748, 545 and 237 of the
+1,870 trees over 65 um). A drive-1 cell drives with about 5.6 kohm, so a BUFx4 beside it wins back
+its own delay once ``(5.6 - 1.45) * 0.177 * l`` exceeds ``45 + 5.6 * 0.51`` ps, which is beyond
+about 65 um. Each tree longer than 65 um is therefore allowed a buffer beside its driver and a
+repeater for each whole 125 um of its length.
+
+The length is the HPWL of the driver and its loads in the placed DEF, with the layout's buffers
+taken out and the clock and tie nets left out::
+
+   python3 scripts/strip_nets.py --label "trial 1" --def build/pd/lichen/3_place.def \
+     --lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+     --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+     --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+     --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+     --lef $FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef \
+     --lef build/pd/chan/views/chan.lef \
+     --spacing 125 --driver-limit 65
+
+The partition is counted the same way from ``build/pd/chan/3_place.def``, without the partition LEF.
+On the top of trial 1 of release 1.3 (flow at 79b2296) this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - HPWL (um)
+     - Trees
+     - Median loads
+     - Buffers allowed
+   * - under 25
+     - 17,437
+     - 1
+     - 0
+   * - 25 to 50
+     - 1,646
+     - 2
+     - 0
+   * - 50 to 100
+     - 903
+     - 2
+     - 532
+   * - 100 to 200
+     - 941
+     - 2
+     - 1,636
+   * - 200 to 400
+     - 324
+     - 4
+     - 930
+   * - 400 and over
+     - 73
+     - 5
+     - 295
+   * - all
+     - 21,324
+     -
+     - 3,393
+
+So 1,338 trees of the top are longer than 100 um, and we allow 3,400 buffers for them. A spacing of
+145 um, from the closed form, would allow 2,784. HPWL understates the wire of a tree with several
+loads, so the longest trees can take more than their share.
+
 Clock tree budget
 -----------------
 
