@@ -6,6 +6,7 @@ PNR_THREADS ?= 8
 PNR_CPUS ?= 0-7
 PICTURE ?= openroad
 EXTRACTOR ?= openroad
+SLEW_TIMER ?= sta
 CHAN_NETLIST ?= build/synth/chan/chan.v
 LICHEN_NETLIST ?= build/synth/lichen/lichen.v
 CHAN_SDC ?= sdc/chan_func.sdc
@@ -141,8 +142,8 @@ $(LICHEN_DIR)/5_route.odb: $(LICHEN_DIR)/4_cts.odb flow/lichen/route.tcl
 	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/route.tcl > $(LICHEN_DIR)/5_route.log 2>&1 || (tail -20 $(LICHEN_DIR)/5_route.log; exit 1)
 
 # hold repair on the routed top's own extracted wires
-$(LICHEN_DIR)/5_eco.odb: $(LICHEN_DIR)/5_route.odb flow/lichen/eco.tcl flow/lichen/modes.tcl flow/extract.tcl $(LICHEN_SHIFT_SDC)
-	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) SHIFT_SDC=$(LICHEN_SHIFT_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) ECO_FROM=5_route ECO_TO=5_eco EXTRACTOR=$(EXTRACTOR) $(PD_RUN) flow/lichen/eco.tcl > $(LICHEN_DIR)/5_eco.log 2>&1 || (tail -20 $(LICHEN_DIR)/5_eco.log; exit 1)
+$(LICHEN_DIR)/5_eco.odb: $(LICHEN_DIR)/5_route.odb flow/lichen/eco.tcl flow/lichen/modes.tcl flow/extract.tcl flow/slew_check.tcl $(LICHEN_SHIFT_SDC)
+	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) SHIFT_SDC=$(LICHEN_SHIFT_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) ECO_FROM=5_route ECO_TO=5_eco EXTRACTOR=$(EXTRACTOR) SLEW_TIMER=$(SLEW_TIMER) $(PD_RUN) flow/lichen/eco.tcl > $(LICHEN_DIR)/5_eco.log 2>&1 || (tail -20 $(LICHEN_DIR)/5_eco.log; exit 1)
 
 $(LICHEN_DIR)/6_final.odb $(LICHEN_DIR)/final.def $(LICHEN_DIR)/final.v $(LICHEN_DIR)/power_sources.toml &: $(LICHEN_DIR)/5_eco.odb flow/lichen/finish.tcl flow/lichen/bumps.tcl
 	RESULTS=$(LICHEN_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/finish.tcl > $(LICHEN_DIR)/6_final.log 2>&1 || (tail -20 $(LICHEN_DIR)/6_final.log; exit 1)

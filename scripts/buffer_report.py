@@ -11,7 +11,7 @@ import sys
 import zlib
 from collections import Counter, defaultdict
 
-REPAIR = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|wire|split|clkgate_enable)(\d+)$")
+REPAIR = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|wire|split|clkgate_enable|slew_buffer)(\d*)$")
 HOLD = re.compile(r"^(hold\d+|eco_hold_\d+)$")
 PORT_BUFFER = re.compile(r"^(input|output)\d+$|^port_buffer\d*$|_port_buffer\d*$|^scan_out_\d+_buffer$|^scan_en_buffer\d*$")
 NUMBERED = re.compile(r"^(\D+)(\d+)$")
@@ -27,6 +27,7 @@ FIXES = {
     "wire": "wire length",
     "split": "fanout (load split)",
     "clkgate_enable": "clock gate enable",
+    "slew_buffer": "slew at the far loads, by sign-off's timer",
 }
 PLACER_REPAIR = ("global_placement -timing_driven", "slew, capacitance and fanout on early estimates")
 
@@ -38,6 +39,8 @@ def command_of(prefix, placement_stage):
         return "repair_timing -setup", FIXES[prefix]
     if prefix == "clkgate_enable":
         return "clock tree stage", FIXES[prefix]
+    if prefix == "slew_buffer":
+        return "ECO slew repair", FIXES[prefix]
     return "repair_design", FIXES[prefix]
 
 

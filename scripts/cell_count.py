@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-SPECIFIED_BLOCK = 123000
+PLANNED_BLOCK = 133176
 
 # Kinds by master, then by the instance names that the flow scripts and the tools give
 PHYSICAL = [("taps and end caps", re.compile(r"^TAPCELL")), ("decaps", re.compile(r"^DECAP")),
@@ -16,7 +16,7 @@ ADDED = [
     ("clock tree", re.compile(r"^(clkbuf_|clock_(trunk|partitions|branch_delay_\d+$)|clock_port_\d+$|clone_\d+_.*clock_mux)"
                               r"|_clock_buffer$|_copy\d+$|_test_delay_\d+$|^test_clock_")),
     ("port buffers", re.compile(r"^(input|output)\d+$|^port_buffer\d*$|_port_buffer\d*$|^scan_out_\d+_buffer$|^scan_en_buffer\d*$")),
-    ("repair buffers", re.compile(r"^(rebuffer|load_slew|max_length|max_cap|wire|split|clkgate_enable)\d+$")),
+    ("repair buffers", re.compile(r"^(rebuffer|load_slew|max_length|max_cap|wire|split|clkgate_enable)\d+$|^slew_buffer\d*$")),
     ("restructured gates", re.compile(r"^(remap|clone)\d+$")),
     ("tie cells", re.compile(r"^TIE")),
 ]
@@ -199,7 +199,7 @@ def main():
     synthesized = copies * partition["synthesized"] + top["synthesized"]
     print()
     print(f"block placed: {copies} x {partition['placed']:,} + {top['placed']:,} = {total:,} "
-          f"({total / SPECIFIED_BLOCK:.0%} of the specified {SPECIFIED_BLOCK:,}); at synthesis {synthesized:,}")
+          f"({total / PLANNED_BLOCK:.0%} of the planned {PLANNED_BLOCK:,}, which the requirements put at about 123,000); at synthesis {synthesized:,}")
 
     if args.partition_stage:
         print()

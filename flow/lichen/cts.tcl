@@ -522,7 +522,7 @@ set_propagated_clock [all_clocks]
 
 # Timing repair at both corners
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 set before [llength [$block getInsts]]
 repair_hold -hold_margin $hold_margin

@@ -24,6 +24,7 @@ proc read_parasitics {{extract 1}} {
   set spef $results_dir/eco_extraction.spef
   if {$extract} {
     write_def $results_dir/eco_extraction.def
+    write_verilog $results_dir/eco_extraction.v
     exec env RESULTS=$results_dir DEF=$results_dir/eco_extraction.def SPEF=$spef \
       PARTITION_LEF=$::env(PARTITION_VIEWS)/chan.lef {*}$::env(EXTRACTOR) -exit $flow_dir/extract.tcl \
       > $results_dir/eco_extraction.log 2>@1
@@ -31,6 +32,67 @@ proc read_parasitics {{extract 1}} {
   foreach corner {slow fast shift_slow shift_fast} {
     read_spef -corner $corner $spef
   }
+}
+
+# Nets over the slew limit on the extraction that was read last
+# The repair's own timer gives a long net's slew at its driver alone: in a trial of release 1.3 it read
+# 137 ps at the far loads of 230 um of the strip where sign-off's timer read 463 ps on the same
+# parasitics. Sign-off's timer reads the slew here, at SS, against a tenth less than the limit.
+proc slew_nets {} {
+  global results_dir flow_dir design eco_slew_limit
+  if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+    return {}
+  }
+  set text [exec env RESULTS=$results_dir DESIGN=$design NETLIST=$results_dir/eco_extraction.v SDC=$::env(SDC) \
+    SPEF=$results_dir/eco_extraction.spef SLEW_LIMIT=$eco_slew_limit PARTITION_VIEWS=$::env(PARTITION_VIEWS) \
+    {*}$::env(SLEW_TIMER) -exit $flow_dir/slew_check.tcl 2>@1]
+  if {![regexp {pins over: [0-9]+} $text]} {
+    puts "error: the slew check gave no count"
+    exit 1
+  }
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach {line pin slew} [regexp -all -inline -line {^over (\S+) ([0-9.]+)$} $text] {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          dict set nets [$net getName] [$load getInst]/[[$load getMTerm] getName] $load
+        }
+      }
+    } else {
+      dict set nets [$net getName] $pin $iterm
+    }
+  }
+  return $nets
+}
+
+# Each such net gets a buffer amid the loads that are over, which takes them off the long wire.
+proc repair_slew {nets} {
+  global eco_slew_buffer
+  set count 0
+  dict for {name loads} $nets {
+    set xs {}
+    set ys {}
+    set pins {}
+    dict for {pin iterm} $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      lappend pins [get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]
+    insert_buffer -load_pins $pins -buffer_cell $eco_slew_buffer -location [list $x $y] \
+      -buffer_name slew_buffer -net_name slew_buffer_net
+    incr count
+  }
+  puts "eco: $count slew buffers"
 }
 
 # Constraints on these wires
@@ -116,10 +178,13 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     }
     read_parasitics
     set ends [dict filter [hold_ends $eco_hold_margin $eco_shift_hold_margin $eco_port_hold_margin] script {name pin} {expr {$name ni $skipped}}]
-    puts "eco: pass $pass, [dict size $ends] ends under their margins on the routed wires"
-    if {![dict size $ends]} {
+    set over [slew_nets]
+    puts "eco: pass $pass, [dict size $ends] ends under their margins and [dict size $over] nets over the slew limit on the routed wires"
+    if {![dict size $ends] && ![dict size $over]} {
       break
     }
+  } else {
+    set over [slew_nets]
   }
   set before [net_shapes $block]
   remove_fillers
@@ -156,6 +221,7 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
       }
     }
   }
+  repair_slew $over
   for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     set ends [dict filter [hold_ends $eco_hold_margin $eco_shift_hold_margin $eco_port_hold_margin] script {name pin} {expr {$name ni $skipped}}]
     if {![dict size $ends]} {
@@ -241,4 +307,5 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 save_stage $::env(ECO_TO)
 write_verilog $results_dir/$::env(ECO_TO).v
 read_parasitics
+puts "eco: [dict size [slew_nets]] nets over the slew limit after the last pass"
 report_timing_stage $::env(ECO_TO) {slow fast}

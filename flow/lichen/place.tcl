@@ -136,7 +136,7 @@ source $flow_dir/tie_share.tcl
 
 # Electrical repair and legal placement
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 optimize_mirroring
 check_placement -verbose

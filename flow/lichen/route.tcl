@@ -52,7 +52,7 @@ global_route -congestion_report_file $results_dir/5_route_congestion.rpt
 # The scan enable's leaf nets came out of routing 4% over the slew limit where global routes had
 # them just under it, so the repair keeps a margin.
 estimate_parasitics -global_routing
-repair_design -case_ports -slew_margin 10
+repair_design -case_ports -slew_margin 10 -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose

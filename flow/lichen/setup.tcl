@@ -51,6 +51,10 @@ set transmit_clock_port_buffer BUFx12f_ASAP7_75t_SL
 set min_routing_layer M2
 set max_routing_layer M7
 set placement_density 0.6
+# Longest unbuffered signal wire. The timer of the repair steps gives the slew at the driver only, and
+# sign-off also counts the slope that a long wire adds on its way: in a trial of release 1.3 an INVx2
+# drove 230 um of the strip and sign-off read 0.47 ns at the far loads (0.32 ns allowed).
+set max_wire_length 100
 set tie_bin 20.0
 
 # scan
@@ -100,6 +104,8 @@ set eco_shift_hold_margin 8
 set eco_port_hold_margin 10
 set eco_hold_rounds 8
 set eco_passes 3
+set eco_slew_limit 288
+set eco_slew_buffer BUFx4_ASAP7_75t_R
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_setup_reserve 40
 
