@@ -424,7 +424,9 @@ puts "memories: [llength $memories] clock buffers on the taps"
 # gets delay buffers ahead of its root, one at a time, until it reaches the floor. The hold that the
 # lost earliness covered goes to the hold repair. These are placement estimates: in a trial of
 # release 1.2, sign-off read a branch's earliest sink from 6.7 ps earlier to 20.9 ps later than
-# this step did, the later ones where a delay buffer had gone in.
+# this step did, the later ones where a delay buffer had gone in. The leaves of the taps' trees are
+# held to the floor too: in a trial of release 1.3 one tap's tree had a leaf a level short, whose
+# registers came at 266 ps against 283 ps for the next, and set the skew across the hierarchy.
 proc clock_sinks {inst} {
   set found {}
   set nets {}
@@ -471,7 +473,7 @@ set index 0
 set raised 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^clock_port_[0-9]+$|_copy[0-9]+$|_clock_buffer$} $name]} {
+  if {![regexp {^clock_port_[0-9]+$|_copy[0-9]+$|_clock_buffer$|^clkbuf_leaf_[0-9]+_clock_trunk_} $name]} {
     continue
   }
   set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
