@@ -89,7 +89,11 @@ foreach line [split $text \n] {
     continue
   }
   if {[llength [set pin [get_pins -quiet $name]]] == 1} {
+    # An output that the netlist leaves unconnected has no net, which the timer gives as NULL.
     set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "NULL"} {
+      set net ""
+    }
   } elseif {[llength [get_ports -quiet $name]] == 1} {
     set net [get_nets -quiet $name]
   } else {
