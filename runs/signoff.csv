@@ -15,19 +15,19 @@ chan,bench_single_class_tx_cycles_per_cell,1.1623
 chan,bench_steady_end_ns,6775
 chan,bench_steady_start_ns,2775
 chan,bench_tx_cycles_per_cell,1.1628
-chan,cell_area_um2,5683.68
+chan,cell_area_um2,5284.39
 chan,core_area_um2,8552.04
 chan,die_area_um2,8552.04
 chan,excepted_endpoints,1350
 chan,exceptions,16
-chan,hold_slack_ns,0.011302
+chan,hold_slack_ns,0.007063
 chan,max_delays_ns,1
 chan,period_ns,1
-chan,power_mw,18.1701
-chan,setup_slack_ns,0.083689
+chan,power_mw,16.7444
+chan,setup_slack_ns,0.131741
 chan,synth_cells,23679
 chan,timed_endpoints,45502
-chan,wire_length_um,213684
+chan,wire_length_um,195541
 lichen,bench_bit_errors,14
 lichen,bench_crc_errors,14
 lichen,bench_cycles,7855
@@ -44,16 +44,16 @@ lichen,bench_single_class_tx_cycles_per_cell,1.1623
 lichen,bench_steady_end_ns,6775
 lichen,bench_steady_start_ns,2775
 lichen,bench_tx_cycles_per_cell,1.1628
-lichen,cell_area_um2,5353.98
+lichen,cell_area_um2,3896.21
 lichen,core_area_um2,68873.6
 lichen,die_area_um2,68873.6
 lichen,excepted_endpoints,408
 lichen,exceptions,12
-lichen,hold_slack_ns,0.000419
+lichen,hold_slack_ns,0.00688
 lichen,max_delays_ns,1
 lichen,period_ns,1
-lichen,power_mw,262.625
-lichen,setup_slack_ns,0.017396
+lichen,power_mw,252.095
+lichen,setup_slack_ns,0.055383
 lichen,synth_cells,17712
 lichen,timed_endpoints,35829
-lichen,wire_length_um,591936
+lichen,wire_length_um,597024
