@@ -275,8 +275,8 @@ its Liberty, to which sign-off adds the 3.5 mW that every SRAM counts. That Libe
 so the memory figures and the totals that hold them are estimates. The block column adds four
 partitions to the top class by class, which is why it has no figure for the partitions themselves.
 
-The table gives run 20 (release 1.2) at TT over the workload (7,854.5 ns). The release 1.3 columns
-are filled from the same target on the release 1.3 build. Scan output inverters, restructured gates,
+The table gives run 20 (release 1.2) and run 24 (release 1.3) at TT over the workload (7,854.5 ns),
+each from ``make power-classes`` on that run's build. Scan output inverters, restructured gates,
 taps, decaps and fill draw nothing in run 20 and no cell is left without a class, so these rows are
 left out.
 
@@ -292,88 +292,88 @@ left out.
      - Block, release 1.3
    * - Memories, from their Liberty (18)
      - 99.94
-     -
+     - 100.18
      -
      -
      - 99.94
-     -
+     - 100.18
    * - Memories, 3.5 mW each
      - 63.00
-     -
+     - 63.00
      -
      -
      - 63.00
-     -
+     - 63.00
    * - Partitions, in the top's table
      - 0.00
-     -
+     - 0.00
      -
      -
      - 0.00
-     -
+     - 0.00
    * - Partitions, own sign-off figure times four
      - 72.68
-     -
+     - 66.98
      -
      -
      -
      -
    * - Logic from synthesis
      - 8.93
-     -
+     - 10.65
      - 13.38
-     -
+     - 13.16
      - 62.47
-     -
+     - 63.28
    * - Clock tree
      - 4.73
-     -
+     - 4.85
      - 3.07
-     -
+     - 2.46
      - 17.00
-     -
+     - 14.70
    * - Repair buffers
      - 11.65
-     -
+     - 4.85
      - 0.83
-     -
+     - 0.79
      - 14.98
-     -
+     - 8.00
    * - Hold buffers
      - 1.06
-     -
+     - 0.94
      - 0.66
-     -
+     - 0.17
      - 3.70
-     -
+     - 1.61
    * - Port buffers
      - 0.63
-     -
+     - 0.63
      - 0.23
-     -
+     - 0.17
      - 1.53
-     -
+     - 1.30
    * - Tie cells
      - 0.00
-     -
      - 0.00
-     -
      - 0.00
-     -
+     - 0.00
+     - 0.00
+     - 0.00
    * - Total, equal to sign-off's
      - 262.62
-     -
+     - 252.09
      - 18.17
-     -
+     - 16.74
      - 262.62
-     -
+     - 252.09
    * - Of it leakage
      - 2.382
-     -
+     - 2.365
      - 0.035
-     -
+     - 0.032
      - 2.524
-     -
+     - 2.492
 
 Leakage over the whole block, by class:
 
@@ -385,25 +385,25 @@ Leakage over the whole block, by class:
      - Release 1.3
    * - Memories, from their Liberty
      - 2.320
-     -
+     - 2.320
    * - Clock tree
      - 0.142
-     -
+     - 0.134
    * - Repair buffers
      - 0.032
-     -
+     - 0.004
    * - Logic from synthesis
      - 0.026
-     -
+     - 0.032
    * - Hold buffers
      - 0.002
-     -
+     - 0.000
    * - Port buffers
      - 0.001
-     -
+     - 0.001
    * - Total
      - 2.524
-     -
+     - 2.492
 
 In run 20 the memories take 162.9 mW, 62% of the block, and the four partitions 72.7 mW. Of the
 27.0 mW in the top's own cells, 11.65 mW is in repair buffers, more than in its logic from
@@ -412,3 +412,16 @@ clock tree 3.07 mW. Hold buffers take 3.70 mW over the block (1.4%), and leakage
 block, nearly all of it in the memories. Sign-off's own clock figure (4.78 mW at the top and
 3.21 mW in the partition) groups cells by the clock network rather than by the step that added
 them, and it is a little higher than the clock tree class.
+
+In run 24 the top's own cells take 21.95 mW, 5.05 mW less than in run 20: its repair buffers went
+from 11.65 to 4.85 mW with 3,065 cells in place of 19,060, while its logic from synthesis rose from
+8.93 to 10.65 mW, since it now drives the wires that the buffers drove. The partition went from
+18.17 to 16.74 mW, mostly in its clock tree (3.07 to 2.46 mW) and hold buffers (0.66 to 0.17 mW,
+1,105 cells in place of 5,453). The block fell from 262.62 to 252.09 mW; the memories' share is the
+same within 0.3 mW.
+
+Grid drop at the new load
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of run 24 reads the partition's static drop at 0.314% (0.343% in run 20) at 16.74 mW, and
+the top's at 2.20% on VDD and 2.22% on VSS (2.221% and 2.235%) at 252.1 mW. The sum over both levels is 2.531% (2.578% in run 20).

@@ -284,7 +284,10 @@ The block is planned at 133,176 placed cells. The requirements estimated about 1
 partition stays near their 26,000, while the top exceeds their 19,000 mainly by its hold buffers and
 repeaters. Trial 1 of release 1.3 (flow at 79b2296) places 133,071 cells (4 x 26,813 + 25,819), 105
 fewer than planned, with 3,675 repair buffers at the top against the 3,400 allowed and 2,788 hold
-buffers against 2,800.
+buffers against 2,800. The release 1.3 run (run 24) places 132,950 (4 x 26,791 + 25,786), with
+3,065 repair buffers and 3,199 hold buffers at the top. Its ECO times hold on sign-off's extraction
+and added 625 hold buffers, where trial 1's, on the layout tool's own extraction, added 182, so the
+top's hold allowance is short by about 400 cells and its repair allowance long by about 300.
 
 The logic is the synthesized netlists. The layout removes a few of their gates and timing repair
 restructures others (77 and 215 removed, and 172 restructured at the top). These nearly cancel, and
