@@ -220,4 +220,7 @@ Sign-off did not run on any trial layout. The loop of the first change was trial
 run of the whole script, not as a loop inside it. The typical corner was not compared, and the
 OA332x1 arc difference was not followed further. The check's bad case
 (``make eco-parasitics-bad``, a load of 40 fF on ``phy_tx_data_0[50]`` in mode ``shift`` in our
-session alone) failed as intended, 40.40 ps apart at that port.
+session alone) failed as intended on run 20's build, 40.40 ps apart at that port. On run 24's build
+that port no longer ranks among the 100 worst hold ends, and the case passed, so it became 2 fF more
+on every net of the top in mode ``shift`` (``tests/cases/eco_parasitics_net_load.sdc``), which fails
+on run 24's build at 103.87 ps apart (shift FF) and 187.37 ps apart (shift SS).
