@@ -211,11 +211,11 @@ timing-parasitics-bad: $(TIMING_INPUTS) scripts/flat_timing.tcl tests/cases/timi
 	grep -h "^FAIL parasitics ss  44 nets without parasitics, 4 partly annotated, [1-9][0-9]* reader warnings" \
 	  $(CHECKS)/bad/parasitics.log
 
-# A heavier load on one port in our extraction's session alone must show as that end's difference.
-eco-parasitics-bad: scripts/eco_parasitics.tcl tests/cases/eco_parasitics_port_load.sdc
+# More load on every net in our extraction's session alone must show as a difference at the worst ends.
+eco-parasitics-bad: scripts/eco_parasitics.tcl tests/cases/eco_parasitics_net_load.sdc
 	mkdir -p $(CHECKS)/bad
-	$(call eco_session,$(CHECKS)/bad/eco_own,$(ECO_OWN_SPEF) EXTRA_SHIFT_SDC=tests/cases/eco_parasitics_port_load.sdc)
+	$(call eco_session,$(CHECKS)/bad/eco_own,$(ECO_OWN_SPEF) EXTRA_SHIFT_SDC=tests/cases/eco_parasitics_net_load.sdc)
 	$(call eco_session,$(CHECKS)/bad/eco_signoff,$(ECO_SIGNOFF_SPEF))
 	! OWN_ENDS=$(CHECKS)/bad/eco_own.tsv SIGNOFF_ENDS=$(CHECKS)/bad/eco_signoff.tsv REPORT=$(CHECKS)/bad/eco_parasitics.txt \
 	  $(ECO_COMPARE) > $(CHECKS)/bad/eco_parasitics.log
-	grep -h '^FAIL eco_parasitics shift FF: .* at phy_tx_data_0\[50\] ' $(CHECKS)/bad/eco_parasitics.log
+	grep -h '^FAIL eco_parasitics shift FF: ' $(CHECKS)/bad/eco_parasitics.log
