@@ -192,9 +192,12 @@ These branches come out early, and the earliest of them set the skew across the 
 the partitions' latest registers. Once the trees are built, every such branch whose earliest sink
 comes before a floor of 291 ps at SS, on placement estimates, gets delay buffers (BUFx2, SLVT) ahead
 of its root, one at a time, until it reaches the floor; the hold that the lost earliness covered
-goes to the hold repair. The floor is the partitions' latest register of release 1.1 (371.3 ps)
-less 90 ps, with 10 ps for the routed wires. In the release 1.2 run (run 20) this step put 150
-delay buffers on 76 branches.
+goes to the hold repair. The leaves of the taps' trees are held to the same floor, since the tree
+builder can leave one leaf a level short: in a trial of release 1.3 such a leaf clocked ten
+registers at 266 ps at SS, 17 ps ahead of the next, and the skew across the hierarchy read
+93.9 ps. The floor is the partitions' latest register of release 1.1 (371.3 ps) less 90 ps, with
+10 ps for the routed wires. In the release 1.3 run (run 24) this step put 151 delay buffers on 91
+branches, 17 of them on 14 leaves of the taps' trees.
 
 Up to release 1.1 the trunk's root stood behind a small delay buffer (BUFx3, SLVT), which moved
 every top sink about 19 ps later for the same skew, and the copies of the clock gates were the RVT
@@ -203,7 +206,7 @@ gated clock, and their registers, at 349.8 ps, were the top's latest, 0.2 ps ins
 target. Release 1.2 removed the delay buffer, made the copies ICGx2 SLVT cells and added the floor
 (the record of run 20 gives its trials). The top's latest are now the trees of the trunk's taps, and
 its spread went from 288.0 to 349.8 ps (run 19) to 289.8 to 325.9 ps (run 20), at SS with
-sign-off's extraction.
+sign-off's extraction. Run 24 reads 282.9 to 315.9 ps.
 
 The root's size matters because the select drives it beside the partitions' own root. With the
 delay buffer gone and a BUFx24 root (2.35 fF of input against the delay buffer's 0.63 fF), the
@@ -218,51 +221,53 @@ netlist, and equivalence with the RTL is left to sign-off's equivalence check.
 The partitions' clock pins have a branch of their own: a BUFx24 beside the select, an INVx13
 halfway along each run of about 180 um, and an INVx13 above each pair of partitions. The project's
 clock report, on sign-off's extraction of the routed layouts, gives these latencies from the port
-before the change (run 19) and after it (run 20):
+after the change (run 20) and in release 1.3 (run 24). The columns of run 24 replace those of
+run 19, whose top registers are given above:
 
 .. list-table::
    :header-rows: 1
 
    * - Sinks
-     - SS, run 19
      - SS, run 20
-     - FF, run 19
+     - SS, run 24
      - FF, run 20
+     - FF, run 24
    * - top registers and memories
-     - 288.0 to 349.8 ps
      - 289.8 to 325.9 ps
-     - 192.4 to 245.1 ps
+     - 282.9 to 315.9 ps
      - 198.7 to 227.8 ps
+     - 189.6 to 217.2 ps
    * - top skew
-     - 61.8 ps
      - 36.0 ps
-     - 52.7 ps
+     - 33.0 ps
      - 29.0 ps
+     - 27.6 ps
    * - partition clock pins
-     - 152.4 to 153.1 ps
      - 150.1 to 156.3 ps
-     - 113.7 to 115.2 ps
+     - 147.4 to 152.5 ps
      - 111.2 to 116.4 ps
+     - 107.7 to 111.8 ps
    * - partition pin to latest partition register
-     - 218.0 to 218.2 ps
      - 217.9 to 218.4 ps
-     - 135.7 to 135.8 ps
+     - 202.9 to 203.4 ps
      - 135.6 to 135.9 ps
+     - 127.7 to 128.0 ps
    * - partition registers, latest
-     - 371.3 ps
      - 374.8 ps
-     - 250.9 ps
+     - 356.0 ps
      - 252.3 ps
+     - 239.8 ps
    * - skew across the hierarchy
-     - 83.3 ps
      - 84.9 ps
-     - 58.6 ps
+     - 73.1 ps
      - 53.6 ps
+     - 50.2 ps
 
-The top's latest registers are now 24.1 ps inside their 350 ps, and the skew across the hierarchy
-stays under 90 ps at both corners. The floor step judges branches on placement estimates, and
-sign-off reads them up to about 11 ps earlier where no delay buffer went in (the skid gate's copies
-in the delivery unit, in the first fresh run) and up to about 21 ps later where one did. A higher
+The top's latest registers are now 34.1 ps inside their 350 ps in run 24 (24.1 ps in run 20), and
+the skew across the hierarchy stays under 90 ps at both corners. The floor step judges branches on
+placement estimates, and sign-off reads them up to about 11 ps earlier where no delay buffer went
+in (the skid gate's copies in the delivery unit, in the first fresh run) and up to about 21 ps
+later where one did. A higher
 floor (298 ps), tried on a copy of that run's placement, put a register file's clock pin at
 397.4 ps at global route and missed setup there, and was stopped before sign-off.
 
@@ -372,5 +377,10 @@ place of 5,453 (230 on scan inputs in place of 3,862) and 27,736 cells in place 
 sign-off's slack, clocks, ir and drc checks passed on it. Its electrical check failed on two scan
 input ports (``scan_in[10]`` and ``scan_in[11]``) that then met a flop with no buffer between: the
 ordering script stitches each chain anew from the port's own net, which in the partition passes
-the port's buffer by, and the buffer, left without a load, is removed. That is to be fixed before
-the partition takes the ordering; release 1.1 keeps the partition as signed off.
+the port's buffer by, and the buffer, left without a load, is removed.
+
+Release 1.3 orders the partition's chains by leaf after its tree. The ordering now starts each
+chain at the net behind the port's buffer, and hold repair may use the delay cells HB1xp67 to
+HB4xp67, each of which gives the delay of two to four small buffers. In run 24 the partition placed
+1,105 hold buffers (677 at the tree stage and 428 on global routes), 245 of them on scan inputs, and
+its electrical check passed.

@@ -8,11 +8,11 @@ face the PHY with straight stubs. The ports, the registers and the link format a
 :doc:`interface`, and the floorplan and the power grid are derived in :doc:`floorplan` and
 :doc:`power`.
 
-Figures below come from the run of release 1.2 (run 20), which rebuilt both levels from a clean
-checkout of commit 312ea9c, ran sign-off on each and then the project's own checks on the routed
-netlists with sign-off's extraction and the hand-off constraints. Both levels pass their sign-off
-in that run, and every one of the project's own checks passes. Where these notes measured a figure
-themselves, they say so.
+Figures below come from the run of release 1.3 (run 24), which rebuilt both levels from a clean
+checkout of commit dad747d (the design at cd9b0db), ran sign-off on each and then the project's own
+checks on the routed netlists with sign-off's extraction and the hand-off constraints. Both levels
+pass their sign-off in that run, and every one of the project's own checks passes. Where these notes
+measured a figure themselves, they say so.
 
 Outline and pins
 ----------------
@@ -24,7 +24,7 @@ reset port of the south edge, in line with the partition pin that it feeds (:doc
 band), so every south port stands directly below its partition pin. The partitions are placed as
 follows, with 8.208 um channels between them:
 
-.. list-table:: Partitions and their south ports in run 20, um
+.. list-table:: Partitions and their south ports in run 24, um
    :header-rows: 1
 
    * - Instance
@@ -169,8 +169,8 @@ over the die, so the north VDD row and the south VSS row, whose pads reach past 
 are fed 0.8 and 1.32 um inside their centres. These feed points are the sources of sign-off's drop
 analysis of the top.
 
-The table is read from ``signoff/lichen_power.toml`` as committed at 312ea9c, which the top's
-sign-off of run 20 used, and which the finish stage of that run wrote again with the same
+The table is read from ``signoff/lichen_power.toml`` as committed at dad747d, which the top's
+sign-off of run 24 used, and which the finish stage of that run wrote again with the same
 points. ``make power-sources`` writes the file from the routed top, and every ``make handoff`` lists
 its points again in the hand-off's manifest, so a change of the bump rows shows there first, and
 this table must then be refreshed from it. All points are on M9 (um).
@@ -210,9 +210,9 @@ this table must then be refreshed from it. All points are on M9 (um).
 
 The static drop is at most 0.5% of the supply inside a partition, from its M6 supply pins, and
 2.5% at the top, from the bumps to the partition pins and the top's own cells, 3% together.
-Sign-off of run 20 reads:
+Sign-off of run 24 reads:
 
-.. list-table:: Static drop in run 20
+.. list-table:: Static drop in run 24
    :header-rows: 1
 
    * - Level
@@ -223,31 +223,32 @@ Sign-off of run 20 reads:
    * - partition
      - VDD
      - 0.5%
-     - 0.343% (2.40 mV)
-     - (35.3, 0.3)
+     - 0.298% (2.09 mV)
+     - (24.5, 1.9)
    * - partition
      - VSS
      - 0.5%
-     - 0.287% (2.01 mV)
-     - (25.5, 2.7)
+     - 0.314% (2.20 mV)
+     - (24.5, 2.2)
    * - top
      - VDD
      - 2.5%
-     - 2.221% (15.55 mV)
+     - 2.199% (15.39 mV)
      - (421.0, 105.5), the reorder store's bank 4
    * - top
      - VSS
      - 2.5%
-     - 2.235% (15.65 mV)
+     - 2.218% (15.53 mV)
      - (421.0, 105.1), the same memory
    * - both levels
      - worse rail of each, added
      - 3%
-     - 2.578%
+     - 2.531%
+     -
 
-Each level is analysed at its power in the testbench's workload run at TT: 18.17 mW for the
-partition and 262.6 mW for the whole block at the top. Both levels are within their shares. The
-port band under the partitions, fed from the M9 straps since run 18, reads 1.57% on VDD and 0.73% on
+Each level is analysed at its power in the testbench's workload run at TT: 16.74 mW for the
+partition and 252.1 mW for the whole block at the top. Both levels are within their shares. The
+port band under the partitions, fed from the M9 straps since run 18, reads 1.47% on VDD and 0.71% on
 VSS at its worst points.
 
 Clocks
@@ -279,10 +280,10 @@ Clocks
 No phase relation between clocks is assumed anywhere in the block. The chip's tree for
 ``core_clk`` ends at the block's port and must be balanced against the latency inside the block.
 
-The table gives it from the port, as the project's clock report of run 20 reads it in mode
+The table gives it from the port, as the project's clock report of run 24 reads it in mode
 ``func``, with clocks propagated on the routed netlists of both levels and sign-off's extraction.
 
-.. list-table:: ``core_clk`` latency from the port in run 20, ps
+.. list-table:: ``core_clk`` latency from the port in run 24, ps
    :header-rows: 1
 
    * - Clock pins
@@ -290,40 +291,40 @@ The table gives it from the port, as the project's clock report of run 20 reads 
      - FF
      - Limit
    * - top registers and memories, earliest
-     - 289.8
-     - 198.7
+     - 282.9
+     - 189.6
      - at least 270 (plan, SS)
    * - top registers and memories, latest
-     - 325.9
-     - 227.8
+     - 315.9
+     - 217.2
      - at most 350
    * - top registers, mean (the hand-off constraints' header)
-     - 307.2
-     - 210.7
+     - 297.3
+     - 201.5
      -
    * - top skew
-     - 36.0
-     - 29.0
+     - 33.0
+     - 27.6
      - at most 80
    * - partition ``core_clk`` pins (four copies)
-     - 150.1 to 156.3
-     - 111.2 to 116.4
+     - 147.4 to 152.5
+     - 107.7 to 111.8
      -
    * - partition pin to its latest register
-     - 217.9 to 218.4
-     - 135.6 to 135.9
+     - 202.9 to 203.4
+     - 127.7 to 128.0
      - at most 250 (plan, SS)
    * - partition registers, latest
-     - 368.0 to 374.8
-     - 246.8 to 252.3
+     - 350.3 to 356.0
+     - 235.4 to 239.8
      - at most 590
    * - skew within a partition
-     - 24.5
-     - 16.7
+     - 20.1
+     - 14.6
      - at most 80
    * - skew across the hierarchy
-     - 84.9
-     - 53.6
+     - 73.1
+     - 50.2
      - at most 100
 
 The partition pins are the first cells behind each copy's ``core_clk`` pin, and the partition's own
@@ -331,13 +332,15 @@ tree adds the pin-to-register figure behind them.
 
 Release 1.2 took out the delay buffer ahead of the top's trunk and raises the deliberately early
 branches to a floor instead, with a smaller buffer at the trunk's root (:doc:`floorplan`, Clock
-trunk): the top's latest registers moved from 349.8 ps (run 19) to 325.9 ps at SS, and the skew
-across the hierarchy reads 84.9 ps at SS (83.3 ps in run 19).
+trunk): the top's latest registers moved from 349.8 ps (run 19) to 325.9 ps (run 20) at SS, and
+the skew across the hierarchy read 84.9 ps at SS (83.3 ps in run 19). In run 24 the top's latest
+registers read 315.9 ps and the skew across the hierarchy 73.1 ps, both at SS.
 
-The switch-side budgets below count from the mean arrival at the top's registers, 307.2 ps at SS
-and 210.7 ps at FF with sign-off's parasitics in run 20, and the hand-off constraints name one
+The switch-side budgets below count from the mean arrival at the top's registers, 297.3 ps at SS
+and 201.5 ps at FF with sign-off's parasitics in run 24, and the hand-off constraints name one
 register clock pin near that mean at both corners
-(``u_top_tx.u_input.g_skid[1].stored[499]$_DFF_P_/CLK``, at 307.1 ps at SS and 210.6 ps at FF).
+(``u_top_rx.u_delivery.delivered_count[40]$_SDFFE_PP0P_/CLK``, at 297.7 ps at SS and 201.1 ps at
+FF).
 
 PHY and switch-core timing at the pins
 --------------------------------------
@@ -345,7 +348,7 @@ PHY and switch-core timing at the pins
 The chip's timing of the block boundary uses these budgets. The block meets them at the slow and
 fast corners in mode ``func``.
 
-.. list-table:: Port timing in run 20
+.. list-table:: Port timing in run 24
    :header-rows: 1
 
    * - Ports
@@ -355,25 +358,25 @@ fast corners in mode ``func``.
    * - ``phy_rx_data_N``, ``phy_rx_valid_N``
      - ``rx_clk_N`` at the pin
      - data changes 100 to 550 ps after the clock edge
-     - all 16 lanes pass; worst setup +192.3 ps (SS), hold +77.4 ps (FF), lane report
+     - all 16 lanes pass; worst setup +169.0 ps (SS), hold +72.4 ps (FF), lane report
    * - ``phy_tx_data_N``
      - ``tx_clk_N`` at the pin
      - 450 ps setup and 40 ps hold at the PHY
-     - output setup +88.8 ps (SS, the top's sign-off), hold at least +32.2 ps (FF, the top's worst output hold in its sign-off)
+     - output setup +81.7 ps (SS, the top's sign-off), hold at least +48.2 ps (FF, the top's worst output hold in its sign-off)
    * - ``sw_*``
      - ``core_clk``, mean register arrival
      - 450 ps input delay, 500 ps output delay
-     - setup +17.4 ps (SS, on an input), hold at least +4.8 ps (FF, the top's worst path in mode ``func``), the top's sign-off
+     - setup +55.4 ps (SS, on an input), hold at least +6.9 ps (FF, the top's worst path in mode ``func``), the top's sign-off
    * - ``cfg_*``
      - ``cfg_clk``, mean register arrival
      - 5 ns in and out
      - met, as the top's mode ``func`` passes at SS, TT and FF
 
-So the receive capture needs its data stable from 257.7 ps before an ``rx_clk_N`` edge at the pins
-(1000 - 550 - 192.3) to 22.6 ps after it (100 - 77.4), a window of 280.3 ps inside the PHY's 550 ps.
+So the receive capture needs its data stable from 281.0 ps before an ``rx_clk_N`` edge at the pins
+(1000 - 550 - 169.0) to 27.6 ps after it (100 - 72.4), a window of 308.6 ps inside the PHY's 550 ps.
 
-The lanes are captured right at their pins on a short ``rx_clk`` spine, 133.7 to 138.9 ps from the
-partition pin at SS with at most 5.1 ps of spread within a lane (clock report of run 20).
+The lanes are captured right at their pins on a short ``rx_clk`` spine, 132.3 to 140.8 ps from the
+partition pin at SS with at most 6.0 ps of spread within a lane (clock report of run 24).
 
 Each PHY port passes through one buffer in the port band on its way to or from its partition pin
 (the ``rx_clk_N`` port reaches its partition pin 53.0 ps after the port at SS), and the lane report
@@ -435,7 +438,7 @@ the delay that this run covers, and the margin above it is about 2 ns.
 
 Full rate needs a far shorter flight, because the 128-cell window must cover the whole
 acknowledgement round trip. The throughput figures (1.1628 cycles per cell in each direction, the
-workload run of the testbench in run 20) were measured with a PHY delay of 3 words.
+workload run of the testbench in run 24) were measured with a PHY delay of 3 words.
 ``REPLAY_TIMEOUT`` must exceed that round trip, including the PHY latency in both directions.
 
 Configuration
@@ -452,8 +455,8 @@ Test
 Mode ``shift`` selects ``test_clk`` for every domain when ``test_mode`` is 1, and ``scan_en``
 enables the shift. Chains stay within one clock domain and one level, and each holds at most 1,000
 flops. ``scan_in`` and ``scan_out`` bits ``12N+11:12N`` carry partition ``N``'s twelve chains, and
-bits 59:48 the top's. The lengths are those of the layout's chain reports in run 20 (the
-top's chains after they were reordered leaf by leaf along the clock tree).
+bits 59:48 the top's. The lengths are those of the layout's chain reports in run 24 (each
+level's chains after they were reordered leaf by leaf along its clock tree).
 
 .. list-table::
    :header-rows: 1
@@ -498,16 +501,17 @@ is 1. Traced for these notes on the routed netlists of release 1.0's run (run 17
 of all 88 gates of the partition and all 50 of the top lead back to the ``scan_en`` port through
 buffers and pairs of inverters only.
 
-The scan shift simulation of run 20 shifts a pattern through all 60 chains of the routed
+The scan shift simulation of run 24 shifts a pattern through all 60 chains of the routed
 netlists and reads it back unchanged (60 chains shift 64 bits each through 846 cycles).
 
-In mode ``shift`` the top's sign-off reads setup +3.37 ns and hold +25.0 ps at SS and setup +4.63 ns
-and hold +0.4 ps at FF.
+In mode ``shift`` the top's sign-off reads setup +3.07 ns and hold +16.4 ps at SS and setup +4.54 ns
+and hold +6.9 ps at FF.
 
 Flat timing of the whole block in mode ``shift``, with the hand-off constraints, reads setup
-+3.39 ns and hold +21.8 ps at SS, and setup +4.64 ns and hold +0.4 ps at FF (run 20). The worst
-hold at FF is a path inside the register block, from ``held_wdata[11]`` to ``replay_timeout[11]``,
-so the chip's own timing of mode ``shift`` at FF has little margin there. In release 1.1
++3.08 ns and hold +16.8 ps at SS, and setup +4.55 ns and hold +6.9 ps at FF (run 24). The worst
+hold at FF is a path into a register file, from the write crossbar's ``write_data[1]`` to the data
+input ``wdata_in[1]`` of the reorder store's bank 0, the same path as in mode ``func``, so the
+chip's own timing of mode ``shift`` at FF has little margin there. In release 1.1
 it read hold -1.1 ps at FF on six ends of the top, four registers that take a switch-side input
 straight from its pin and two SE pins of the segmenter, where sign-off read +1.4 ps: the hand-off
 constraints then gave the switch-side budgets against a register clock pin chosen at SS alone
@@ -549,7 +553,7 @@ differs from the routed layout, or if a constraint file does not read cleanly on
 The memories have no layout in the kit, so they are empty cells in the top's GDS, and the chip
 team must replace them with production memories of the same size and port arrangement.
 
-In run 20 the partition's Liberty holds both modes at each corner, the ``func`` arcs
+In run 24 the partition's Liberty holds both modes at each corner, the ``func`` arcs
 under ``when: !test_mode`` and the ``shift`` arcs under ``when: test_mode``. Each mode and corner
 is written in a session of its own, from constraints without the clock port's driving cell, and
 the two modes of a corner are then merged into one file. The top's views are made the same way and
@@ -568,9 +572,9 @@ arrivals at both corners. Up to release 1.1 the session had SS alone, which miss
 at FF: in mode ``shift`` the pin of run 19 arrived at the mean at SS (546.9 ps against 546.8 ps)
 and 2.9 ps before it at FF (375.9 ps against 378.8 ps), so flat timing with those constraints read
 hold at FF 2.5 ps worse than sign-off did, -1.1 ps on six ends of the top. With both corners loaded
-on the same run, the pin arrives at 547.5 ps and 378.1 ps. In run 20 the headers read:
+on the same run, the pin arrives at 547.5 ps and 378.1 ps. In run 24 the headers read:
 
-.. list-table:: Reference pins of the hand-off constraints in run 20, ps
+.. list-table:: Reference pins of the hand-off constraints in run 24, ps
    :header-rows: 1
 
    * - Clock
@@ -579,24 +583,24 @@ on the same run, the pin arrives at 547.5 ps and 378.1 ps. In run 20 the headers
      - Mean, FF
      - Pin, FF
    * - ``core_clk`` (switch side)
-     - 307.2
-     - 307.1
-     - 210.7
-     - 210.6
+     - 297.3
+     - 297.7
+     - 201.5
+     - 201.1
    * - ``test_clk`` (mode ``shift``)
-     - 553.5
-     - 553.8
-     - 376.1
-     - 376.6
+     - 543.7
+     - 544.0
+     - 366.0
+     - 365.7
    * - ``cfg_clk`` (register port)
-     - 255.6
-     - 210.2
-     - 163.2
-     - 136.1
+     - 234.5
+     - 192.7
+     - 148.8
+     - 124.5
 
-The register port's pin lies 45.4 ps before the mean at SS and 27.1 ps at FF, so its 5 ns budgets
+The register port's pin lies 41.8 ps before the mean at SS and 24.3 ps at FF, so its 5 ns budgets
 start that much earlier with the hand-off constraints than in sign-off; its registers spread over
-118.5 ps at SS. Against budgets of 5 ns the difference does not matter, and flat timing with these
+110.7 ps at SS. Against budgets of 5 ns the difference does not matter, and flat timing with these
 constraints passes, but the chip team should know that these two readings differ.
 
 Each hand-off constraint file is then read on the routed netlist by OpenSTA in a session that
