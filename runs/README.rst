@@ -219,3 +219,43 @@ Hold is the worse of SS and FF. Area is the standard-cell area without macros.
      - 0
      - 0
      - 
+   * - :doc:`21_buffer_diagnosis`
+     - both
+     - run 20's build (312ea9c)
+     - report on the stage DEFs of release 1.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`22_eco_parasitics`
+     - lichen
+     - run 20's build (312ea9c)
+     - hold of the ECO's extraction against sign-off's
+     - 
+     - 
+     - +0.24 (shift FF, sign-off's parasitics)
+     - 
+     - 
+     - 
+   * - :doc:`23_area_recovery`
+     - both
+     - 79b2296 to 533fe70
+     - global route (top trials); GDS and sign-off in part (trials 1 and 2)
+     - +131.7 (chan), +65.9 (lichen), trial 2
+     - 0
+     - +7.1 (chan), +5.4 (lichen), trial 2
+     - 0
+     - 
+     - 
+   * - :doc:`24_release_1_3`
+     - both
+     - cd9b0db (fresh clone at dad747d, record 4d10323)
+     - sign-off from a clean checkout, the project's checks, and the release bars
+     - +131.7 (chan), +55.4 (lichen)
+     - 0
+     - +6.9 (lichen, FF both modes)
+     - 0
+     - 0
+     - 
