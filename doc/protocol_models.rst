@@ -5,8 +5,10 @@ The link's ordering and replay rules (protocol rules 1 to 6 of the specification
 are checked in two Murphi models with rumur. ``model/link_messages.m`` follows the
 messages between two dies, and ``model/tx_scheduler.m`` follows the top's transmit
 scheduler and retransmit ring cycle by cycle. ``make -C model model`` generates
-each verifier, compiles it with ``-O2 -mcx16`` and runs it on four threads. It is
-not part of CI.
+each verifier, compiles it with ``-O2 -mcx16`` and runs it on four threads. It also
+runs the message model with the credit rule of release 1.3 and passes only if that
+run fails the liveness property, so the return-path outage below is shown on every
+run. It is not part of CI.
 
 Both models run at the smallest size at which requests collide: sequence numbers
 modulo 8 with a window of 4 (the design's 256 and 128), and two channels instead of
@@ -28,16 +30,28 @@ in sequence order whenever the switch core takes it. Control blocks from B carry
 the cumulative acknowledgement of their channel and one class's delivered count.
 Cells and control blocks can be lost (a bad CRC) at any time, the switch core can
 stall at any time and the timer can expire at any tick, so every replay timing is
-covered.
+covered. A lost control block loses its acknowledgement and its credit report
+together, and any run of them can be lost while B goes on accepting and delivering.
+That is how the model sees an outage of the return path.
 
 Only A sends cells. B's own cells use the other direction's tables, which share
 nothing with these except the control block that carries both, so a control block
 that may arrive at any time covers every mix of B's cells and idles. The credit
 report's class can be any class, which covers the rotation and its channel offset.
 
+The constant ``CREDIT_RULE`` selects how die A takes a credit report.
+``RULE_OUTSTANDING`` is decision 7 below, and ``RULE_HALF_RANGE`` is the rule of
+release 1.3, which takes a report 1 to 3 ahead (the design's 1 to 127). With
+``HOLD_CONTROL`` set, one control block can be held on its channel while the other
+channel's blocks pass, and later blocks of its channel wait behind it. Its
+acknowledgement is dropped, as a lost one would be. The make targets write these
+settings into copies of the model in the build folder.
+
 A message that a state does not expect stops the check: an acknowledgement beyond
 the cells sent, a credit report beyond the credits taken, or a cell from another
-wrap that passes the receiver's checks. The properties are:
+wrap that passes the receiver's checks. A held report that has fallen behind the
+stored count may read as far ahead, so it is exempt from the second check and is
+checked by the credits property instead. The properties are:
 
 .. list-table::
    :header-rows: 1
@@ -49,15 +63,20 @@ wrap that passes the receiver's checks. The properties are:
    * - data and order
      - each delivered cell carries the index of the next cell to deliver
    * - credits
-     - cells taken minus credits returned stays within the class limit
+     - cells taken minus credits returned stays within the class limit, and a held report that lies behind the stored count is never taken
    * - replay
      - at most one replay start per channel per timer period
    * - deadlock
      - from every state the link can drain: all cells delivered and acknowledged and all credits returned (rumur ``liveness``), and no state without a move (``stuttering`` deadlock detection)
 
-Sizes: two classes with limits 2 and 3, so five cells can be outstanding against a
+Sizes: two classes with limits 2 and 4, so six cells can be outstanding against a
 window of four and the receiver's window check is the only thing that protects the
-reorder store. Credit counts are modulo 8. Each channel holds one cell in flight.
+reorder store. Class 1's limit equals the window, which is the smallest limit at
+which a whole window of one class can be delivered with no report taken. At limits
+2 and 3 the cover point for that state is never hit (a scratch run, 2,565,038
+states), which is why the model at those limits could not show the outage. Credit
+counts are modulo 8, so class 1's four credits are half the credit range, as 128 of
+256 are in the design. Each channel holds one cell in flight.
 
 The liveness property asks that draining be reachable from every state. With a
 finite state space this means that under fair scheduling of the far side, the
@@ -98,22 +117,39 @@ Results
      - run time
      - result
    * - ``link_messages``
-     - 2,565,038
-     - 23,669,014
-     - 59 s (17 s search, the rest liveness)
+     - 4,472,394
+     - 41,707,192
+     - 103 s (31 s search, the rest liveness)
      - no error
+   * - ``link_messages``, ``RULE_HALF_RANGE``
+     - 4,472,454
+     - 41,707,766
+     - 107 s (27 s search)
+     - liveness ``link drains`` fails (return-path outage)
    * - ``tx_scheduler``
      - 111,422
      - 1,098,198
-     - 6.5 s
+     - 6.0 s
      - no error
+   * - ``link_messages``, ``HOLD_CONTROL``
+     - 16,060,641
+     - 113,164,063
+     - 78 s
+     - stale credit report taken
 
-Both runs used four threads. Cover points confirm that the window closes, that the
-reorder store fills so the receiver drops a cell, and that a replay reads a cell
-whose acknowledgement arrives during the read.
+The first three rows are one run of ``make -C model model`` and the last is
+``make -C model stale-report``, all on four threads with rumur 2025.02.02. The last
+run stops at its first error, so its size and time vary between runs (78 s and
+147 s in two runs). Cover points confirm that the window closes, that the reorder
+store fills so the receiver drops a cell, that a class has a whole window delivered
+with no report taken, and that a replay reads a cell whose acknowledgement arrives
+during the read.
 
 Each model was also run with the faults of the design review seeded into a
-scratch copy, and found each of them:
+scratch copy, and the message model with the credit rule of release 1.3, which
+``make model`` runs itself. Each was found. The message model's figures are from
+runs at the present sizes, and a search that stops at its first error can end a few
+hundred states apart between runs on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -123,10 +159,13 @@ scratch copy, and found each of them:
      - result
    * - class credit taken at first send
      - both
-     - deadlock, 1,743 and 106,284 states
+     - deadlock, 1,688 and 106,284 states
    * - timer not restarted when a replay starts
      - both
      - second replay within one timeout, 120 and 33 states
+   * - credit report taken only 1 to 127 ahead (release 1.3)
+     - message
+     - class stops for good after a return-path outage (liveness), 4,472,454 states
    * - send time written to the descriptor bank at first send
      - pipeline
      - two descriptor writes in one cycle, 3 states
@@ -161,17 +200,43 @@ run sets ``REPLAY_TIMEOUT`` just under the loop time with a full window, so that
 replays overlap acknowledgements, and checks every packet.
 This is the last phase of the ``bit_errors`` run.
 
-Stale credit report (found while writing the message model). A class-0 report is
-built on channel 1 and held while more than half the credit range of class-0 cells
-is delivered. It then reads as ahead and returns credits that were never taken. At
-the design's sizes the report would have to be 128 deliveries old, which the link's
-latency rules out, so the model now takes control blocks without delay. The
-credit manager's RTL should assert that a report taken is never ahead by more than
-the credits outstanding. The nearest the testbench comes is the last phase of the
-``stale_blocks`` run. It sends one class at full rate through that run's long PHY
-delay, where a report can be nearly half the credit range old when it is taken, and
-then checks that exactly the class limit is numbered while the switch core takes
-nothing.
+Return-path outage (found by the message model once a class limit reached the
+window). Class 1 has a limit of 4. Four class-1 cells are numbered, sent and
+accepted, and B's switch core takes all four while every control block from B is
+lost. When control blocks come back the acknowledgements are taken, but the class-1
+count is four ahead of the stored one, which is half the credit range. The rule of
+release 1.3 refuses it. No class-1 cell can be numbered while all four credits are
+out, so the count never moves again and every later report is refused too. Class 1
+stays at its limit while class 0 runs on, and the link never drains. In the design
+this is a class with a limit of 128 or more that has a whole window of 128 cells
+delivered on the far die while the return direction is down. The testbench runs
+``outage_resets`` (the receive resets of all four partitions pulsed together in
+mid-traffic) and ``outage_control`` (the far die's control blocks lost for a
+stretch) send one class at full rate at limits 200 and 255. They check that every
+packet is delivered in order and that every credit of the class returns. With the
+rule of decision 7 the first report after the outage is taken.
+
+Stale credit report (found with ``HOLD_CONTROL``, ``make -C model stale-report``).
+This is a finding against the rule of decision 7, so the target is kept out of
+``make model``. Four class-1 cells are numbered and accepted. A control block on
+channel 1 reports class 1 with count P and is held. B delivers the four cells,
+channel 0 reports P+4 and it is taken, and four more class-1 cells are numbered, so
+four credits are outstanding. The held report then arrives 4 behind the stored
+count. It reads as 8 - 4 = 4 ahead, which is within the 4 outstanding, and is taken.
+The credit manager then counts no credit outstanding while four cells are in
+flight, and the class can number four cells beyond its limit. With the rule of
+release 1.3 the same variant takes a held report only when it is 5 behind (a scratch
+run, 10,238,445 states).
+
+In the design the rule of decision 7 takes a late report wrongly once it lies 256
+minus the credits outstanding behind. With every credit out that is 56 deliveries
+of its class at the reset limit of 200, and a single delivery at a limit of 255
+(all 255 can be out after the far switch core has held ``sw_rx_ready`` low for long
+enough).
+The rule of release 1.3 did so at 129 behind, whatever the limit. No testbench run
+yet delays one channel's control blocks behind another's. The ``stale_blocks`` run
+delays every lane alike, so its reports arrive late but in about the order they
+were built.
 
 Decisions for the specification
 -------------------------------
@@ -195,10 +260,17 @@ Decisions for the specification
    being read as unacknowledged.
 6. A channel's next send decision may be taken in its last read cycle, so reads run
    back to back.
-7. A credit report is taken only if it is 1 to 127 ahead of the stored count. This
-   relies on a report being less than 128 deliveries of its class old when it
-   arrives, and on no more than 127 deliveries of a class between two reports that
-   are taken.
+7. A credit report is taken only if it lies ahead of the stored count by at least 1
+   and by no more than the credits outstanding (cells taken minus the stored count,
+   modulo 256). The far die can never have delivered a cell that was not numbered,
+   so a report that is truly ahead is always taken, also the first one after an
+   outage of the return path. A late report, one that lies behind the stored count,
+   is taken wrongly only if it lies at least 256 minus the credits outstanding
+   behind it. Each channel carries its reports in order, so this can happen only
+   where two channels' reports of one class arrive out of order by that many
+   deliveries of the class. The rule relies on that never happening. At a limit of
+   255 with every credit out, it means that no two channels' reports of one class
+   may arrive out of order by even one delivery.
 8. The receiver's window check, with sequence numbers modulo twice the window, is
    exactly tight: no cell from another wrap ever passes it.
 
@@ -206,8 +278,10 @@ What the models leave out
 -------------------------
 
 The message model takes a control block at die A in the step that die B builds it,
-so stale credit reports are not checked (see above and decision 7). It sends cells
-one way, holds one cell per channel in flight, and fixes the class limits. The
-pipeline model has one class, one cell slot per partition, a timeout of two cycles
-and an abstract far die without a reorder store. Neither model covers resets,
-register writes during traffic, or the partitions' framing and CRC.
+except the one block that ``HOLD_CONTROL`` can hold, whose acknowledgement it drops.
+An outage of the return path is a run of lost control blocks, so neither its cause
+(resets, block lock and the marker wait) nor its length is modelled. The model sends
+cells one way, holds one cell per channel in flight, and fixes the class limits at 2
+and 4. The pipeline model has one class, one cell slot per partition, a timeout of
+two cycles and an abstract far die without a reorder store. Neither model covers
+resets, register writes during traffic, or the partitions' framing and CRC.

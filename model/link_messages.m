@@ -7,10 +7,12 @@
 -- B's cells and idles.
 
 -- A control block is taken at A in the step that B builds it, and a lost one is
--- a step that does not happen. Acknowledgements are cumulative and arrive in
--- order on their channel, so their delay adds nothing. A delayed credit report
--- can be stale, and the ahead test below relies on a report being less than
--- CREDIT_MOD / 2 deliveries of its class old when it arrives.
+-- a step that does not happen, so any stretch of the return path can be lost
+-- while B goes on accepting and delivering. Acknowledgements are cumulative and
+-- arrive in order on their channel, so their delay adds nothing. With
+-- HOLD_CONTROL one control block can be held on its channel while the other
+-- channel's blocks pass, so that a stale credit report can reach A. Its
+-- acknowledgement is dropped, which is the same as a lost one.
 
 -- Every counter is kept as a cell index modulo twice the sequence range. The
 -- protocol logic sees only the sequence number (index mod SEQ_MOD), and the
@@ -24,7 +26,14 @@ const
   CLASSES: 2;
   CREDIT_MOD: 8;
   LIMIT_0: 2;
-  LIMIT_1: 3;
+  LIMIT_1: 4;
+
+  -- a credit report is taken 1 to CREDIT_MOD / 2 - 1 ahead, or 1 to outstanding ahead
+  RULE_HALF_RANGE: 0;
+  RULE_OUTSTANDING: 1;
+  CREDIT_RULE: RULE_OUTSTANDING;
+
+  HOLD_CONTROL: false;
 
 type
   index_t: 0..INDEX_MOD - 1;
@@ -37,6 +46,16 @@ type
   cell_t: record
     data: index_t;
     class: class_t;
+  end;
+
+  -- The last two fields are for the checks only. A held report is behind the
+  -- stored count once a later count of its class has been taken.
+  report_t: record
+    channel: channel_t;
+    class: class_t;
+    credit: credit_t;
+    passed: boolean;
+    stale: boolean;
   end;
 
 var
@@ -57,6 +76,8 @@ var
   -- links
   cells: array [channel_t] of cell_t;
   cell_full: array [channel_t] of boolean;
+  held: report_t;
+  held_full: boolean;
 
   -- receivers, reorder store and delivery, die B
   expected: array [channel_t] of index_t;
@@ -182,20 +203,32 @@ begin
   end;
 end;
 
-procedure take_credit(class: class_t; credit: credit_t);
+procedure take_credit(class: class_t; credit: credit_t; stale: boolean);
 var ahead: credit_t;
+var accept: boolean;
 begin
   ahead := (credit + CREDIT_MOD - returned[class]) % CREDIT_MOD;
+  if !stale & ahead > outstanding(class) then
+    error "credit report beyond the cells taken";
+  end;
 
-  -- repeat or stale report from another channel
-  if ahead = 0 | ahead >= CREDIT_MOD / 2 then
+  if CREDIT_RULE = RULE_HALF_RANGE then
+    accept := ahead >= 1 & ahead < CREDIT_MOD / 2;
+  else
+    accept := ahead >= 1 & ahead <= outstanding(class);
+  end;
+  if !accept then
     return;
   end;
 
-  if ahead > outstanding(class) then
-    error "credit report beyond the cells taken";
+  if stale then
+    error "stale credit report taken";
   end;
   returned[class] := credit;
+
+  if held_full & held.class = class & held.passed then
+    held.stale := true;
+  end;
 end;
 
 -- start
@@ -221,6 +254,8 @@ begin
     cell_full[c] := false;
     expected[c] := c;
   end;
+  undefine held;
+  held_full := false;
   deliver_index := 0;
 end;
 
@@ -238,6 +273,9 @@ ruleset k: class_t do
     retransmit[slot].class := k;
     returned[k] := (returned[k] + CREDIT_MOD - 1) % CREDIT_MOD;
     delivered[k] := (delivered[k] + CREDIT_MOD - 1) % CREDIT_MOD;
+    if held_full & held.class = k then
+      held.credit := (held.credit + CREDIT_MOD - 1) % CREDIT_MOD;
+    end;
     next_index := step(next_index, 1);
     if next_index = CHANNELS then
       move_frame();
@@ -313,17 +351,42 @@ ruleset c: channel_t do
   -- control block from die B arrives with good CRC
   -- The class reported rotates with the block's seq field and is offset by
   -- channel. Any class may be chosen here, which covers every rotation.
+  -- Blocks behind a held one on its channel wait for it.
   ruleset k: class_t do
     rule "receive control"
-      true
+      !(held_full & held.channel = c)
     ==>
     begin
       take_ack(c, seq(expected[c]));
-      take_credit(k, delivered[k]);
+      take_credit(k, delivered[k], false);
+    end;
+
+    rule "hold control"
+      HOLD_CONTROL & !held_full
+    ==>
+    begin
+      held.channel := c;
+      held.class := k;
+      held.credit := delivered[k];
+      held.passed := false;
+      held.stale := false;
+      held_full := true;
     end;
   endruleset;
 
 endruleset;
+
+-- held control block arrives
+rule "release control"
+  held_full
+==>
+var report: report_t;
+begin
+  report := held;
+  undefine held;
+  held_full := false;
+  take_credit(report.class, report.credit, report.stale);
+end;
 
 -- time passes on the replay timers
 rule "timer tick"
@@ -351,6 +414,9 @@ begin
   cell := reorder[slot];
   assert cell.data = deliver_index "delivered data or order wrong";
   delivered[cell.class] := (delivered[cell.class] + 1) % CREDIT_MOD;
+  if held_full & held.class = cell.class then
+    held.passed := true;
+  end;
   undefine reorder[slot];
   deliver_index := step(deliver_index, 1);
 end;
@@ -368,3 +434,8 @@ liveness "link drains"
   & (forall k: class_t do returned[k] = 0 endforall);
 
 cover "window full" !window_open();
+
+cover "window delivered unreported"
+  exists k: class_t do
+    (delivered[k] + CREDIT_MOD - returned[k]) % CREDIT_MOD >= WINDOW
+  endexists;
