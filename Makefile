@@ -23,6 +23,31 @@ CHAN_PLACED_DEF := $(PD_DIR)/chan/3_place.def
 CHAN_PLACED_NETLIST := $(PD_DIR)/chan/3_place.v
 CHAN_EQUIV_NETLIST ?= $(CHAN_PLACED_NETLIST)
 
+# release 1.4: the top's functional ECO
+# The RTL and test patches in eco/ apply to copies of rtl/ and tb/, and the copies' design
+# description lists the patched files. The frozen RTL and scripts stay as they are, so that the
+# released top is rebuilt first and the ECO then runs on its routed database.
+ECO_DIR := $(BUILD)/eco1
+ECO_STAMP := $(ECO_DIR)/patched
+ECO_PATCHES := eco/credit_rule.patch eco/return_outage.patch
+ECO_SOURCES := $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/cells/*.sv)
+ECO_TOP_RTL = $(patsubst build/eco1/%,$(ECO_DIR)/%,$(call design_files,lichen_eco1))
+ECO_NETLIST := $(ECO_DIR)/synth/lichen.v
+
+.PHONY: eco-copies eco-frozen-except
+eco-copies: $(ECO_STAMP)
+
+# The ECO's [frozen] except list is the patch stage's list of the cells it removed.
+eco-frozen-except: $(PD_DIR)/lichen_eco1/5_route.odb flow/eco_except.py
+	python3 flow/eco_except.py $(PD_DIR)/lichen_eco1/eco_removed.txt signoff/lichen_eco1.toml
+
+$(ECO_STAMP): $(ECO_PATCHES) $(ECO_SOURCES)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $@
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb $(ECO_DIR)/
+	$(foreach patch_file,$(ECO_PATCHES),patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch -i $(abspath $(patch_file)) > /dev/null;)
+	touch $@
+
 include tools/tools.mk
 include flow/flow.mk
 
@@ -39,7 +64,7 @@ synth-lichen: $(BUILD)/lichen/synth/lichen.v
 equiv-chan: $(BUILD)/chan/equiv/pass
 
 # sign-off
-.PHONY: lock function-chan function-lichen early-chan early-lichen
+.PHONY: lock function-chan function-lichen function-lichen-eco1 early-chan early-lichen
 lock:
 	signoff lock
 
@@ -52,6 +77,10 @@ function-lichen:
 early-chan: $(CHAN_PLACED_DEF)
 	signoff run signoff/chan.toml --early $(CHAN_PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/chan.early
 
+# The ECO's configuration runs its patched bench on the patched RTL.
+function-lichen-eco1: $(ECO_STAMP)
+	signoff run signoff/lichen_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/lichen_eco1.function
+
 # The top is not placed in CI, so its constraints are judged on its netlist.
 early-lichen: $(BUILD)/lichen/synth/lichen.v
 	signoff run signoff/lichen.toml --early $(BUILD)/lichen/synth/lichen.v -j $(THREADS) --out $(BUILD)/ci/lichen.early
@@ -60,8 +89,8 @@ early-lichen: $(BUILD)/lichen/synth/lichen.v
 .PHONY: ci
 # The three chains (each level's function checks, and the partition's layout steps) run side by side
 # on five cores each.
-CI_STEPS := lock function-chan function-lichen synth-chan pd-chan floorplan-check-chan floorplan-check-bad gds-merge-check \
-  equiv-chan early-chan synth-lichen early-lichen
+CI_STEPS := lock function-chan function-lichen function-lichen-eco1 synth-chan pd-chan floorplan-check-chan floorplan-check-bad \
+  gds-merge-check equiv-chan early-chan synth-lichen early-lichen
 
 ci:
 	$(MAKE) -j 3 --output-sync=target ci-steps THREADS=5
@@ -82,13 +111,19 @@ model:
 SIGNOFF_RECORD ?= --record
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)_work
-ROUTED_CHECKS = TOP_NETLIST=$(PD_DIR)/lichen/final.v PARTITION_NETLIST=$(PD_DIR)/chan/final.v \
-  TOP_SPEF_ss=$(BUILD)/signoff/lichen/parasitics/SS.spef TOP_SPEF_ff=$(BUILD)/signoff/lichen/parasitics/FF.spef \
-  PARTITION_SPEF_ss=$(BUILD)/signoff/chan/parasitics/SS.spef PARTITION_SPEF_ff=$(BUILD)/signoff/chan/parasitics/FF.spef
+# Release 1.4 hands off the ECO's top, so the routed checks and the hand-off read its layout, its
+# sign-off run and the patched RTL.
+HANDOFF_TOP := lichen_eco1
+ROUTED_CHECKS = TOP_NETLIST=$(PD_DIR)/$(HANDOFF_TOP)/final.v PARTITION_NETLIST=$(PD_DIR)/chan/final.v \
+  TOP_SPEF_ss=$(BUILD)/signoff/$(HANDOFF_TOP)/parasitics/SS.spef TOP_SPEF_ff=$(BUILD)/signoff/$(HANDOFF_TOP)/parasitics/FF.spef \
+  PARTITION_SPEF_ss=$(BUILD)/signoff/chan/parasitics/SS.spef PARTITION_SPEF_ff=$(BUILD)/signoff/chan/parasitics/FF.spef \
+  TOP_REPORT=$(BUILD)/signoff/$(HANDOFF_TOP)/report.json TOP_LAYOUT_DIR=$(PD_DIR)/$(HANDOFF_TOP) \
+  TOP_SIGNOFF_DIR=$(BUILD)/signoff/$(HANDOFF_TOP) XCHECK_RTL="$(ECO_TOP_RTL)"
 
-.PHONY: signoff signoff-chan signoff-lichen routed-checks
+.PHONY: signoff signoff-chan signoff-lichen signoff-lichen-eco1 routed-checks
 signoff:
-	status=0; $(MAKE) signoff-lichen || status=1; $(MAKE) -k routed-checks || status=1; exit $$status
+	status=0; $(MAKE) signoff-lichen || status=1; $(MAKE) signoff-lichen-eco1 || status=1; \
+	  $(MAKE) -k routed-checks || status=1; exit $$status
 
 routed-checks: $(HANDOFF_WORK)/lichen_func.sdc $(HANDOFF_WORK)/lichen_shift.sdc
 	$(MAKE) -k checks $(ROUTED_CHECKS) TIMING_SDC_DIR=$(HANDOFF_WORK)
@@ -99,11 +134,15 @@ signoff-chan: gds-chan
 signoff-lichen: signoff-chan gds-lichen
 	signoff run signoff/lichen.toml -j $(TOP_THREADS) $(SIGNOFF_RECORD)
 
+# The ECO's run compares its layout with the released top's, so both are built first.
+signoff-lichen-eco1: signoff-chan gds-lichen gds-lichen-eco1 $(ECO_STAMP) $(ECO_NETLIST)
+	signoff run signoff/lichen_eco1.toml -j $(TOP_THREADS) $(SIGNOFF_RECORD)
+
 # The release bars on the same build, after `make signoff` and a commit of the figures that it
 # recorded: every check runs, nothing may stand open, and the figures must lie within 2% of the
 # record. Each level's run has a folder of its own, so the sign-off reports stay as they are.
-.PHONY: signoff-release signoff-release-chan signoff-release-lichen
-signoff-release: signoff-release-chan signoff-release-lichen
+.PHONY: signoff-release signoff-release-chan signoff-release-lichen signoff-release-lichen-eco1
+signoff-release: signoff-release-chan signoff-release-lichen signoff-release-lichen-eco1
 
 signoff-release-chan:
 	signoff run signoff/chan.toml --release -j $(THREADS) --out $(BUILD)/release/chan
@@ -111,25 +150,30 @@ signoff-release-chan:
 signoff-release-lichen:
 	signoff run signoff/lichen.toml --release -j $(TOP_THREADS) --out $(BUILD)/release/lichen
 
+signoff-release-lichen-eco1:
+	signoff run signoff/lichen_eco1.toml --release -j $(TOP_THREADS) --out $(BUILD)/release/lichen_eco1
+
 # hand-off views
 # GDS, abstract, timing views and netlist come from the layout flow, parasitics from sign-off's own
 # extraction of the same layout, and the pin orders are the committed ones. Every input is named by
 # file, so that a missing one stops the target, and sign-off itself never runs from here.
 HANDOFF_LEVELS := chan lichen
 layout_dir_chan = $(CHAN_DIR)
-layout_dir_lichen = $(LICHEN_DIR)
+layout_dir_lichen = $(PD_DIR)/$(HANDOFF_TOP)
 views_dir_chan = $(CHAN_VIEWS)
-views_dir_lichen = $(LICHEN_VIEWS)
+views_dir_lichen = $(PD_DIR)/$(HANDOFF_TOP)/views
+signoff_dir_chan = $(SIGNOFF_DIR)/chan
+signoff_dir_lichen = $(SIGNOFF_DIR)/$(HANDOFF_TOP)
 handoff_inputs = $(addprefix $(layout_dir_$(1))/,final.gds final.def final.v) $(views_dir_$(1))/$(1).lef \
   $(foreach corner,$(CORNERS),$(views_dir_$(1))/$(1)_$(corner).lib) \
-  $(foreach corner,SS TT FF,$(SIGNOFF_DIR)/$(1)/parasitics/$(corner).spef) $(SIGNOFF_DIR)/$(1)/report.json \
+  $(foreach corner,SS TT FF,$(signoff_dir_$(1))/parasitics/$(corner).spef) $(signoff_dir_$(1))/report.json \
   views/$(1)_pin_order.txt $(HANDOFF_WORK)/$(1)_func.sdc $(HANDOFF_WORK)/$(1)_shift.sdc
 
 .PHONY: handoff handoff-bad pin-orders
 handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level))) signoff/lichen_power.toml flow/handoff.py flow/pin_order.py
 	python3 flow/handoff.py --out $(HANDOFF) --sdc-dir $(HANDOFF_WORK) --pin-orders views --allow-empty '$(GDS_ALLOW_EMPTY)' \
 	  --power signoff/lichen_power.toml \
-	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(layout_dir_$(level)) $(views_dir_$(level)) $(SIGNOFF_DIR)/$(level))
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(layout_dir_$(level)) $(views_dir_$(level)) $(signoff_dir_$(level)))
 
 # stand-alone constraints
 # The committed SDC is read as sign-off reads it, on the routed netlist with sign-off's SS parasitics,
@@ -138,8 +182,8 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level))) sign
 HANDOFF_TIMER = taskset -c $(PNR_CPUS) sta -threads 1 -exit flow/handoff_sdc.tcl
 define handoff_sdc
 mkdir -p $(@D)
-STEP=resolve LEVEL=$(1) NETLIST=$(layout_dir_$(1))/final.v $(2) SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/SS.spef \
-  FAST_SPEF=$(SIGNOFF_DIR)/$(1)/parasitics/FF.spef SDC=$< OUT=$@ \
+STEP=resolve LEVEL=$(1) NETLIST=$(layout_dir_$(1))/final.v $(2) SPEF=$(signoff_dir_$(1))/parasitics/SS.spef \
+  FAST_SPEF=$(signoff_dir_$(1))/parasitics/FF.spef SDC=$< OUT=$@ \
   WRITTEN=$(@D)/$(1)_$*.committed.sdc $(HANDOFF_TIMER) > $(@D)/$(1)_$*.resolve.log 2>&1 \
   || { grep -h "handoff\|rror" $(@D)/$(1)_$*.resolve.log; exit 1; }
 STEP=check LEVEL=$(1) NETLIST=$(layout_dir_$(1))/final.v $(2) SDC=$@ REFERENCE=$(@D)/$(1)_$*.committed.sdc \
@@ -152,8 +196,8 @@ $(HANDOFF_WORK)/chan_%.sdc: sdc/chan_%.sdc $(CHAN_DIR)/final.v $(SIGNOFF_DIR)/ch
   $(SIGNOFF_DIR)/chan/parasitics/FF.spef flow/handoff_sdc.tcl
 	$(call handoff_sdc,chan)
 
-$(HANDOFF_WORK)/lichen_%.sdc: sdc/lichen_%.sdc $(LICHEN_DIR)/final.v $(SIGNOFF_DIR)/lichen/parasitics/SS.spef \
-  $(SIGNOFF_DIR)/lichen/parasitics/FF.spef $(CHAN_VIEWS)/chan_slow.lib $(CHAN_VIEWS)/chan_fast.lib flow/handoff_sdc.tcl
+$(HANDOFF_WORK)/lichen_%.sdc: sdc/lichen_%.sdc $(layout_dir_lichen)/final.v $(signoff_dir_lichen)/parasitics/SS.spef \
+  $(signoff_dir_lichen)/parasitics/FF.spef $(CHAN_VIEWS)/chan_slow.lib $(CHAN_VIEWS)/chan_fast.lib flow/handoff_sdc.tcl
 	$(call handoff_sdc,lichen,PARTITION_LIB=$(CHAN_VIEWS)/chan_slow.lib PARTITION_FAST_LIB=$(CHAN_VIEWS)/chan_fast.lib)
 
 # The bad cases must fail, so this target passes only when both checks reject theirs: an SDC that
@@ -207,3 +251,4 @@ power-classes-bad: scripts/power_classes.py scripts/cell_count.py
 	cut -f 1-4,6 tests/cases/power_classes_chan.tsv > $(POWER_BAD)/no_leakage.tsv
 	! python3 scripts/power_classes.py --partition-table $(POWER_BAD)/no_leakage.tsv $(POWER_CASE) > $(POWER_BAD)/no_leakage.log
 	grep "^FAIL .*no_leakage.tsv has no column leakage_w" $(POWER_BAD)/no_leakage.log
+include tools/eco.mk

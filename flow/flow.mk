@@ -272,3 +272,77 @@ gds-merge-check: flow/stream_gds.py tests/cases/gds_merge_case.py
 	! $(GDS_MERGE) -rd out_file=$(GDS_MERGE_CASE)/bad.gds -rd gds_files=$(GDS_MERGE_CASE)/part.gds > $(GDS_MERGE_CASE)/bad.log 2>&1
 	grep -x 'error: part.gds: 1 cells share a name with a different layout already in top: VIA_VIA45_1_2_58_58' $(GDS_MERGE_CASE)/bad.log
 	test ! -e $(GDS_MERGE_CASE)/bad.gds
+
+# release 1.4: functional ECO on the released top
+# The patch is worked out from the frozen and patched syntheses and the released top's routed
+# netlist (flow/eco_cone.py). The patch stage writes the patched and routed top under the route
+# stage's name, so the top's own ECO, finish and view scripts then run on it as they stand.
+LICHEN_ECO_DIR = $(PD_DIR)/lichen_eco1
+LICHEN_ECO_VIEWS = $(LICHEN_ECO_DIR)/views
+ECO_NETLIST ?= build/eco1/synth/lichen.v
+# the changed registers: returned[0..7][7:0] of the credit manager
+ECO_EXPECT_ENDS := 64
+ECO_CONE_LEFS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PARTITION_LEF)
+ECO_CONE_LIBS = $(foreach group,AO OA INVBUF SIMPLE,$(foreach vt,L R SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz))) \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+
+.PHONY: eco-lichen-eco1 gds-lichen-eco1 views-lichen-eco1
+eco-lichen-eco1: $(LICHEN_ECO_DIR)/6_final.odb
+
+gds-lichen-eco1: $(LICHEN_ECO_DIR)/final.gds views-lichen-eco1
+
+views-lichen-eco1: $(foreach corner,$(CORNERS),$(LICHEN_ECO_VIEWS)/lichen_$(corner).lib) $(LICHEN_ECO_VIEWS)/lichen.lef
+
+$(LICHEN_ECO_DIR)/patch.tcl: $(LICHEN_NETLIST) $(ECO_NETLIST) $(LICHEN_DIR)/final.v $(LICHEN_DIR)/final.def $(PARTITION_LEF) flow/eco_cone.py
+	mkdir -p $(@D)
+	python3 flow/eco_cone.py --frozen $(LICHEN_NETLIST) --patched $(ECO_NETLIST) --routed $(LICHEN_DIR)/final.v \
+	  --routed-def $(LICHEN_DIR)/final.def --lef $(ECO_CONE_LEFS) --liberty $(ECO_CONE_LIBS) \
+	  --macro fakeregfile_128x64 --macro chan --expect-ends $(ECO_EXPECT_ENDS) --tcl $@ > $(@D)/patch.log 2>&1 \
+	  || { tail -5 $(@D)/patch.log; exit 1; }
+	grep -v "^patch: end" $(@D)/patch.log
+
+$(LICHEN_ECO_DIR)/5_route.odb: $(LICHEN_DIR)/6_final.odb $(LICHEN_ECO_DIR)/patch.tcl flow/lichen/eco_function.tcl
+	RESULTS=$(LICHEN_ECO_DIR) ECO_BASE=$(LICHEN_DIR) PATCH=$(LICHEN_ECO_DIR)/patch.tcl SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) \
+	  $(PD_RUN) flow/lichen/eco_function.tcl > $(LICHEN_ECO_DIR)/5_route.log 2>&1 || (tail -20 $(LICHEN_ECO_DIR)/5_route.log; exit 1)
+	grep -h "^eco:" $(LICHEN_ECO_DIR)/5_route.log
+
+# The top's own hold and slew repair on the patched wires, then the released cells are free again.
+$(LICHEN_ECO_DIR)/5_eco.odb: $(LICHEN_ECO_DIR)/5_route.odb flow/lichen/eco.tcl flow/lichen/modes.tcl flow/extract.tcl flow/slew_check.tcl \
+  flow/lichen/eco_release_hold.tcl $(LICHEN_SHIFT_SDC)
+	RESULTS=$(LICHEN_ECO_DIR) SDC=$(LICHEN_SDC) SHIFT_SDC=$(LICHEN_SHIFT_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) ECO_FROM=5_route ECO_TO=5_eco \
+	  EXTRACTOR=$(EXTRACTOR) SLEW_TIMER=$(SLEW_TIMER) $(PD_RUN) flow/lichen/eco.tcl > $(LICHEN_ECO_DIR)/5_eco.log 2>&1 \
+	  || (tail -20 $(LICHEN_ECO_DIR)/5_eco.log; exit 1)
+	RESULTS=$(LICHEN_ECO_DIR) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/eco_release_hold.tcl \
+	  > $(LICHEN_ECO_DIR)/5_eco_release.log 2>&1 || (tail -20 $(LICHEN_ECO_DIR)/5_eco_release.log; exit 1)
+	grep -h "^eco:" $(LICHEN_ECO_DIR)/5_eco.log $(LICHEN_ECO_DIR)/5_eco_release.log
+
+$(LICHEN_ECO_DIR)/6_final.odb $(LICHEN_ECO_DIR)/final.def $(LICHEN_ECO_DIR)/final.v $(LICHEN_ECO_DIR)/power_sources.toml &: \
+  $(LICHEN_ECO_DIR)/5_eco.odb flow/lichen/finish.tcl flow/lichen/bumps.tcl
+	RESULTS=$(LICHEN_ECO_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/finish.tcl \
+	  > $(LICHEN_ECO_DIR)/6_final.log 2>&1 || (tail -20 $(LICHEN_ECO_DIR)/6_final.log; exit 1)
+	cmp $(LICHEN_ECO_DIR)/power_sources.toml $(LICHEN_DIR)/power_sources.toml
+
+$(LICHEN_ECO_DIR)/final.gds: $(LICHEN_ECO_DIR)/final.def $(CHAN_VIEWS)/chan.gds flow/stream_gds.py
+	$(STREAM) -rd def_file=$< -rd out_file=$@ -rd "lef_files=$(CELL_LEFS) $(PARTITION_LEF)" -rd "gds_files=$(CELL_GDS)" \
+	  -rd partition_gds=$(CHAN_VIEWS)/chan.gds > $(LICHEN_ECO_DIR)/gds.log 2>&1 || (tail -20 $(LICHEN_ECO_DIR)/gds.log; exit 1)
+
+# The ECO's top views, each mode and corner in a session of its own as the released top's
+LICHEN_ECO_VIEW_INPUTS = $(LICHEN_ECO_DIR)/6_final.odb flow/lichen/views.tcl flow/lichen/abstract.tcl
+lichen_eco_mode_view = mkdir -p $(@D) && RESULTS=$(LICHEN_ECO_DIR) SDC=$(LICHEN_VIEWS)/modes/lichen_$(1).sdc MODE=$(1) CORNER=$* \
+  LIBERTY=$@ $(2) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/views.tcl > $(LICHEN_ECO_VIEWS)/modes/$(1)_$*.log 2>&1 \
+  || (tail -20 $(LICHEN_ECO_VIEWS)/modes/$(1)_$*.log; exit 1)
+
+$(LICHEN_ECO_VIEWS)/modes/lichen_func_%.lib: $(LICHEN_VIEWS)/modes/lichen_func.sdc $(LICHEN_ECO_VIEW_INPUTS)
+	$(call lichen_eco_mode_view,func,$(if $(filter slow,$*),ABSTRACT=$(LICHEN_ECO_VIEWS)/lichen.lef))
+
+$(LICHEN_ECO_VIEWS)/modes/lichen_shift_%.lib: $(LICHEN_VIEWS)/modes/lichen_shift.sdc $(LICHEN_ECO_VIEW_INPUTS)
+	$(call lichen_eco_mode_view,shift)
+
+$(LICHEN_ECO_VIEWS)/lichen_%.lib: $(LICHEN_ECO_VIEWS)/modes/lichen_func_%.lib $(LICHEN_ECO_VIEWS)/modes/lichen_shift_%.lib flow/merge_modes.py
+	python3 flow/merge_modes.py --library lichen_$* --pin test_mode --mode 0 $(word 1,$^) --mode 1 $(word 2,$^) -o $@ \
+	  > $(LICHEN_ECO_VIEWS)/modes/merge_$*.log 2>&1 || (tail -20 $(LICHEN_ECO_VIEWS)/modes/merge_$*.log; exit 1)
+
+.SECONDARY: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(LICHEN_ECO_VIEWS)/modes/lichen_$(mode)_$(corner).lib))
+
+$(LICHEN_ECO_VIEWS)/lichen.lef: $(LICHEN_ECO_VIEWS)/modes/lichen_func_slow.lib
