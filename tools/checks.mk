@@ -18,6 +18,9 @@ TOP_CHAIN_REPORT ?= $(BUILD)/pd/lichen/scan_chains.rpt
 PARTITION_CHAIN_REPORT ?= $(BUILD)/pd/chan/scan_chains.rpt
 PARTITION_REPORT ?= $(BUILD)/signoff/chan/report.json
 TOP_REPORT ?= $(BUILD)/signoff/lichen/report.json
+TOP_LAYOUT_DIR ?= $(LICHEN_DIR)
+TOP_SIGNOFF_DIR ?= $(SIGNOFF_DIR)/lichen
+XCHECK_RTL ?= $(TOP_RTL)
 
 # Flat timing runs in OpenSTA: laypnr 0.25.0 (and openroad with link_design -hier) annotated only
 # the first partition copy when the same SPEF was read with -path for each of the four.
@@ -92,12 +95,12 @@ lane-report-doc: scripts/lane_report_doc.py
 # ECO_OWN=extract times the router's own extraction instead, as the ECO of release 1.2 did.
 ECO_STAGE ?= 6_final
 ECO_OWN ?= eco
-ECO_OWN_SPEF = $(if $(filter eco,$(ECO_OWN)),SPEF_DIR=$(LICHEN_DIR) SLOW_SPEF=eco_extraction.spef FAST_SPEF=eco_extraction.spef)
+ECO_OWN_SPEF = $(if $(filter eco,$(ECO_OWN)),SPEF_DIR=$(TOP_LAYOUT_DIR) SLOW_SPEF=eco_extraction.spef FAST_SPEF=eco_extraction.spef)
 ECO_PARASITICS_DIR = $(CHECKS)/eco_parasitics
-ECO_SESSION = STEP=time RESULTS=$(LICHEN_DIR) STAGE=$(ECO_STAGE) PARTITION_VIEWS=$(CHAN_VIEWS) SDC=$(LICHEN_SDC) \
+ECO_SESSION = STEP=time RESULTS=$(TOP_LAYOUT_DIR) STAGE=$(ECO_STAGE) PARTITION_VIEWS=$(CHAN_VIEWS) SDC=$(LICHEN_SDC) \
   SHIFT_SDC=$(LICHEN_SHIFT_SDC)
-ECO_SIGNOFF_SPEF = SPEF_DIR=$(SIGNOFF_DIR)/lichen/parasitics SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF)
-ECO_COMPARE = STEP=compare SIGNOFF_TIMING=$(SIGNOFF_DIR)/lichen/timing tclsh scripts/eco_parasitics.tcl
+ECO_SIGNOFF_SPEF = SPEF_DIR=$(TOP_SIGNOFF_DIR)/parasitics SLOW_SPEF=$(SLOW_SPEF) FAST_SPEF=$(FAST_SPEF)
+ECO_COMPARE = STEP=compare SIGNOFF_TIMING=$(TOP_SIGNOFF_DIR)/timing tclsh scripts/eco_parasitics.tcl
 define eco_session
 $(ECO_SESSION) $(2) ENDS=$(1).tsv $(PNR) -threads $(TIMER_THREADS) -exit scripts/eco_parasitics.tcl > $(1).log 2>&1 \
   || { grep -h "^FAIL\|rror" $(1).log; exit 1; }
@@ -121,7 +124,7 @@ ir-sum:
 	python3 scripts/ir_sum.py --partition $(PARTITION_REPORT) --top $(TOP_REPORT)
 
 # four-state check of the top's control outputs after reset
-XCHECK_FILES = $(TOP_RTL) rtl/models/fakeregfile_128x64.sv $(wildcard tb/cells/*.sv) tb/xcheck_tb.sv
+XCHECK_FILES = $(XCHECK_RTL) rtl/models/fakeregfile_128x64.sv $(wildcard tb/cells/*.sv) tb/xcheck_tb.sv
 xcheck: $(XCHECK_FILES)
 	rm -rf $(CHECKS)/xcheck
 	mkdir -p $(CHECKS)/xcheck

@@ -49,6 +49,14 @@ $(BUILD)/lichen/synth/lichen.v: tools/synth.tcl sdc/lichen_func.sdc designs/lich
 	grep -h "FLOW-040" $(@D)/synth.log
 	cat $(@D)/vt.txt
 
+# The patched top for the functional ECO, with the frozen top's script and constraints
+$(ECO_NETLIST): tools/synth.tcl sdc/lichen_func.sdc designs/lichen_eco1.json $(ECO_STAMP)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl lichen sdc/lichen_func.sdc $(@D) $(ECO_TOP_RTL) -blackbox chan > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(@D)/synth.log
+	cat $(@D)/vt.txt
+
 # equivalence of a partition netlist with its RTL
 # eqcheck refuses linked paths and inputs in its own folder, so it runs in the real folder with its inputs
 # one level down. Scan is compared in functional mode, with scan_out taken off both sides.
