@@ -211,7 +211,7 @@ $(LICHEN_DIR)/place.png: $(LICHEN_DIR)/3_place.odb flow/picture.tcl
 
 # Pictures of the routed levels in the README and the documents
 .PHONY: layout-pictures
-layout-pictures: doc/images/lichen_routed.png doc/images/chan_routed.png
+layout-pictures: doc/images/lichen_routed.png doc/images/chan_routed.png doc/images/lichen_eco1_routed.png
 
 DRAW = taskset -c $(PNR_CPUS) $(KLAYOUT) -zz -r flow/gds_picture.py -rd "lefs=$(CELL_LEFS)"
 
@@ -346,3 +346,9 @@ $(LICHEN_ECO_VIEWS)/lichen_%.lib: $(LICHEN_ECO_VIEWS)/modes/lichen_func_%.lib $(
 .SECONDARY: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(LICHEN_ECO_VIEWS)/modes/lichen_$(mode)_$(corner).lib))
 
 $(LICHEN_ECO_VIEWS)/lichen.lef: $(LICHEN_ECO_VIEWS)/modes/lichen_func_slow.lib
+
+# The ECO's top, with the cells that the ECO added marked
+doc/images/lichen_eco1_routed.png: $(LICHEN_ECO_DIR)/final.def $(CHAN_DIR)/final.def flow/gds_picture.py
+	$(DRAW) -rd def=$(LICHEN_ECO_DIR)/final.def -rd partition_def=$(CHAN_DIR)/final.def -rd "straps=M8 M9" -rd width=1000 \
+	  -rd mark=eco1_ -rd "mark_label=ECO cells" -rd image=$@ > $(LICHEN_ECO_DIR)/routed_picture.log 2>&1 \
+	  || (tail -20 $(LICHEN_ECO_DIR)/routed_picture.log; exit 1)

@@ -1,6 +1,6 @@
 # Picture of a routed level from its DEF
 # klayout -zz -r flow/gds_picture.py -rd def=IN.def -rd lefs="A.lef B.lef" -rd image=OUT.png
-#   [-rd partition_def=chan.def] [-rd straps="M8 M9"] [-rd width=1000]
+#   [-rd partition_def=chan.def] [-rd straps="M8 M9"] [-rd width=1000] [-rd mark=PREFIX -rd mark_label=TEXT]
 import re
 
 import klayout.db as db
@@ -9,6 +9,8 @@ import klayout.lay as lay
 width = int(globals().get("width", "1000"))
 strap_layers = globals().get("straps", "M8 M9").split()
 partition_def = globals().get("partition_def", "")
+mark_prefix = globals().get("mark", "")
+mark_label = globals().get("mark_label", "marked cells")
 
 # Instance kinds by the names that the flow gives them
 CLOCK_TRUNK = re.compile(r"^clock_(trunk|partitions)")
@@ -162,6 +164,7 @@ def style(name, fill, frame=None, dither=0, line=1):
 
 text_layer = style("text", "#1a1a1a")
 label_back = style("label background", "#ffffff", "#ffffff")
+mark_layer = style("marked cells", "#e0218a", "#8b0a50")
 trunk_layer = style("clock trunk", "#7d3c98", "#4a235a")
 clock_layer = style("clock tree", "#e67e22", "#a04000")
 port_layer = style("port buffers", "#27ae60", "#145a32")
@@ -224,7 +227,9 @@ for name, box in cells:
         continue
     centre = box.center()
     spot = db.DBox(centre.x - dot / 2, centre.y - dot / 2, centre.x + dot / 2, centre.y + dot / 2)
-    if CLOCK_TRUNK.search(name):
+    if mark_prefix and name.startswith(mark_prefix):
+        add_box(mark_layer, spot)
+    elif CLOCK_TRUNK.search(name):
         add_box(trunk_layer, spot.enlarged(dot / 3, dot / 3))
     elif CLOCK_TREE.search(name) and not partitions:
         add_box(clock_layer, spot)
@@ -261,7 +266,8 @@ if macros:
 legend_y = bottom - 2.2 * text_height
 entries = [(density_layers[2], "cell density")]
 for layer, text in ((partition_layer, "partitions"), (macro_layer, "macros"), (band_layer, "port buffer band"),
-                    (trunk_layer, "clock trunk"), (clock_layer, "clock buffers"), (port_layer, "port buffers")):
+                    (trunk_layer, "clock trunk"), (clock_layer, "clock buffers"), (port_layer, "port buffers"),
+                    (mark_layer, mark_label)):
     if not picture.shapes(layer).is_empty():
         entries.append((layer, text))
 entries += [(strap_styles[layer], layer + " straps") for layer in strap_layers]
@@ -292,6 +298,6 @@ for index, fill, frame, dither, line in reversed(styles):
     node.dither_pattern = dither
     node.width = line
     view.insert_layer(view.end_layers(), node)
-frame = db.DBox(left, legend_y - 1.5 * text_height, right, height).enlarged(4 * scale, 4 * scale)
+frame = db.DBox(left, legend_y - 1.5 * text_height, max(right, x), height).enlarged(4 * scale, 4 * scale)
 image_height = int(round(width * frame.height() / frame.width()))
 view.save_image_with_options(image, width, image_height, 0, 2, 0, frame, False)
