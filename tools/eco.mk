@@ -73,3 +73,50 @@ eco-bench-all: $(ECO_STAMP)
 	done; \
 	echo "$$failed of $(words $(ECO_RUNS)) runs failed on $(ECO_RTL)"; \
 	test $$failed -eq 0
+
+# Mutants of the accept line, each a patch of tests/cases on the patched top_credit.sv
+ECO_MUTANTS ?= strict unbounded loose
+ECO_MUTANT_DIR = $(ECO_DIR)/mutants
+ECO_MUTANT_PATCHES = $(patsubst %,tests/cases/credit_rule_%.patch,$(ECO_MUTANTS))
+
+# The unmutated copy must pass every run first, or no failure says anything about a mutant. A
+# mutant counts as killed only by a run that ends on the bench's own verdict, so a build error or
+# a crash stops the check instead of killing the mutant.
+.PHONY: eco-rule-mutants eco-rule-mutants-bad
+
+eco-rule-mutants: $(ECO_STAMP) $(ECO_MUTANT_PATCHES)
+	@mkdir -p $(ECO_MUTANT_DIR)
+	@$(MAKE) --no-print-directory eco-bench-all ECO_RTL=$(ECO_DIR)/rtl > $(ECO_MUTANT_DIR)/patched.log 2>&1 \
+	  || { cat $(ECO_MUTANT_DIR)/patched.log; echo "the patched RTL fails its own runs"; exit 1; }
+	@survived=0; \
+	for mutant in $(ECO_MUTANTS); do \
+	  folder=$(ECO_MUTANT_DIR)/$$mutant; \
+	  rm -rf $$folder; \
+	  mkdir -p $$folder; \
+	  cp -r $(ECO_DIR)/rtl $$folder/rtl; \
+	  patch -d $$folder -p1 -s --no-backup-if-mismatch -i $(abspath tests/cases/credit_rule_$$mutant.patch) \
+	    || { echo "credit_rule_$$mutant.patch does not apply to $(ECO_DIR)/rtl"; exit 1; }; \
+	  $(MAKE) --no-print-directory eco-bench-all ECO_RTL=$$folder/rtl > $$folder/runs.log 2>&1 || true; \
+	  if [ $$(grep -c "^PASS \|^FAIL " $$folder/runs.log) -ne $(words $(ECO_RUNS)) ]; then \
+	    tail -20 $$folder/runs.log; echo "mutant $$mutant did not get all $(words $(ECO_RUNS)) runs"; exit 1; \
+	  fi; \
+	  if grep "^FAIL " $$folder/runs.log | grep -v "^FAIL [a-z_]*: BENCH FAIL"; then \
+	    echo "mutant $$mutant: a run ended without the bench's verdict"; exit 1; \
+	  fi; \
+	  killers=$$(sed -n "s/^FAIL \([a-z_]*\): BENCH FAIL.*/\1/p" $$folder/runs.log | paste -sd " " -); \
+	  if [ -n "$$killers" ]; then \
+	    echo "KILLED $$mutant by $$killers"; \
+	  else \
+	    echo "SURVIVED $$mutant: all $(words $(ECO_RUNS)) runs pass"; \
+	    survived=$$((survived + 1)); \
+	  fi; \
+	done; \
+	echo "$$survived of $(words $(ECO_MUTANTS)) mutants survived"; \
+	test $$survived -eq 0
+
+# A patch that edits only a comment must survive every run and fail the check.
+eco-rule-mutants-bad: $(ECO_STAMP) tests/cases/credit_rule_comment_only.patch
+	@mkdir -p $(ECO_MUTANT_DIR)
+	! $(MAKE) --no-print-directory eco-rule-mutants ECO_MUTANTS=comment_only > $(ECO_MUTANT_DIR)/bad.log 2>&1
+	cat $(ECO_MUTANT_DIR)/bad.log
+	grep -q "^SURVIVED comment_only: all $(words $(ECO_RUNS)) runs pass$$" $(ECO_MUTANT_DIR)/bad.log
