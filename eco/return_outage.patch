@@ -1,6 +1,6 @@
 --- a/tb/lichen_ref_pkg.sv
 +++ b/tb/lichen_ref_pkg.sv
-@@ -216,6 +216,61 @@
+@@ -216,6 +216,79 @@
      endfunction
    endclass
  
@@ -59,10 +59,28 @@
 +    return worst;
 +  endfunction
 +
++  // Newest count of a class in the log, by the same 1 to 127 ahead rule, and the count that
++  // arrived last
++  function automatic bit report_newest(int class_id, output logic [7:0] newest, output logic [7:0] last_count);
++    bit found;
++    found = 0;
++    foreach (report_log[i]) begin
++      logic [7:0] ahead;
++      if (report_log[i].class_id != class_id)
++        continue;
++      ahead = report_log[i].count - newest;
++      if (!found || (ahead != 0 && ahead < 128))
++        newest = report_log[i].count;
++      last_count = report_log[i].count;
++      found = 1;
++    end
++    return found;
++  endfunction
++
    // One partition's PHY loop: watches the transmit lanes against the format,
    // delays each lane by its own skew, and flips chosen bits on the way back.
    class phy_link;
-@@ -258,18 +313,30 @@
+@@ -258,18 +331,31 @@
      int           data_error_lane;
      int           data_error_bit;
  
@@ -83,6 +101,7 @@
      int           injected_data_errors;
      int           injected_marker_errors;
 +    int           injected_control_errors;
++    int           class_reports[8];
      int           unknown_words;
      int           bubbles;
  
@@ -93,7 +112,7 @@
        descrambler = new();
        foreach (line[lane]) begin
          for (int i = 0; i < delay_words + skew_bits[lane] / 32; i++)
-@@ -392,6 +459,23 @@
+@@ -392,6 +478,23 @@
            data_errors_wanted--;
            injected_data_errors++;
          end
@@ -117,7 +136,7 @@
        end
      endfunction
  
-@@ -447,6 +531,10 @@
+@@ -447,6 +550,10 @@
        bit_count -= 66;
        slot = (slot + 1) % MARKER_SLOTS;
        if (slot == 0) begin
@@ -128,7 +147,7 @@
          for (int lane = 0; lane < LANES; lane++)
            if (row[lane] != MARKER_BLOCK) begin
              report($sformatf("lane %0d has no marker at slot 0 (block %h)", lane, row[lane]));
-@@ -469,8 +557,11 @@
+@@ -469,8 +576,11 @@
          end
        end
        else if (sync == SYNC_CONTROL) begin
@@ -141,7 +160,7 @@
          delineated = 1;
          data_count = 0;
        end
-@@ -480,7 +571,7 @@
+@@ -480,7 +590,7 @@
        end
      endfunction
  
@@ -150,7 +169,7 @@
        logic [31:0] crc;
        int          credit_class;
        int          behind;
-@@ -512,6 +603,14 @@
+@@ -512,6 +622,16 @@
        if (behind >= 128)
          report($sformatf("credit of class %0d is %0d, only %0d delivered", credit_class,
                           control.credit, board.delivered_class[credit_class]));
@@ -160,8 +179,10 @@
 +        return_skip = 0;
 +        return_lost = 0;
 +      end
-+      else if (!return_lost && !corrupted)
++      else if (!return_lost && !corrupted) begin
 +        hear_report(credit_class, control.credit, flight_words);
++        class_reports[credit_class]++;
++      end
      endfunction
  
      function void check_cell(control_fields_t control);
@@ -182,17 +203,30 @@
    // Run steps drive the ports this long after a clock edge, so that no checker
    // sampling on the same edge sees the new value.
    localparam real DRIVE_NS = 0.1;
-@@ -181,6 +189,9 @@
+@@ -181,6 +189,10 @@
    beat_t        tx_beat;
    bit           tx_offered;
    int           tx_taken;
++  int           tx_budget = -1;
 +  longint       last_take_cycle;
 +  longint       first_take_cycle;
 +  bit           first_take_armed;
  
    // receive driver settings: 0 always ready, 1 random, 2 long low stretches
    int           rx_ready_mode;
-@@ -255,6 +266,14 @@
+@@ -237,8 +249,10 @@
+     if (!tx_offered) begin
+       if (tx_packet.size() == 0 && tx_enabled)
+         make_packet();
+-      if (tx_packet.size() > 0 && !tx_random.chance(tx_stall_percent)) begin
++      if (tx_packet.size() > 0 && tx_budget != 0 && !tx_random.chance(tx_stall_percent)) begin
+         tx_beat = tx_packet.pop_front();
++        if (tx_budget > 0)
++          tx_budget--;
+         if (tx_flip_start > 0) begin
+           tx_beat.start = !tx_beat.start;
+           tx_flip_start--;
+@@ -255,6 +269,14 @@
      sw_tx_class <= #(DRIVE_NS) tx_beat.class_id;
    end
  
@@ -207,7 +241,7 @@
    // ---------------------------------------------------------------------------
    // Switch-core receive side
  
-@@ -1165,6 +1184,300 @@
+@@ -1165,6 +1187,398 @@
      drain(3000);
    endtask
  
@@ -448,11 +482,104 @@
 +      run_registers();
 +  endtask
 +
++  // A report that arrives behind one already taken must return nothing. The class numbers its
++  // limit with the switch core holding off, and the return paths are then cut so that the last
++  // report of the class to arrive is one from channel 0's long line that counts none of the cells
++  // the switch core takes next, while the newest, from channel 3's short line, counts some. With
++  // nothing coming back after that, the class must number more cells than the last report would
++  // return and no more than the newest does.
++  // Channel 0 is opened until one report of the class has passed, since a line busy with replays
++  // can go many cycles without one. That report then arrives after channel 3's last one and in no
++  // cycle with one of them, where the lower channel would be picked.
++  task automatic late_report_last(int limit);
++    string       name;
++    int          heard;
++    int          cycles;
++    int          least;
++    int          most;
++    logic [7:0]  count_before;
++    logic [7:0]  newest;
++    logic [7:0]  last_count;
++    logic [31:0] sent_first;
++    logic [31:0] sent_last;
++
++    name = $sformatf("late_report_%0d", limit);
++    cfg_write_word(CLASS_LIMIT_ADDRESS + 16'd16, 32'(limit));
++    tx_classes = {4};
++    tx_beats_max = 1;
++    rx_ready_mode = 1;
++
++    // the limit's cells, held
++    rx_ready_percent = 0;
++    cfg_read(CELLS_SENT_ADDRESS, sent_first);
++    tx_budget = limit;
++    tx_enabled = 1;
++    wait_core(1500);
++    cfg_read(CELLS_SENT_ADDRESS, sent_last);
++    if (sent_last - sent_first != 32'(limit))
++      fail($sformatf("%s: class 4 numbered %0d cells with the switch core holding off, limit %0d", name,
++                     sent_last - sent_first, limit));
++    count_before = 8'(board.delivered_class[4]);
++
++    // return paths cut, channel 3 last
++    report_log.delete();
++    log_reports = 1;
++    @(posedge core_clk);
++    #(DRIVE_NS);
++    for (int channel = 0; channel < 3; channel++)
++      links[channel].control_errors = 1;
++    wait_core(48);
++    links[0].control_errors = 0;
++    heard = links[0].class_reports[4];
++    cycles = 0;
++    while (links[0].class_reports[4] == heard && cycles < 500) begin
++      @(posedge core_clk);
++      cycles++;
++    end
++    #(DRIVE_NS);
++    links[0].control_errors = 1;
++    rx_ready_percent = 100;
++    wait_core(links[0].flight_words - links[3].flight_words - 12);
++    links[3].control_errors = 1;
++    wait_core(400);
++    log_reports = 0;
++
++    if (!report_newest(4, newest, last_count)) begin
++      fail($sformatf("%s: no report of class 4 heard", name));
++      newest = count_before;
++      last_count = count_before;
++    end
++    $display("FIGURE %s_report_before %0d", name, count_before);
++    $display("FIGURE %s_report_newest %0d", name, newest);
++    $display("FIGURE %s_report_last %0d", name, last_count);
++    least = int'(8'(last_count - count_before)) + 1;
++    most = int'(8'(newest - count_before));
++    if (most < least)
++      fail($sformatf("%s: the last report (%0d) does not lie behind the newest (%0d)", name, last_count, newest));
++
++    // Of two idles in one block pair the partition passes on one report only, so the newest report
++    // that reached the credit manager can lie a few deliveries short of the newest heard here.
++    cfg_read(CELLS_SENT_ADDRESS, sent_first);
++    tx_budget = -1;
++    wait_core(1000);
++    cfg_read(CELLS_SENT_ADDRESS, sent_last);
++    $display("FIGURE %s_numbered_after %0d", name, sent_last - sent_first);
++    if (sent_last - sent_first < 32'(least) || sent_last - sent_first > 32'(most))
++      fail({$sformatf("%s: class 4 numbered %0d cells on the credits left, %0d to %0d expected ", name,
++                      sent_last - sent_first, least, most),
++            $sformatf("from the newest report (%0d) and the last (%0d)", newest, last_count)});
++
++    for (int channel = 0; channel < CHANNELS; channel++)
++      links[channel].control_errors = 0;
++    drain(6000);
++  endtask
++
 +  // Credit reports through long delay lines of unequal length, so that they reorder between
 +  // channels, and a core reset with stale blocks in the lines.
 +  task automatic run_long_flight();
 +    counters_t counters;
 +    int        behind;
++    int        late_limits[2] = '{32, 255};
 +
 +    cfg_write_word(REPLAY_TIMEOUT_ADDRESS, 32'(LONG_FLIGHT_TIMEOUT));
 +    tx_classes = {4};
@@ -503,12 +630,17 @@
 +    if (behind == 0)
 +      fail("no credit report arrived behind another of its class");
 +    expect_class_credits(4, 200, "after reports reordered between channels");
++
++    // A late report last, at a limit that the reorder store holds and at 255, where the late report
++    // lies exactly one past the credits outstanding.
++    foreach (late_limits[i])
++      late_report_last(late_limits[i]);
 +  endtask
 +
    // ---------------------------------------------------------------------------
    // Main
  
-@@ -1185,6 +1498,8 @@
+@@ -1185,6 +1599,8 @@
  
    initial begin
      int delay_words;
@@ -517,7 +649,7 @@
      int skew_max;
      int skew[LANES];
      bit bubble_run;
-@@ -1205,7 +1520,7 @@
+@@ -1205,7 +1621,7 @@
  
      // PHY receive bubbles, in the runs that neither measure the rate nor time the loop
      bubble_run = test_name inside {"low_credit", "reset_core", "reset_rx", "reset_tx", "reset_cfg", "registers",
@@ -526,7 +658,7 @@
      if ($test$plusargs("no_bubbles"))
        bubble_run = 0;
      if (!$value$plusargs("bubble_gap=%d", bubble_gap))
-@@ -1215,8 +1530,12 @@
+@@ -1215,8 +1631,12 @@
      if (!$value$plusargs("bubble_length=%d", bubble_length_max))
        bubble_length_max = 3;
  
@@ -540,7 +672,7 @@
      // PHY lane skew: up to one block, and two blocks in the lane_skew run
      if (!$value$plusargs("skew_max=%d", skew_max))
        skew_max = test_name == "lane_skew" ? 132 : 66;
-@@ -1229,7 +1548,8 @@
+@@ -1229,7 +1649,8 @@
          skew[channel] = 0;
          skew[(channel + 1) % LANES] = skew_max;
        end
@@ -550,16 +682,16 @@
        if (bubble_run)
          links[channel].enable_bubbles(bubble_gap, 2 * bubble_gap, bubble_spread, bubble_length_max,
                                        {32'(seed), 32'(channel)} ^ 64'h0062_7562_626C_6573);
-@@ -1244,7 +1564,7 @@
+@@ -1244,7 +1665,7 @@
      tx_stall_percent = 5;
      rx_ready_mode = 0;
      rx_ready_percent = 100;
 -    watchdog_ns = 30000.0;
-+    watchdog_ns = test_name == "return_outage" ? 60000.0 : 30000.0;
++    watchdog_ns = test_name inside {"return_outage", "long_flight"} ? 60000.0 : 30000.0;
  
      core_rst_n = 1'b0;
      cfg_rst_n = 1'b0;
-@@ -1294,13 +1614,18 @@
+@@ -1294,13 +1715,18 @@
        "low_credit":   run_low_credit();
        "bit_errors":   run_bit_errors();
        "reset_core":   run_reset_core();
