@@ -134,8 +134,9 @@ signoff-chan: gds-chan
 signoff-lichen: signoff-chan gds-lichen
 	signoff run signoff/lichen.toml -j $(TOP_THREADS) $(SIGNOFF_RECORD)
 
-# The ECO's run compares its layout with the released top's, so both are built first.
-signoff-lichen-eco1: signoff-chan gds-lichen gds-lichen-eco1 $(ECO_STAMP) $(ECO_NETLIST)
+# The ECO's run compares its layout with the released top's, so both are built first. Its levels
+# check reads the partition's report that signoff-chan wrote, which is not run a second time.
+signoff-lichen-eco1: gds-chan gds-lichen gds-lichen-eco1 $(ECO_STAMP) $(ECO_NETLIST)
 	signoff run signoff/lichen_eco1.toml -j $(TOP_THREADS) $(SIGNOFF_RECORD)
 
 # The release bars on the same build, after `make signoff` and a commit of the figures that it
