@@ -57,3 +57,78 @@ lichen,setup_slack_ns,0.055383
 lichen,synth_cells,17712
 lichen,timed_endpoints,35829
 lichen,wire_length_um,597024
+lichen_eco1,bench_bit_errors,14
+lichen_eco1,bench_crc_errors,14
+lichen_eco1,bench_cycles,7855
+lichen_eco1,bench_late_report_255_numbered_after,4
+lichen_eco1,bench_late_report_255_report_before,188
+lichen_eco1,bench_late_report_255_report_last,188
+lichen_eco1,bench_late_report_255_report_newest,197
+lichen_eco1,bench_late_report_32_numbered_after,19
+lichen_eco1,bench_late_report_32_report_before,134
+lichen_eco1,bench_late_report_32_report_last,134
+lichen_eco1,bench_late_report_32_report_newest,154
+lichen_eco1,bench_long_flight_report_behind_max,34
+lichen_eco1,bench_long_flight_reports,25320
+lichen_eco1,bench_long_flight_words_0,200
+lichen_eco1,bench_long_flight_words_1,185
+lichen_eco1,bench_long_flight_words_2,170
+lichen_eco1,bench_long_flight_words_3,155
+lichen_eco1,bench_marker_error_replays,5
+lichen_eco1,bench_outage_control_200_cells_held,202
+lichen_eco1,bench_outage_control_200_delivered,131
+lichen_eco1,bench_outage_control_200_end_cycle,18316
+lichen_eco1,bench_outage_control_200_report_after,110
+lichen_eco1,bench_outage_control_200_report_ahead,131
+lichen_eco1,bench_outage_control_200_report_before,235
+lichen_eco1,bench_outage_control_200_resume_cycle,18346
+lichen_eco1,bench_outage_control_200_start_cycle,17425
+lichen_eco1,bench_outage_control_255_cells_held,257
+lichen_eco1,bench_outage_control_255_delivered,131
+lichen_eco1,bench_outage_control_255_end_cycle,23926
+lichen_eco1,bench_outage_control_255_report_after,86
+lichen_eco1,bench_outage_control_255_report_ahead,131
+lichen_eco1,bench_outage_control_255_report_before,211
+lichen_eco1,bench_outage_control_255_resume_cycle,23951
+lichen_eco1,bench_outage_control_255_start_cycle,23029
+lichen_eco1,bench_outage_resets_200_cells_held,202
+lichen_eco1,bench_outage_resets_200_delivered,131
+lichen_eco1,bench_outage_resets_200_end_cycle,6420
+lichen_eco1,bench_outage_resets_200_report_after,117
+lichen_eco1,bench_outage_resets_200_report_ahead,131
+lichen_eco1,bench_outage_resets_200_report_before,242
+lichen_eco1,bench_outage_resets_200_resume_cycle,6440
+lichen_eco1,bench_outage_resets_200_start_cycle,4142
+lichen_eco1,bench_outage_resets_255_cells_held,257
+lichen_eco1,bench_outage_resets_255_delivered,131
+lichen_eco1,bench_outage_resets_255_end_cycle,12756
+lichen_eco1,bench_outage_resets_255_report_after,240
+lichen_eco1,bench_outage_resets_255_report_ahead,131
+lichen_eco1,bench_outage_resets_255_report_before,109
+lichen_eco1,bench_outage_resets_255_resume_cycle,12779
+lichen_eco1,bench_outage_resets_255_start_cycle,10789
+lichen_eco1,bench_registers_beats,388
+lichen_eco1,bench_replays,14
+lichen_eco1,bench_replays_per_crc_error,1
+lichen_eco1,bench_reset_rx_replays,6
+lichen_eco1,bench_reset_tx_replays,5
+lichen_eco1,bench_rx_cycles_per_cell,1.1628
+lichen_eco1,bench_short_timeout_replays,242
+lichen_eco1,bench_single_class_rx_cycles_per_cell,1.1623
+lichen_eco1,bench_single_class_tx_cycles_per_cell,1.1623
+lichen_eco1,bench_steady_end_ns,6775
+lichen_eco1,bench_steady_start_ns,2775
+lichen_eco1,bench_tx_cycles_per_cell,1.1628
+lichen_eco1,cell_area_um2,3926.71
+lichen_eco1,core_area_um2,68873.6
+lichen_eco1,die_area_um2,68873.6
+lichen_eco1,excepted_endpoints,408
+lichen_eco1,exceptions,12
+lichen_eco1,hold_slack_ns,0.00688
+lichen_eco1,max_delays_ns,1
+lichen_eco1,period_ns,1
+lichen_eco1,power_mw,252.178
+lichen_eco1,setup_slack_ns,0.055239
+lichen_eco1,synth_cells,17795
+lichen_eco1,timed_endpoints,35829
+lichen_eco1,wire_length_um,599083
