@@ -237,3 +237,101 @@ Five further cases held: the ``rx_clk`` capture window with a buffer on the data
 (setup has about 390 ps, and hold limits the insertion to about 119 ps at SS), the outline
 (68,874 um2 against 69,000) and the two buffer rows for 264 south pins a partition, the drop budget
 split, the fabric's M7 stripes, and ``core_clk`` insertion and ``test_clk`` port skew.
+
+Review of the release 1.4 credit rule
+-------------------------------------
+
+The change of the credit manager's acceptance rule (:doc:`interface`, Link protocol) was reviewed
+by a reviewer who had no part in it and read only the requirements and the change: the old and new
+rule, the failing case, and the designers' claims on late reports and flight time. The reviewer
+worked the return-path outage and the late-report cases through the rule with a cycle model of one
+class, at limits 200 and 255. Below, O is the credits outstanding as the manager reads them and s
+is how many deliveries a report lies behind the stored count, so the new rule takes a late report
+exactly when O + s >= 256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - Return-path outage. With 269 returned and 397 taken when control blocks come back, the first
+       report (397) lies 128 ahead at O 128. The old rule refuses it and the class stops at its
+       limit for good; the new rule takes it, and O reads 0.
+     - serious (old rule)
+     - The new rule. A current report never exceeds the cells taken, so it cannot return credits
+       that were never taken.
+     - Testbench run ``return_outage`` (receive resets and lost control blocks, limits 200 and
+       255), which fails on the frozen RTL; the message model's outage counterexample.
+   * - 23
+     - Late report between channels. At limit 200, with the far switch core stalling the class and
+       one channel's reports 73 cycles late, a report 184 behind is taken at O 185, and 184
+       credits come back that no delivery stands behind. At limit 255 a lag of 9 cycles is enough
+       (a report 5 behind at O 251). The old rule refused every report up to 128 behind at any
+       limit.
+     - serious at 255, moderate at 200
+     - None in this release. The credit field is 8 bits in the link format, which both levels
+       build, and limits clamped to 127 would stop one class from reaching full rate (it needs
+       about 150). The integration notes bound the spread of the partitions' return latencies to
+       less than 256 less the class limit (56 cycles at the reset value) and keep limits above 200
+       for a PHY whose spread is known to be small enough.
+     - Testbench run ``long_flight``: 45 cycles of spread at limit 200, with reports arriving up to
+       34 deliveries behind, and a last case at limits 32 and 255 in which a late report is the last
+       to arrive and must be refused. The message model's ``stale-report`` target shows the case at
+       its own sizes. No testbench run reaches the distance at which the rule takes a late report.
+   * - 24
+     - After such a take the manager reads 256 credits too few while the lag lasts, so the class
+       limit is not enforced: a second stall took the class to 256 undelivered cells against a
+       limit of 200. It recovers without a reset about 260 cycles after the lag ends.
+     - serious (with 23)
+     - As 23. No cell is lost or repeated, because the window and the receiver's reorder check do
+       not depend on the credits.
+     - As 23.
+   * - 25
+     - A lowered limit. With 255 outstanding and the limit written from 255 to 100, a bound taken
+       from the limit (155 cycles of lag) is wrong until the class drains: a report one behind is
+       taken at O 255.
+     - moderate
+     - The integration notes take the bound from the largest limit in force since the class last
+       drained.
+     - Not covered by a run.
+   * - 26
+     - The spread bound is a second latency limit beside the 256-cycle discard after a core reset.
+       Flights of 100 and 175 cycles both fit the discard, but their 75-cycle spread is above 55
+       at limit 200.
+     - moderate
+     - The integration notes give both: at most 200 ns one way, and the spread bound of 23.
+     - Testbench run ``long_flight``.
+   * - 27
+     - A replayed cell that carried the credit count of its first send would be a late report
+       (R + 5 arriving after R + 128 is taken, at O 133).
+     - none
+     - The framer builds the ``ack`` and ``credit`` fields when the cell is sent, replays included
+       (its header stage reads the delivered counts as it sends).
+     - Not covered by a run: the testbench's monitor allows a report to lag, so it would not see
+       an old count on a replay.
+   * - 28
+     - A report left from before a core reset, arriving after the discard, lies between 1 and the
+       cells taken: the new rule takes it and the class recovers after that many deliveries,
+       where the old rule could stop the class for good.
+     - none
+     - Ruled out by the flight bound of 26.
+     - Testbench runs ``stale_blocks`` and ``long_flight``.
+   * - 29
+     - Two channels report one class in one cycle; the lower channel wins whatever its age.
+     - none
+     - A dropped report costs one report interval, and a late one is judged as in 23.
+     - As 23.
+   * - 30
+     - The window and the reorder check let 256 cells of one class be undelivered, one more than
+       an 8-bit count holds; only a limit of at most 255 prevents it.
+     - minor
+     - None needed while no late report is taken (23).
+     - As 23.
+
+The reviewer confirmed that the outage no longer stops a class and that no report can return
+more credits than were taken.

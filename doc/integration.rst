@@ -8,11 +8,19 @@ face the PHY with straight stubs. The ports, the registers and the link format a
 :doc:`interface`, and the floorplan and the power grid are derived in :doc:`floorplan` and
 :doc:`power`.
 
-Figures below come from the run of release 1.3 (run 24), which rebuilt both levels from a clean
-checkout of commit dad747d (the design at cd9b0db), ran sign-off on each and then the project's own
-checks on the routed netlists with sign-off's extraction and the hand-off constraints. Both levels
-pass their sign-off in that run, and every one of the project's own checks passes. Where these notes
-measured a figure themselves, they say so.
+Release 1.4 is release 1.3 with one functional ECO on the top: the credit manager takes a returned
+count that lies ahead of the stored one by at least 1 and by no more than the credits outstanding,
+where release 1.3 took it only when it lay 1 to 127 ahead (PHY flight time, below). Outline, pins,
+pin order, clock tree, power grid and the partition are those of release 1.3, and no released cell
+of the top moved. Figures below come from the run of release 1.3 (run 24), which rebuilt both levels
+from a clean checkout of commit dad747d (the design at cd9b0db), ran sign-off on each and then the
+project's own checks on the routed netlists with sign-off's extraction and the hand-off constraints.
+The release run of 1.4 (run 27) rebuilt the same layouts and then the ECO, and read the figures of
+these notes on the ECO's top as run 24 read them or within a few tenths: the top's latest register
+at 316.0 ps against 315.9 ps at SS, the skew across the hierarchy at 73.3 ps against 73.1 ps, and the
+top's drop at 2.20% and 2.22%, as in run 24. Both levels and the ECO's top pass their sign-off in
+that run, and every one of the project's own checks passes. Where these notes measured a figure
+themselves, they say so.
 
 Outline and pins
 ----------------
@@ -423,18 +431,40 @@ No port accepts a transfer while the logic behind it is in reset.
 PHY flight time
 ---------------
 
-The credit manager takes a returned count only if it lies 1 to 127 ahead of the one it holds
-(:doc:`interface`, Link protocol). That is safe only while a report is less than 128 deliveries of
-its class old when it arrives. A report ages by every delivery of its class on the far die from
-the moment its framer reads the count until the near die's credit manager takes it, so its age
-grows with the PHY's flight time.
+The credit manager takes a returned count when it lies ahead of the stored one by at least 1 and
+by no more than the credits outstanding (:doc:`interface`, Link protocol). A current report always
+passes, however long it was in flight, so the credit rule no longer bounds the PHY's latency as it
+did in release 1.3. Two bounds remain.
 
-The ``stale_blocks`` testbench run has a PHY delay line of 120 words on every lane (120 ns at
-1.0 GHz) and ends with one class at full rate. Its reports arrive up to 126 deliveries old. Part
-of that age comes from the pipelines on both dies, so the age grows at most in proportion to the
-delay, and 128 would be reached at about 122 ns at the earliest. The PHY's one-way latency, from
-``phy_tx_data_N`` on one die to ``phy_rx_data_N`` on the other, must therefore be at most 120 ns,
-the delay that this run covers, and the margin above it is about 2 ns.
+The first is the discard after a core reset. Each receiver discards everything for 256 cycles
+after the reset ends, and a block that the far die sent before its reset must arrive within that
+time. The ``long_flight`` testbench run has PHY delay lines of 200, 185, 170 and 155 words on the
+four channels (200 ns at most at 1.0 GHz) and resets the core in mid-traffic with a 45-cycle reset.
+It passes, and so does the same run at up to 330 words. With a 5-cycle reset it first failed at
+300 words, because a longer reset lets more of the flight pass before the discard starts. The PHY's
+one-way latency, from ``phy_tx_data_N`` on one die to ``phy_rx_data_N`` on the other, must therefore
+be at most 200 ns, the delay that the run covers, which leaves about 90 ns to the first failure
+seen at the shortest reset.
+
+The second is the order of reports between channels. Reports of one class come on every channel,
+and a report that arrives after a newer one from a faster channel lies behind the stored count.
+It is refused unless it lies at least 256 less the credits outstanding behind. Outstanding credits
+never exceed the largest ``CLASS_LIMIT_k`` in force since the class last drained (a lowered limit
+leaves the credits already out), and a class is delivered at most once a cycle, so reports that
+arrive out of order by fewer than 256 less that limit cycles are always refused. The return
+latencies of the four partitions, PHY and receive path together, must therefore differ by less
+than 256 - ``CLASS_LIMIT_k`` cycles: 56 cycles at the reset limit of 200. In ``long_flight`` the
+channels differ by 45 cycles, and a late report arrived at most 34 deliveries behind the newest.
+A late report that is taken anyway leaves the class reading 256 fewer credits outstanding than it
+has, so it can number cells beyond its limit until the late channel's reports catch up. No cell
+is lost or repeated, because the window and the receiver's reorder check do not depend on the
+credits. At a limit of 255 a report one cycle late can be taken once every credit is out, which
+takes a long stall of that class at the far switch core. Limits above 200 should therefore be
+used only where the spread of the return latencies is known to be below 256 less the limit.
+
+Release 1.3 took a count only when it lay 1 to 127 ahead. It refused every late report up to 128
+deliveries behind, at any limit, and bounded the flight time at 120 ns instead, but a class whose
+window of cells was delivered while the return direction was lost stopped for good (run 25).
 
 Full rate needs a far shorter flight, because the 128-cell window must cover the whole
 acknowledgement round trip. The throughput figures (1.1628 cycles per cell in each direction, the

@@ -101,7 +101,11 @@ channel ``s`` mod 4. Each channel is go-back-N on its own.
 * A cell of class ``k`` takes a class-``k`` credit when it is numbered. Retransmissions take
   none. A class has a credit while the cells taken, less the latest cumulative count returned
   in a ``credit`` field, is below ``CLASS_LIMIT_k`` (mod 256). A returned count is taken only if
-  it lies 1 to 127 ahead of the stored one.
+  it lies ahead of the stored one by at least 1 and by no more than the credits outstanding (the
+  cells taken less the stored count, mod 256). The far die never delivers a cell that was not
+  numbered here, so a current report always passes, however long the return direction was lost.
+  Release 1.3 took a count only if it lay 1 to 127 ahead, and a class whose window of cells was
+  delivered while the return direction was lost stopped until a core reset.
 * Cells leave the reorder store in sequence order. ``sw_rx_start`` is set on the first cell after
   a cell with ``last`` set, and on the first cell after a core reset.
 

@@ -209,12 +209,12 @@ release 1.3 refuses it. No class-1 cell can be numbered while all four credits a
 out, so the count never moves again and every later report is refused too. Class 1
 stays at its limit while class 0 runs on, and the link never drains. In the design
 this is a class with a limit of 128 or more that has a whole window of 128 cells
-delivered on the far die while the return direction is down. The testbench runs
-``outage_resets`` (the receive resets of all four partitions pulsed together in
-mid-traffic) and ``outage_control`` (the far die's control blocks lost for a
-stretch) send one class at full rate at limits 200 and 255. They check that every
-packet is delivered in order and that every credit of the class returns. With the
-rule of decision 7 the first report after the outage is taken.
+delivered on the far die while the return direction is down. The testbench run
+``return_outage`` loses the return direction four times, by the receive resets of all
+four partitions pulsed together in mid-traffic and by the far die's control blocks lost
+for a stretch, each with one class at full rate at limits 200 and 255. It checks that
+every packet is delivered in order and that every credit of the class returns. With
+the rule of decision 7 the first report after the outage is taken.
 
 Stale credit report (found with ``HOLD_CONTROL``, ``make -C model stale-report``).
 This is a finding against the rule of decision 7, so the target is kept out of
@@ -233,10 +233,11 @@ minus the credits outstanding behind. With every credit out that is 56 deliverie
 of its class at the reset limit of 200, and a single delivery at a limit of 255
 (all 255 can be out after the far switch core has held ``sw_rx_ready`` low for long
 enough).
-The rule of release 1.3 did so at 129 behind, whatever the limit. No testbench run
-yet delays one channel's control blocks behind another's. The ``stale_blocks`` run
-delays every lane alike, so its reports arrive late but in about the order they
-were built.
+The rule of release 1.3 did so at 129 behind, whatever the limit. The testbench run
+``long_flight`` delays the four channels by 200, 185, 170 and 155 words, so reports
+arrive out of order by up to 34 deliveries and are refused, and its last case leaves a
+late report as the last to arrive and checks that it is refused. No run reaches the
+distance at which the rule takes one.
 
 Decisions for the specification
 -------------------------------

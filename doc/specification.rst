@@ -423,3 +423,50 @@ to 350 ps and at most 100 ps of skew across the hierarchy, partition flops can b
 450 ps from the port. Keeping top flops and macros at 270 ps or later and partition flops at
 370 ps or earlier leaves 80 ps of skew at the top, room for clocking the macros about 40 ps ahead
 of their registers, and 100 ps across the boundary.
+
+Functional ECO of release 1.4
+-----------------------------
+
+Release 1.4 changes one rule of the credit manager (:doc:`interface`, Link protocol): a returned
+count is taken when it lies ahead of the stored one by at least 1 and by no more than the credits
+outstanding, where release 1.3 took it only when it lay 1 to 127 ahead. The change is made as a
+functional ECO on release 1.3's routed top, so the partition and every other cell of the top stay
+as they were signed off.
+
+The frozen RTL and scripts are not edited, and ``make`` rebuilds release 1.3 first. The RTL change
+is ``eco/credit_rule.patch`` and the test change ``eco/return_outage.patch``, which ``make
+eco-copies`` applies to copies of ``rtl/`` and ``tb/`` in ``build/eco1``. The ECO's own design
+description (``designs/lichen_eco1.json``) takes the patched ``top_credit.sv`` and the patched
+testbench from there and every other file from ``rtl/`` and ``tb/``.
+
+The ECO is built in these steps:
+
+1. The patched RTL is synthesized with the top's own script and constraints. Registers keep their
+   names, so the frozen and the patched netlists can be compared register by register.
+2. ``flow/eco_cone.py`` finds the changed registers by simulating both netlists on the same 4,096
+   random values at every register, macro and port. The registers whose inputs differ are
+   ``returned[0..7]`` of the credit manager (64 flops), as the patch intends. Their new input cones
+   are copied from the patched netlist. A net of the cone that already exists in the routed top is
+   reused, when it has the same structure there or the same truth table over at most 20 registers,
+   macros and ports. Adder and majority outputs are never reused, because synthesis sized those
+   cells for one or two loads. Each new cell starts at the mean place of the registers that it feeds.
+3. The patch stage (``flow/lichen/eco_function.tcl``) holds every released cell, takes out the
+   fill, disconnects the changed registers' inputs from their old logic, adds the new cells and
+   nets, and removes the old gates that nothing reads any more. It places the new cells, routes the
+   touched nets globally, repairs setup on global-route estimates with every released cell held, and
+   fills and routes in detail. The result is saved under the route stage's name.
+4. The top's own ECO stage (``flow/lichen/eco.tcl``) then repairs hold and slew on wires extracted
+   as sign-off extracts them, and the finish and view stages write the final database, DEF,
+   netlist, GDS and timing views, as they do for release 1.3. The held cells are released before
+   the finish stage.
+
+Every new cell is a combinational gate or a buffer, so scan chains, clock gates and the clock
+tree are those of release 1.3. The ECO has its own sign-off configuration
+(``signoff/lichen_eco1.toml``) with the same limits and power settings. It runs the patched
+testbench on the patched RTL and the ECO's netlist, proves the netlist equal to the resynthesized
+patched RTL and to the patched RTL, and compares the layout with release 1.3's routed top in its
+[frozen] table: ports, pins and pin order, outline, clock tree and placement, where the removed old
+gates are listed by name. Its own goals allow at most 450 added cells (the 386 that the patch copies,
+and one repair buffer for each changed register) and no moved cell. The ECO added 395 cells (run 27)
+and removed 142, so the top places 26,039 cells and the block 133,203, 27 more than the planned size
+above.
