@@ -259,3 +259,33 @@ Hold is the worse of SS and FF. Area is the standard-cell area without macros.
      - 0
      - 0
      - 
+   * - :doc:`25_return_outage`
+     - top (RTL)
+     - 317485c
+     - testbench and message model on the frozen and the patched RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`26_functional_eco`
+     - top (ECO)
+     - 2e9674e and trials before it
+     - GDS and sign-off in part (trials on run 24's build)
+     - +56.7 (lichen ECO, the ECO's extraction)
+     - 0
+     - +6.9 (lichen ECO, FF)
+     - 0
+     - 0
+     - 3,927
+   * - :doc:`27_release_1_4`
+     - both and the ECO
+     - 317485c (fresh clone, record a8fea41)
+     - sign-off from a clean checkout, the project's checks, and the release bars
+     - +131.7 (chan), +55.4 (lichen), +55.2 (lichen ECO)
+     - 0
+     - +6.9 (lichen and its ECO, FF both modes)
+     - 0
+     - 0
+     - 3,927 (lichen ECO)
