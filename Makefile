@@ -41,11 +41,34 @@ eco-copies: $(ECO_STAMP)
 eco-frozen-except: $(PD_DIR)/lichen_eco1/5_route.odb flow/eco_except.py
 	python3 flow/eco_except.py $(PD_DIR)/lichen_eco1/eco_removed.txt signoff/lichen_eco1.toml
 
+.PHONY: eco2-frozen-except
+eco2-frozen-except: $(PD_DIR)/lichen_eco2/5_route.odb flow/eco_except.py
+	python3 flow/eco_except.py $(PD_DIR)/lichen_eco2/eco_removed.txt signoff/lichen_eco2.toml
+
 $(ECO_STAMP): $(ECO_PATCHES) $(ECO_SOURCES)
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $@
 	mkdir -p $(ECO_DIR)
 	cp -r rtl tb $(ECO_DIR)/
 	$(foreach patch_file,$(ECO_PATCHES),patch -d $(ECO_DIR) -p1 --no-backup-if-mismatch -i $(abspath $(patch_file)) > /dev/null;)
+	touch $@
+
+# release 1.5: the second functional ECO
+# Its copies take release 1.4's patches and then its own, and its layout starts from release 1.4's
+# routed top.
+ECO2_DIR := $(BUILD)/eco2
+ECO2_STAMP := $(ECO2_DIR)/patched
+ECO2_PATCHES := $(ECO_PATCHES) eco/report_channel.patch eco/late_report.patch
+ECO2_TOP_RTL = $(patsubst build/eco2/%,$(ECO2_DIR)/%,$(call design_files,lichen_eco2))
+ECO2_NETLIST := $(ECO2_DIR)/synth/lichen.v
+
+.PHONY: eco2-copies
+eco2-copies: $(ECO2_STAMP)
+
+$(ECO2_STAMP): $(ECO2_PATCHES) $(ECO_SOURCES)
+	rm -rf $(ECO2_DIR)/rtl $(ECO2_DIR)/tb $@
+	mkdir -p $(ECO2_DIR)
+	cp -r rtl tb $(ECO2_DIR)/
+	$(foreach patch_file,$(ECO2_PATCHES),patch -d $(ECO2_DIR) -p1 --no-backup-if-mismatch -i $(abspath $(patch_file)) > /dev/null;)
 	touch $@
 
 include tools/tools.mk
@@ -64,7 +87,7 @@ synth-lichen: $(BUILD)/lichen/synth/lichen.v
 equiv-chan: $(BUILD)/chan/equiv/pass
 
 # sign-off
-.PHONY: lock function-chan function-lichen function-lichen-eco1 early-chan early-lichen
+.PHONY: lock function-chan function-lichen function-lichen-eco1 function-lichen-eco2 early-chan early-lichen
 lock:
 	signoff lock
 
@@ -81,6 +104,10 @@ early-chan: $(CHAN_PLACED_DEF)
 function-lichen-eco1: $(ECO_STAMP)
 	signoff run signoff/lichen_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/lichen_eco1.function
 
+# Release 1.5's copies hold release 1.4's patches too, so CI runs this one only.
+function-lichen-eco2: $(ECO2_STAMP)
+	signoff run signoff/lichen_eco2.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/lichen_eco2.function
+
 # The top is not placed in CI, so its constraints are judged on its netlist.
 early-lichen: $(BUILD)/lichen/synth/lichen.v
 	signoff run signoff/lichen.toml --early $(BUILD)/lichen/synth/lichen.v -j $(THREADS) --out $(BUILD)/ci/lichen.early
@@ -89,7 +116,7 @@ early-lichen: $(BUILD)/lichen/synth/lichen.v
 .PHONY: ci
 # The three chains (each level's function checks, and the partition's layout steps) run side by side
 # on five cores each.
-CI_STEPS := lock function-chan function-lichen function-lichen-eco1 synth-chan pd-chan floorplan-check-chan floorplan-check-bad \
+CI_STEPS := lock function-chan function-lichen function-lichen-eco2 synth-chan pd-chan floorplan-check-chan floorplan-check-bad \
   gds-merge-check equiv-chan early-chan synth-lichen early-lichen
 
 ci:
@@ -111,19 +138,18 @@ model:
 SIGNOFF_RECORD ?= --record
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)_work
-# Release 1.4 hands off the ECO's top, so the routed checks and the hand-off read its layout, its
-# sign-off run and the patched RTL.
-HANDOFF_TOP := lichen_eco1
+# Release 1.5 hands off the second ECO's top, so the routed checks and the hand-off read its layout,
+# its sign-off run and the patched RTL.
+HANDOFF_TOP := lichen_eco2
 ROUTED_CHECKS = TOP_NETLIST=$(PD_DIR)/$(HANDOFF_TOP)/final.v PARTITION_NETLIST=$(PD_DIR)/chan/final.v \
   TOP_SPEF_ss=$(BUILD)/signoff/$(HANDOFF_TOP)/parasitics/SS.spef TOP_SPEF_ff=$(BUILD)/signoff/$(HANDOFF_TOP)/parasitics/FF.spef \
   PARTITION_SPEF_ss=$(BUILD)/signoff/chan/parasitics/SS.spef PARTITION_SPEF_ff=$(BUILD)/signoff/chan/parasitics/FF.spef \
   TOP_REPORT=$(BUILD)/signoff/$(HANDOFF_TOP)/report.json TOP_LAYOUT_DIR=$(PD_DIR)/$(HANDOFF_TOP) \
-  TOP_SIGNOFF_DIR=$(BUILD)/signoff/$(HANDOFF_TOP) XCHECK_RTL="$(ECO_TOP_RTL)"
+  TOP_SIGNOFF_DIR=$(BUILD)/signoff/$(HANDOFF_TOP) XCHECK_RTL="$(ECO2_TOP_RTL)"
 
-.PHONY: signoff signoff-chan signoff-lichen signoff-lichen-eco1 routed-checks
+.PHONY: signoff signoff-levels signoff-chan signoff-lichen signoff-lichen-eco1 signoff-lichen-eco2 routed-checks
 signoff:
-	status=0; $(MAKE) signoff-lichen || status=1; $(MAKE) signoff-lichen-eco1 || status=1; \
-	  $(MAKE) -k routed-checks || status=1; exit $$status
+	status=0; $(MAKE) signoff-levels || status=1; $(MAKE) -k routed-checks || status=1; exit $$status
 
 routed-checks: $(HANDOFF_WORK)/lichen_func.sdc $(HANDOFF_WORK)/lichen_shift.sdc
 	$(MAKE) -k checks $(ROUTED_CHECKS) TIMING_SDC_DIR=$(HANDOFF_WORK)
@@ -139,11 +165,21 @@ signoff-lichen: signoff-chan gds-lichen
 signoff-lichen-eco1: gds-chan gds-lichen gds-lichen-eco1 $(ECO_STAMP) $(ECO_NETLIST)
 	signoff run signoff/lichen_eco1.toml -j $(TOP_THREADS) $(SIGNOFF_RECORD)
 
+# Release 1.5: its top's run compares its layout with release 1.4's, so the three tops are built
+# first. In the whole run the partition's sign-off goes beside the tops' layout, and the earlier
+# tops' sign-off stays a target of its own.
+ECO2_SIGNOFF_INPUTS = gds-chan gds-lichen gds-lichen-eco1 gds-lichen-eco2 $(ECO2_STAMP) $(ECO2_NETLIST)
+signoff-lichen-eco2: $(ECO2_SIGNOFF_INPUTS)
+	signoff run signoff/lichen_eco2.toml -j $(TOP_THREADS) $(SIGNOFF_RECORD)
+
+signoff-levels: signoff-chan $(ECO2_SIGNOFF_INPUTS)
+	signoff run signoff/lichen_eco2.toml -j $(TOP_THREADS) $(SIGNOFF_RECORD)
+
 # The release bars on the same build, after `make signoff` and a commit of the figures that it
 # recorded: every check runs, nothing may stand open, and the figures must lie within 2% of the
 # record. Each level's run has a folder of its own, so the sign-off reports stay as they are.
-.PHONY: signoff-release signoff-release-chan signoff-release-lichen signoff-release-lichen-eco1
-signoff-release: signoff-release-chan signoff-release-lichen signoff-release-lichen-eco1
+.PHONY: signoff-release signoff-release-chan signoff-release-lichen signoff-release-lichen-eco1 signoff-release-lichen-eco2
+signoff-release: signoff-release-chan signoff-release-lichen-eco2
 
 signoff-release-chan:
 	signoff run signoff/chan.toml --release -j $(THREADS) --out $(BUILD)/release/chan
@@ -153,6 +189,9 @@ signoff-release-lichen:
 
 signoff-release-lichen-eco1:
 	signoff run signoff/lichen_eco1.toml --release -j $(TOP_THREADS) --out $(BUILD)/release/lichen_eco1
+
+signoff-release-lichen-eco2:
+	signoff run signoff/lichen_eco2.toml --release -j $(TOP_THREADS) --out $(BUILD)/release/lichen_eco2
 
 # hand-off views
 # GDS, abstract, timing views and netlist come from the layout flow, parasitics from sign-off's own

@@ -11,6 +11,7 @@ if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
   source $::env(LAYOUT_SETTINGS)
 }
 source $::env(PATCH)
+set prefix $::env(ECO_PREFIX)
 set_wire_values
 set eco_function_setup_margin 30
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
@@ -54,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $held released cells held"
 foreach inst [$block getInsts] {
-  if {[string match eco1_* [$inst getName]]} {
+  if {[string match ${prefix}* [$inst getName]]} {
     puts "error: the released layout already has a cell [$inst getName]"
     exit 1
   }
@@ -103,6 +104,39 @@ foreach {inst_name pin net_name} $patch_ends_to {
   [[$block findInst $inst_name] findITerm $pin] connect [$block findNet $net_name]
 }
 puts "eco: $added cells added, [llength $patch_nets] nets, $patch_ends ends moved to new logic"
+
+# Readers of an output port behind its port buffer
+# Logic that reads an output port's own net makes the top's ECO stage take the port as bare and
+# buffer it again, and release 1.4's ECO did so at three ports. With PORT_READERS=move the readers
+# take the input of the buffer that drives the port, which carries the same value.
+if {[info exists ::env(PORT_READERS)] && $::env(PORT_READERS) eq "move"} {
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set source [[[$driver getInst] findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $source
+        puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] reads [$source getName] ahead of the buffer at port [$bterm getName]"
+        incr moved
+      }
+    }
+  }
+  puts "eco: $moved readers of output ports moved ahead of their port buffers"
+}
 
 # Old logic that nothing reads any more
 # A cell goes when none of its outputs has a load or a port, and its inputs' drivers are looked at in
@@ -219,7 +253,7 @@ set before [net_shapes $block]
 global_route -start_incremental
 set released {}
 foreach inst [$block getInsts] {
-  if {![string match eco1_* [$inst getName]] && ![$inst isDoNotTouch]} {
+  if {![string match ${prefix}* [$inst getName]] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend released $inst
   }
