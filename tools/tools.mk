@@ -57,6 +57,14 @@ $(ECO_NETLIST): tools/synth.tcl sdc/lichen_func.sdc designs/lichen_eco1.json $(E
 	grep -h "FLOW-040" $(@D)/synth.log
 	cat $(@D)/vt.txt
 
+# The top patched twice, for release 1.5's ECO
+$(ECO2_NETLIST): tools/synth.tcl sdc/lichen_func.sdc designs/lichen_eco2.json $(ECO2_STAMP)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl lichen sdc/lichen_func.sdc $(@D) $(ECO2_TOP_RTL) -blackbox chan > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(@D)/synth.log
+	cat $(@D)/vt.txt
+
 # equivalence of a partition netlist with its RTL
 # eqcheck refuses linked paths and inputs in its own folder, so it runs in the real folder with its inputs
 # one level down. Scan is compared in functional mode, with scan_out taken off both sides.
