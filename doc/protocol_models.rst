@@ -6,9 +6,9 @@ are checked in two Murphi models with rumur. ``model/link_messages.m`` follows t
 messages between two dies, and ``model/tx_scheduler.m`` follows the top's transmit
 scheduler and retransmit ring cycle by cycle. ``make -C model model`` generates
 each verifier, compiles it with ``-O2 -mcx16`` and runs it on four threads. It also
-runs the message model with the credit rule of release 1.3 and passes only if that
-run fails the liveness property, so the return-path outage below is shown on every
-run. It is not part of CI.
+runs the message model with the credit handling of releases 1.4 and 1.3, and passes
+only if each of those runs fails in its own way, so the late credit report and the
+return-path outage below are shown on every run. It is not part of CI.
 
 Both models run at the smallest size at which requests collide: sequence numbers
 modulo 8 with a window of 4 (the design's 256 and 128), and two channels instead of
@@ -28,30 +28,66 @@ only if its CRC is good, its ``seq`` is the channel's expected value and it lies
 less than the window after D, writes it into reorder slot ``seq mod 4`` and delivers
 in sequence order whenever the switch core takes it. Control blocks from B carry
 the cumulative acknowledgement of their channel and one class's delivered count.
-Cells and control blocks can be lost (a bad CRC) at any time, the switch core can
-stall at any time and the timer can expire at any tick, so every replay timing is
-covered. A lost control block loses its acknowledgement and its credit report
-together, and any run of them can be lost while B goes on accepting and delivering.
-That is how the model sees an outage of the return path.
+A takes the acknowledgement of every control block, but takes a report of class k
+only from channel k mod 2 (the design's k mod 4) and ignores the class's reports on
+the other channel. Cells and control blocks can be lost (a bad CRC) at any time,
+the switch core can stall at any time and the timer can expire at any tick, so
+every replay timing is covered. A lost control block loses its acknowledgement and
+its credit report together, and any run of them can be lost while B goes on
+accepting and delivering. That is how the model sees an outage of the return path.
 
 Only A sends cells. B's own cells use the other direction's tables, which share
 nothing with these except the control block that carries both, so a control block
 that may arrive at any time covers every mix of B's cells and idles. The credit
 report's class can be any class, which covers the rotation and its channel offset.
 
-The constant ``CREDIT_RULE`` selects how die A takes a credit report.
-``RULE_OUTSTANDING`` is decision 7 below, and ``RULE_HALF_RANGE`` is the rule of
-release 1.3, which takes a report 1 to 3 ahead (the design's 1 to 127). With
-``HOLD_CONTROL`` set, one control block can be held on its channel while the other
-channel's blocks pass, and later blocks of its channel wait behind it. Its
-acknowledgement is dropped, as a lost one would be. The make targets write these
-settings into copies of the model in the build folder.
+With ``HOLD_CONTROL`` set, one control block can be held on its channel while the
+other channel's blocks pass, and later blocks of its channel wait behind it. Its
+acknowledgement is dropped, as a lost one would be, and its credit report arrives
+after newer ones from the other channel. Only a block whose report its class counts
+is held, because holding any other block is the same as losing a run of blocks on
+its channel. Two more constants select the credit handling. ``CREDIT_RULE`` is how
+A judges a report: ``RULE_OUTSTANDING`` is decision 7 below, and ``RULE_HALF_RANGE``
+is the rule of release 1.3, which takes a report 1 to 3 ahead (the design's 1 to
+127). ``CREDIT_SOURCE`` is where a class's reports come from: ``SOURCE_ONE_CHANNEL``
+as above, or ``SOURCE_ANY_CHANNEL`` as in releases 1.3 and 1.4. The model file holds
+the release 1.5 settings, and the make targets write the others into copies of it
+in the build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``CREDIT_RULE``
+     - ``CREDIT_SOURCE``
+     - ``HOLD_CONTROL``
+     - expected result
+   * - ``link_messages`` (release 1.5)
+     - ``RULE_OUTSTANDING``
+     - ``SOURCE_ONE_CHANNEL``
+     - true
+     - no error
+   * - ``link_messages_any_channel`` (release 1.4)
+     - ``RULE_OUTSTANDING``
+     - ``SOURCE_ANY_CHANNEL``
+     - true
+     - invariant ``no credit returned before delivery`` fails
+   * - ``link_messages_half_range`` (release 1.3)
+     - ``RULE_HALF_RANGE``
+     - ``SOURCE_ANY_CHANNEL``
+     - false
+     - liveness ``link drains`` fails, and nothing else
+
+The release 1.3 run has no held blocks because the outage needs none. Its target
+accepts only the liveness failure, so it stays a check of the outage alone. The
+release 1.4 run takes the place of the former ``stale-report`` target.
 
 A message that a state does not expect stops the check: an acknowledgement beyond
 the cells sent, a credit report beyond the credits taken, or a cell from another
-wrap that passes the receiver's checks. A held report that has fallen behind the
-stored count may read as far ahead, so it is exempt from the second check and is
-checked by the credits property instead. The properties are:
+wrap that passes the receiver's checks. With reports from any channel, a held report
+may lie behind the stored count and then reads as far ahead, so it is exempt from
+the second check. With one source channel every counted report must pass it, held
+ones included. The properties are:
 
 .. list-table::
    :header-rows: 1
@@ -63,20 +99,34 @@ checked by the credits property instead. The properties are:
    * - data and order
      - each delivered cell carries the index of the next cell to deliver
    * - credits
-     - cells taken minus credits returned stays within the class limit, and a held report that lies behind the stored count is never taken
+     - cells taken minus credits returned stays within the class limit (``credits within limit``) and never falls below the cells taken and not yet delivered (``no credit returned before delivery``)
    * - replay
      - at most one replay start per channel per timer period
    * - deadlock
      - from every state the link can drain: all cells delivered and acknowledged and all credits returned (rumur ``liveness``), and no state without a move (``stuttering`` deadlock detection)
 
-Sizes: two classes with limits 2 and 4, so six cells can be outstanding against a
+The second credit property replaces the error that the release 1.4 model raised when
+a held report was taken after a later count of its class. That error needed two
+fields on the held block that only the check read, which added states, and it
+watched one path to the fault. The invariant compares the manager's count with the
+true one, taken from B's delivered count, so it costs no state and fails whatever
+lets the manager count too few credits outstanding. Counting too many is allowed,
+because reports lag deliveries.
+
+Sizes: two classes with limits 1 and 4, so five cells can be outstanding against a
 window of four and the receiver's window check is the only thing that protects the
 reorder store. Class 1's limit equals the window, which is the smallest limit at
 which a whole window of one class can be delivered with no report taken. At limits
 2 and 3 the cover point for that state is never hit (a scratch run, 2,565,038
 states), which is why the model at those limits could not show the outage. Credit
 counts are modulo 8, so class 1's four credits are half the credit range, as 128 of
-256 are in the design. Each channel holds one cell in flight.
+256 are in the design. Each channel holds one cell in flight, and one control block
+at a time can be held.
+
+Class 0 had a limit of 2 before held blocks joined ``make model``. With held blocks
+at limits 2 and 4, a single-thread scratch run had explored 16.5 million states in
+455 s with 1.1 million still queued, against 6.9 million states in all at limits 1
+and 4. Class 0's limit was cut to 1 to keep the run within five minutes.
 
 The liveness property asks that draining be reachable from every state. With a
 finite state space this means that under fair scheduling of the far side, the
@@ -116,40 +166,41 @@ Results
      - rules fired
      - run time
      - result
-   * - ``link_messages``
-     - 4,472,394
-     - 41,707,192
-     - 103 s (31 s search, the rest liveness)
+   * - ``link_messages`` (release 1.5)
+     - 6,893,212
+     - 61,020,581
+     - 177 s (51 s search, the rest liveness)
      - no error
-   * - ``link_messages``, ``RULE_HALF_RANGE``
-     - 4,472,454
-     - 41,707,766
-     - 107 s (27 s search)
+   * - ``link_messages_any_channel`` (release 1.4)
+     - 7,117,177
+     - 51,048,230
+     - 51 s
+     - invariant ``no credit returned before delivery`` fails (late credit report)
+   * - ``link_messages_half_range`` (release 1.3)
+     - 1,419,994
+     - 13,041,546
+     - 43 s (13 s search)
      - liveness ``link drains`` fails (return-path outage)
    * - ``tx_scheduler``
      - 111,422
      - 1,098,198
-     - 6.0 s
+     - 7.2 s
      - no error
-   * - ``link_messages``, ``HOLD_CONTROL``
-     - 16,060,641
-     - 113,164,063
-     - 78 s
-     - stale credit report taken
 
-The first three rows are one run of ``make -C model model`` and the last is
-``make -C model stale-report``, all on four threads with rumur 2025.02.02. The last
-run stops at its first error, so its size and time vary between runs (78 s and
-147 s in two runs). Cover points confirm that the window closes, that the reorder
-store fills so the receiver drops a cell, that a class has a whole window delivered
-with no report taken, and that a replay reads a cell whose acknowledgement arrives
-during the read.
+All four rows are one run of ``make -C model model`` at the commit that takes each
+class's credit reports from one channel, on four threads with rumur 2025.02.02 and
+with other jobs on the machine. The release 1.4 run stops at its first error, so
+its size and time vary between runs (6,427,262 states in 41 s in an earlier run of
+the same model). Cover points confirm that the window closes, that the reorder store
+fills so the receiver drops a cell, that a class has a whole window delivered with
+no report taken, and that a replay reads a cell whose acknowledgement arrives during
+the read.
 
-Each model was also run with the faults of the design review seeded into a
-scratch copy, and the message model with the credit rule of release 1.3, which
-``make model`` runs itself. Each was found. The message model's figures are from
-runs at the present sizes, and a search that stops at its first error can end a few
-hundred states apart between runs on four threads.
+Each model was also run with one fault at a time seeded into a scratch copy of the
+present model files, and with the release 1.4 target pointed at the release 1.5
+model. Every one was caught. The pipeline model is unchanged since its seeded runs,
+so its figures stand. A search that stops at its first error can end a few hundred
+states apart between runs on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -159,13 +210,26 @@ hundred states apart between runs on four threads.
      - result
    * - class credit taken at first send
      - both
-     - deadlock, 1,688 and 106,284 states
+     - message model: liveness ``link drains`` fails, 16,096,481 states in 496 s;
+       pipeline: deadlock, 106,284 states
    * - timer not restarted when a replay starts
      - both
-     - second replay within one timeout, 120 and 33 states
+     - second replay within one timeout, 177 and 33 states
    * - credit report taken only 1 to 127 ahead (release 1.3)
      - message
-     - class stops for good after a return-path outage (liveness), 4,472,454 states
+     - class stops for good after a return-path outage (liveness), the ``make model`` run above
+   * - credit reports taken from every channel (release 1.4)
+     - message
+     - ``no credit returned before delivery``, the ``make model`` run above
+   * - far die counts a credit when the cell enters the reorder store instead of at delivery
+     - message
+     - ``no credit returned before delivery``, 43 states
+   * - a held report taken from the channel that its class ignores
+     - message
+     - credit report beyond the cells taken, 2,137 states
+   * - release 1.4 target run on the release 1.5 model (its ``CREDIT_SOURCE`` left at one channel)
+     - message
+     - target fails: no error in 6,893,212 states (182 s), so ``make model`` stops
    * - send time written to the descriptor bank at first send
      - pipeline
      - two descriptor writes in one cycle, 3 states
@@ -216,28 +280,31 @@ for a stretch, each with one class at full rate at limits 200 and 255. It checks
 every packet is delivered in order and that every credit of the class returns. With
 the rule of decision 7 the first report after the outage is taken.
 
-Stale credit report (found with ``HOLD_CONTROL``, ``make -C model stale-report``).
-This is a finding against the rule of decision 7, so the target is kept out of
-``make model``. Four class-1 cells are numbered and accepted. A control block on
-channel 1 reports class 1 with count P and is held. B delivers the four cells,
-channel 0 reports P+4 and it is taken, and four more class-1 cells are numbered, so
-four credits are outstanding. The held report then arrives 4 behind the stored
-count. It reads as 8 - 4 = 4 ahead, which is within the 4 outstanding, and is taken.
-The credit manager then counts no credit outstanding while four cells are in
-flight, and the class can number four cells beyond its limit. With the rule of
-release 1.3 the same variant takes a held report only when it is 5 behind (a scratch
-run, 10,238,445 states).
+Late credit report (found with ``HOLD_CONTROL`` in the release 1.4 variant, which
+``make model`` runs as ``link_messages_any_channel``). Four class-1 cells are
+numbered, sent and accepted, two on each channel. Channel 0 builds a control block
+that reports class 1 with none of the four delivered, and the block is held. B
+delivers the four cells, channel 1 reports all four and the report is taken, so no
+credit is outstanding. Four more class-1 cells are numbered, which puts four credits
+out again. The held report then arrives 4 behind the stored count. It reads as
+8 - 4 = 4 ahead, which is within the 4 outstanding, and is taken. The manager now
+counts no credit outstanding while four cells are undelivered, which breaks ``no
+credit returned before delivery``, and the class could number four cells beyond its
+limit. With one source channel the held report on channel 0 is ignored, because
+class 1 takes its reports from channel 1 only, and a report held on channel 1 holds
+every later report of the class behind it.
 
-In the design the rule of decision 7 takes a late report wrongly once it lies 256
-minus the credits outstanding behind. With every credit out that is 56 deliveries
-of its class at the reset limit of 200, and a single delivery at a limit of 255
-(all 255 can be out after the far switch core has held ``sw_rx_ready`` low for long
-enough).
-The rule of release 1.3 did so at 129 behind, whatever the limit. The testbench run
-``long_flight`` delays the four channels by 200, 185, 170 and 155 words, so reports
-arrive out of order by up to 34 deliveries and are refused, and its last case leaves a
-late report as the last to arrive and checks that it is refused. No run reaches the
-distance at which the rule takes one.
+In the design, release 1.4's rule takes a late report wrongly once it lies 256 minus
+the credits outstanding behind. With every credit out that is 56 deliveries of its
+class at the reset limit of 200, and a single delivery at a limit of 255 (all 255
+can be out after the far switch core has held ``sw_rx_ready`` low for long enough).
+The rule of release 1.3 did so at 129 behind, whatever the limit. A report can only
+fall behind when two channels' reports of one class arrive out of order, so release
+1.5 takes each class's reports from one channel. The testbench run ``long_flight``
+delays the four channels by 200, 185, 170 and 155 words, so reports arrive out of
+order by up to 34 deliveries, and its last case leaves a late report as the last to
+arrive and checks that it is refused. No run reaches the distance at which release
+1.4's rule takes one.
 
 Decisions for the specification
 -------------------------------
@@ -261,17 +328,17 @@ Decisions for the specification
    being read as unacknowledged.
 6. A channel's next send decision may be taken in its last read cycle, so reads run
    back to back.
-7. A credit report is taken only if it lies ahead of the stored count by at least 1
-   and by no more than the credits outstanding (cells taken minus the stored count,
-   modulo 256). The far die can never have delivered a cell that was not numbered,
-   so a report that is truly ahead is always taken, also the first one after an
-   outage of the return path. A late report, one that lies behind the stored count,
-   is taken wrongly only if it lies at least 256 minus the credits outstanding
-   behind it. Each channel carries its reports in order, so this can happen only
-   where two channels' reports of one class arrive out of order by that many
-   deliveries of the class. The rule relies on that never happening. At a limit of
-   255 with every credit out, it means that no two channels' reports of one class
-   may arrive out of order by even one delivery.
+7. A credit report of class k is taken only from channel k mod 4, and only if it lies
+   ahead of the stored count by at least 1 and by no more than the credits
+   outstanding (cells taken minus the stored count, modulo 256). Reports of class k
+   on the other channels are ignored, and their acknowledgements are still taken.
+   The far die can never have delivered a cell that was not numbered, so a report
+   that is truly ahead is always taken, also the first one after an outage of the
+   return path. Control blocks of one channel arrive in the order in which they were
+   built, so a report from the class's own channel never lies behind the stored
+   count. Release 1.4 took reports from every channel, and there a late report that
+   lay s deliveries behind was taken as ahead once the credits outstanding plus s
+   reached 256.
 8. The receiver's window check, with sequence numbers modulo twice the window, is
    exactly tight: no cell from another wrap ever passes it.
 
@@ -280,9 +347,14 @@ What the models leave out
 
 The message model takes a control block at die A in the step that die B builds it,
 except the one block that ``HOLD_CONTROL`` can hold, whose acknowledgement it drops.
-An outage of the return path is a run of lost control blocks, so neither its cause
-(resets, block lock and the marker wait) nor its length is modelled. The model sends
-cells one way, holds one cell per channel in flight, and fixes the class limits at 2
-and 4. The pipeline model has one class, one cell slot per partition, a timeout of
-two cycles and an abstract far die without a reorder store. Neither model covers
-resets, register writes during traffic, or the partitions' framing and CRC.
+Blocks of one channel are never reordered among themselves, which decision 7 relies
+on. An outage of the return path is a run of lost control blocks, so neither its
+cause (resets, block lock and the marker wait) nor its length is modelled. The model
+sends cells one way, holds one cell per channel in flight, and fixes the class limits
+at 1 and 4, so a class with a limit of 2 or 3 is not checked with held blocks. Each
+channel is the source of one class, where each channel of the design is the source
+of two. The model has no time, so how long a class waits for a report on its own
+channel, and what that adds to the credit loop, is not checked here. The pipeline
+model has one class, one cell slot per partition, a timeout of two cycles and an
+abstract far die without a reorder store. Neither model covers resets, register
+writes during traffic, or the partitions' framing and CRC.

@@ -4,19 +4,24 @@ BUILD ?= ../build/model
 THREADS ?= 4
 MODELS := link_messages tx_scheduler
 
-.PHONY: model stale-report
-model: $(MODELS:%=$(BUILD)/%.run) $(BUILD)/link_messages_half_range.deadlock
+.PHONY: model
+model: $(MODELS:%=$(BUILD)/%.run) $(BUILD)/link_messages_any_channel.stale $(BUILD)/link_messages_half_range.deadlock
 
 # message model variants
+$(BUILD)/link_messages_any_channel.m: link_messages.m
+	mkdir -p $(BUILD)
+	sed 's/^  CREDIT_SOURCE: SOURCE_ONE_CHANNEL;/  CREDIT_SOURCE: SOURCE_ANY_CHANNEL;/' $< > $@
+	grep -q "^  CREDIT_SOURCE: SOURCE_ANY_CHANNEL;" $@
+
+# The outage needs no held block, so release 1.3 runs without one.
 $(BUILD)/link_messages_half_range.m: link_messages.m
 	mkdir -p $(BUILD)
-	sed 's/^  CREDIT_RULE: RULE_OUTSTANDING;/  CREDIT_RULE: RULE_HALF_RANGE;/' $< > $@
+	sed -e 's/^  CREDIT_RULE: RULE_OUTSTANDING;/  CREDIT_RULE: RULE_HALF_RANGE;/' \
+	    -e 's/^  CREDIT_SOURCE: SOURCE_ONE_CHANNEL;/  CREDIT_SOURCE: SOURCE_ANY_CHANNEL;/' \
+	    -e 's/^  HOLD_CONTROL: true;/  HOLD_CONTROL: false;/' $< > $@
 	grep -q "^  CREDIT_RULE: RULE_HALF_RANGE;" $@
-
-$(BUILD)/link_messages_held.m: link_messages.m
-	mkdir -p $(BUILD)
-	sed 's/^  HOLD_CONTROL: false;/  HOLD_CONTROL: true;/' $< > $@
-	grep -q "^  HOLD_CONTROL: true;" $@
+	grep -q "^  CREDIT_SOURCE: SOURCE_ANY_CHANNEL;" $@
+	grep -q "^  HOLD_CONTROL: false;" $@
 
 $(BUILD)/%.c: %.m
 	mkdir -p $(BUILD)
@@ -31,7 +36,17 @@ $(BUILD)/%: $(BUILD)/%.c
 
 $(BUILD)/%.run: $(BUILD)/%
 	/usr/bin/time -f "$*: %e s" $< > $@.log 2>&1 || (tail -n 40 $@.log; exit 1)
-	grep -A 3 "^Status" $@.log
+	grep -A 6 "^Status" $@.log
+	tail -n 1 $@.log
+	touch $@
+
+# Release 1.4's rule with reports taken from every channel must fail, and only
+# by the credit invariant, when a held report lies far enough behind.
+$(BUILD)/link_messages_any_channel.stale: $(BUILD)/link_messages_any_channel
+	! /usr/bin/time -f "link_messages_any_channel: %e s" $< > $@.log 2>&1
+	grep 'invariant "no credit returned before delivery" failed' $@.log
+	grep "fired\." $@.log
+	grep -A 6 "^Status" $@.log
 	tail -n 1 $@.log
 	touch $@
 
@@ -41,14 +56,6 @@ $(BUILD)/link_messages_half_range.deadlock: $(BUILD)/link_messages_half_range
 	! /usr/bin/time -f "link_messages_half_range: %e s" $< > $@.log 2>&1
 	! grep "error trace for the error" $@.log
 	grep 'liveness property "link drains" violated' $@.log
-	grep -A 3 "^Status" $@.log
+	grep -A 6 "^Status" $@.log
 	tail -n 1 $@.log
 	touch $@
-
-# A report held on one channel is taken as ahead once it is CREDIT_MOD minus
-# the credits outstanding behind. This is a known finding and stays out of model.
-stale-report: $(BUILD)/link_messages_held
-	! /usr/bin/time -f "link_messages_held: %e s" $< > $(BUILD)/link_messages_held.log 2>&1
-	grep -A 2 "error trace for the error" $(BUILD)/link_messages_held.log
-	grep "fired\." $(BUILD)/link_messages_held.log
-	tail -n 1 $(BUILD)/link_messages_held.log

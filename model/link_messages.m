@@ -11,8 +11,8 @@
 -- while B goes on accepting and delivering. Acknowledgements are cumulative and
 -- arrive in order on their channel, so their delay adds nothing. With
 -- HOLD_CONTROL one control block can be held on its channel while the other
--- channel's blocks pass, so that a stale credit report can reach A. Its
--- acknowledgement is dropped, which is the same as a lost one.
+-- channel's blocks pass, so that a credit report can reach A after a newer one
+-- of its class. Its acknowledgement is dropped, which is the same as a lost one.
 
 -- Every counter is kept as a cell index modulo twice the sequence range. The
 -- protocol logic sees only the sequence number (index mod SEQ_MOD), and the
@@ -25,7 +25,7 @@ const
   INDEX_MOD: 16;
   CLASSES: 2;
   CREDIT_MOD: 8;
-  LIMIT_0: 2;
+  LIMIT_0: 1;
   LIMIT_1: 4;
 
   -- a credit report is taken 1 to CREDIT_MOD / 2 - 1 ahead, or 1 to outstanding ahead
@@ -33,7 +33,12 @@ const
   RULE_OUTSTANDING: 1;
   CREDIT_RULE: RULE_OUTSTANDING;
 
-  HOLD_CONTROL: false;
+  -- class k takes credit reports from every channel, or from channel k mod CHANNELS only
+  SOURCE_ANY_CHANNEL: 0;
+  SOURCE_ONE_CHANNEL: 1;
+  CREDIT_SOURCE: SOURCE_ONE_CHANNEL;
+
+  HOLD_CONTROL: true;
 
 type
   index_t: 0..INDEX_MOD - 1;
@@ -48,14 +53,10 @@ type
     class: class_t;
   end;
 
-  -- The last two fields are for the checks only. A held report is behind the
-  -- stored count once a later count of its class has been taken.
   report_t: record
     channel: channel_t;
     class: class_t;
     credit: credit_t;
-    passed: boolean;
-    stale: boolean;
   end;
 
 var
@@ -113,6 +114,16 @@ end;
 function outstanding(class: class_t): credit_t;
 begin
   return (CREDIT_MOD - returned[class]) % CREDIT_MOD;
+end;
+
+function undelivered(class: class_t): credit_t;
+begin
+  return (CREDIT_MOD - delivered[class]) % CREDIT_MOD;
+end;
+
+function counts_report(c: channel_t; class: class_t): boolean;
+begin
+  return CREDIT_SOURCE = SOURCE_ANY_CHANNEL | class % CHANNELS = c;
 end;
 
 -- A channel with no numbered cell left unacknowledged has its oldest cell up to
@@ -203,12 +214,15 @@ begin
   end;
 end;
 
-procedure take_credit(class: class_t; credit: credit_t; stale: boolean);
+-- A report from a held block can lie behind the stored count and then reads as
+-- far ahead, so it is checked against the cells taken only where a class has one
+-- source channel and no report can overtake it.
+procedure take_credit(class: class_t; credit: credit_t; current: boolean);
 var ahead: credit_t;
 var accept: boolean;
 begin
   ahead := (credit + CREDIT_MOD - returned[class]) % CREDIT_MOD;
-  if !stale & ahead > outstanding(class) then
+  if current & ahead > outstanding(class) then
     error "credit report beyond the cells taken";
   end;
 
@@ -217,17 +231,8 @@ begin
   else
     accept := ahead >= 1 & ahead <= outstanding(class);
   end;
-  if !accept then
-    return;
-  end;
-
-  if stale then
-    error "stale credit report taken";
-  end;
-  returned[class] := credit;
-
-  if held_full & held.class = class & held.passed then
-    held.stale := true;
+  if accept then
+    returned[class] := credit;
   end;
 end;
 
@@ -358,18 +363,20 @@ ruleset c: channel_t do
     ==>
     begin
       take_ack(c, seq(expected[c]));
-      take_credit(k, delivered[k], false);
+      if counts_report(c, k) then
+        take_credit(k, delivered[k], true);
+      end;
     end;
 
+    -- A held block whose report its class ignores is no different from a run of
+    -- lost blocks on its channel, so it is left out.
     rule "hold control"
-      HOLD_CONTROL & !held_full
+      HOLD_CONTROL & !held_full & counts_report(c, k)
     ==>
     begin
       held.channel := c;
       held.class := k;
       held.credit := delivered[k];
-      held.passed := false;
-      held.stale := false;
       held_full := true;
     end;
   endruleset;
@@ -385,7 +392,7 @@ begin
   report := held;
   undefine held;
   held_full := false;
-  take_credit(report.class, report.credit, report.stale);
+  take_credit(report.class, report.credit, CREDIT_SOURCE = SOURCE_ONE_CHANNEL);
 end;
 
 -- time passes on the replay timers
@@ -414,9 +421,6 @@ begin
   cell := reorder[slot];
   assert cell.data = deliver_index "delivered data or order wrong";
   delivered[cell.class] := (delivered[cell.class] + 1) % CREDIT_MOD;
-  if held_full & held.class = cell.class then
-    held.passed := true;
-  end;
   undefine reorder[slot];
   deliver_index := step(deliver_index, 1);
 end;
@@ -426,6 +430,13 @@ end;
 invariant "credits within limit"
   forall k: class_t do
     outstanding(k) <= limit(k)
+  endforall;
+
+-- The manager may count more credits outstanding than the cells still to be
+-- delivered, because reports lag, but never fewer.
+invariant "no credit returned before delivery"
+  forall k: class_t do
+    outstanding(k) >= undelivered(k)
   endforall;
 
 liveness "link drains"
