@@ -281,8 +281,10 @@ exactly when O + s >= 256.
        for a PHY whose spread is known to be small enough.
      - Testbench run ``long_flight``: 45 cycles of spread at limit 200, with reports arriving up to
        34 deliveries behind, and a last case at limits 32 and 255 in which a late report is the last
-       to arrive and must be refused. The message model's ``stale-report`` target shows the case at
-       its own sizes. No testbench run reaches the distance at which the rule takes a late report.
+       to arrive and must be refused. The message model shows the case at its own sizes (its
+       ``stale-report`` target in release 1.4, and since release 1.5 the release 1.4 variant that
+       ``make model`` runs). In release 1.4 no testbench run reached the distance at which the rule
+       takes a late report; release 1.5's ``late_report`` cases do (run 28).
    * - 24
      - After such a take the manager reads 256 credits too few while the lag lasts, so the class
        limit is not enforced: a second stall took the class to 256 undelivered cells against a
@@ -335,3 +337,138 @@ exactly when O + s >= 256.
 
 The reviewer confirmed that the outage no longer stops a class and that no report can return
 more credits than were taken.
+
+Review of the release 1.5 report channel
+----------------------------------------
+
+Release 1.5 changes where the credit manager takes its reports (:doc:`interface`, Link protocol).
+Class k takes reports only from channel k mod 4, since the blocks of one channel arrive in the
+order in which they were built, and the rule of release 1.4 then takes a report that lies 1 to O
+ahead. The change was reviewed by one reviewer who had no part in it and read only the
+requirements and the change, with the RTL of the framer, the receive path and the credit manager
+to check its claims. The reviewer worked the late report between channels, the return-path
+outage, a lowered limit, a report from before a core reset, a replayed cell, a reset or
+realignment of one report channel and the wait for a report through the new rule, at limits 1,
+200 and 255. Every figure below is the reviewer's hand computation from the framer's sequencer
+and the receiver's report pick, and no testbench run was made. As above, O is the credits
+outstanding as the manager reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - The wait for a report is now set by one channel. A channel reports class
+       (``seq[4:2]`` + 2c) mod 8, so with cells back to back a class comes once in 8 cells of its
+       channel, 72 blocks or about 37 cycles, where the credit loop allows about 9. With idles
+       alone it comes once in 16 idle pairs, about 16.5 cycles. When a cell end and an idle pass
+       the check in one cycle, ``rx_cell_buffer`` reports only the idle, and an idle's class steps
+       once every four idles. If every cell on the report channel is followed by one idle
+       (evenly spaced cells at 90% of the line), no cell report gets through, the class is
+       reported during 4 cells in every 32 and then waits 29 cells, about 150 cycles. Release 1.4
+       waited about 26 cycles in the same pattern with the four channels in step, because the
+       other channels report the class too. On the plan's loop (about 150 credits, or 174 cycles
+       with 9 spent waiting) one class alone needs about 175 credits with a busy return
+       direction, 156 with idles alone and about 270 in the one-idle case, which no limit
+       reaches. It then runs at about 1.24 cycles per cell at limit 255 and 1.57 at the reset
+       limit of 200.
+     - moderate (the rate of one class, with no cell lost and the limit kept)
+     - None in this release, which changes only the credit manager, because the partition sets
+       the interval by its class offset, its idle count and one report a cycle. The integration
+       notes must give the wait and the limits above, and say that one class alone does not reach
+       full rate while its report channel carries evenly spaced cells near 90% of the line. A
+       partition that kept a cell end's report when an idle shares its cycle would bring the
+       one-idle case back to once in 8 cells (about 41 cycles).
+     - Partly. The testbench loops the block back onto itself, so while one class runs at full
+       rate its return direction carries the same back-to-back cells, and its 3-word PHY keeps
+       the loop far inside the plan's. In that case ``single_class`` reaches full rate from a
+       limit of 104, against 84 with release 1.4's rule (run 28). The one-idle pattern is not
+       covered, and the message model takes a control block at any time, with no interval.
+   * - 32
+     - ``long_flight`` ends with a late report (limits 32 and 255) in which class 4's newest
+       counts come on channel 3 and the last to arrive, the count from before the deliveries, on
+       channel 0. The run expects class 4 to number at least one cell on the credits that
+       channel 3 returned. Class 4 now reads only channel 0, whose report lies 0 ahead, so it
+       numbers none and the run fails as written (traced by hand, and seen in the simulator).
+     - minor (test)
+     - The release 1.5 test patch rewrites the case for the new rule: class 4 must number no more
+       than channel 0's newest report returns, and channel 3's newer report must change nothing.
+       The case now fails on release 1.4's RTL by design.
+     - ``long_flight`` on the release 1.5 testbench (run 28).
+   * - 33
+     - The specification and the integration notes still describe reports from every channel.
+       :doc:`interface` (Link protocol) does not name the report channel, and its section Where
+       requests meet says that of two partitions reporting one class in a cycle one report is
+       taken. :doc:`integration` (PHY flight time) keeps the bound on the spread of the return
+       latencies and the advice on limits above 200, and its Configuration section gives about
+       150 for full rate, which 31 raises.
+     - minor
+     - The release 1.5 documents name the report channel in the Link protocol, drop the spread
+       bound (26 below) and give the wait and the limits of 31.
+     - Not covered by a run (documents).
+
+The findings of the release 1.4 review that the new rule changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 56 28
+
+   * - #
+     - State
+     - Reason
+     - Covered by
+   * - 23
+     - closed
+     - A class's stored count comes from one channel, whose reports are built from a count that
+       only grows and arrive in the order built, so none lies behind it at any spread. At limit
+       200 with channel 1 late by 73 cycles, classes 1 and 5 read only channel 1, whose reports
+       are all late by the same lag, and the other classes ignore it. The same holds at 255 with
+       a lag of 9 cycles. The lag stays in the credit loop of classes 1 and 5, which then need
+       about 63 more credits for full rate, where release 1.4 could use a faster channel.
+     - The ``late_report`` cases (limits 255 and 200, part of the ``long_flight`` run) and the
+       message model, with a control block held on its channel (run 28).
+   * - 24
+     - closed
+     - Follows from 23. The manager's count can no longer fall 256 short, so the class limit holds
+       in every cycle.
+     - The ``late_report`` cases (undelivered cells at most the limit in every cycle).
+   * - 25
+     - closed
+     - The rule no longer depends on the limit, so a lowered limit needs no bound. With 255 out and
+       the limit written to 100, every current report lies 1 to O ahead and is taken, and no
+       cell is numbered until O falls below 100.
+     - Not covered by a run, and no longer needed by any bound.
+   * - 26
+     - restated
+     - Only the discard after a core reset remains (at most 200 ns one way), because the spread
+       bound served only late reports between channels. The order of one channel does not reach
+       across a core reset, since the far die's delivered counts restart at 0, so a block from
+       before the reset still depends on the discard and 28 stands.
+     - Testbench runs ``long_flight``, ``stale_blocks`` and ``reset_core``.
+
+These cases held. After an outage with 269 returned and 397 taken (O 128), class 1's first report
+comes on channel 1, reads 397, lies 128 ahead and is taken, so O reads 0 (``return_outage``). The
+class waits for channel 1 to realign even when another channel is up first, but the window stops
+the whole direction until every channel's acknowledgements return in any case. Control blocks lost
+on the report channel alone lengthen its two classes' wait by one interval each. A replayed cell
+carries the count of its resend, because the framer builds the field as it sends, and it follows
+every older block of its channel (27 stands). A receive reset or marker realignment of the report
+channel alone loses blocks but never reorders or repeats them. Both pointer sets of its lane FIFOs
+restart together, the reader realigns on a whole marker row, and the delineator drops everything
+up to its first control block (``reset_lanes``). A transmit reset on the far die stalls the
+framer, whose header stage then sends a block built before the reset, and that block still
+follows every older block of its channel. Where a cell end and an idle pass the check in one cycle,
+the idle is the later block and both carry counts read in the same cycle, and a repeated count
+lies 0 ahead and is not taken. A block sent before a core reset also arrives first on its channel,
+but its count belongs to the run before the reset. At limit 200 with 40 cells taken since the
+reset, an old count of 30 is taken, O reads 10 where 40 are undelivered, and the class can reach
+230 undelivered cells until 30 have been delivered, as in 28, which the discard and the flight
+bound rule out (``stale_blocks``, ``reset_core``). At low limits the rule is exact. At limit 1 a
+report is taken only when it lies 1 ahead at O 1, and the class runs at one cell per credit loop,
+which 31 lengthens. Case 29 is gone, because each class reads one channel, and case 30 needs a
+report taken wrongly, which can no longer happen.

@@ -8,19 +8,21 @@ face the PHY with straight stubs. The ports, the registers and the link format a
 :doc:`interface`, and the floorplan and the power grid are derived in :doc:`floorplan` and
 :doc:`power`.
 
-Release 1.4 is release 1.3 with one functional ECO on the top: the credit manager takes a returned
-count that lies ahead of the stored one by at least 1 and by no more than the credits outstanding,
-where release 1.3 took it only when it lay 1 to 127 ahead (PHY flight time, below). Outline, pins,
-pin order, clock tree, power grid and the partition are those of release 1.3, and no released cell
-of the top moved. Figures below come from the run of release 1.3 (run 24), which rebuilt both levels
-from a clean checkout of commit dad747d (the design at cd9b0db), ran sign-off on each and then the
-project's own checks on the routed netlists with sign-off's extraction and the hand-off constraints.
-The release run of 1.4 (run 27) rebuilt the same layouts and then the ECO, and read the figures of
-these notes on the ECO's top as run 24 read them or within a few tenths: the top's latest register
-at 316.0 ps against 315.9 ps at SS, the skew across the hierarchy at 73.3 ps against 73.1 ps, and the
-top's drop at 2.20% and 2.22%, as in run 24. Both levels and the ECO's top pass their sign-off in
-that run, and every one of the project's own checks passes. Where these notes measured a figure
-themselves, they say so.
+Release 1.5 is release 1.3 with two functional ECOs on the top, both in the credit manager.
+Release 1.4's takes a returned count that lies ahead of the stored one by at least 1 and by no more
+than the credits outstanding, where release 1.3 took it only when it lay 1 to 127 ahead. Release
+1.5's takes the counts of class ``k`` from channel ``k`` mod 4 only, where release 1.4 took the
+lowest channel's (PHY flight time and Configuration, below). Outline, pins, pin order, clock tree,
+power grid and the partition are those of release 1.3, and no released cell of the top moved in
+either ECO. Figures below come from the run of release 1.3 (run 24), which rebuilt both levels from
+a clean checkout of commit dad747d (the design at cd9b0db), ran sign-off on each and then the
+project's own checks on the routed netlists with sign-off's extraction and the hand-off
+constraints. The release run of 1.5 (run 31) rebuilt the same layouts and then both ECOs, and read
+the figures of these notes on release 1.5's top as run 24 read them or within a few tenths: the
+top's latest register at 315.9 ps at SS, as in run 24, the skew across the hierarchy at 73.4 ps
+against 73.1 ps, and the top's drop at 2.20% and 2.22%, as in run 24. The partition and release
+1.5's top pass their sign-off in that run, and every one of the project's own checks passes on
+release 1.5's top. Where these notes measured a figure themselves, they say so.
 
 Outline and pins
 ----------------
@@ -431,12 +433,13 @@ No port accepts a transfer while the logic behind it is in reset.
 PHY flight time
 ---------------
 
-The credit manager takes a returned count when it lies ahead of the stored one by at least 1 and
-by no more than the credits outstanding (:doc:`interface`, Link protocol). A current report always
-passes, however long it was in flight, so the credit rule no longer bounds the PHY's latency as it
-did in release 1.3. Two bounds remain.
+The credit manager takes a class's returned counts from the class's report channel only, and takes
+one when it lies ahead of the stored one by at least 1 and by no more than the credits outstanding
+(:doc:`interface`, Link protocol). A current report always passes, however long it was in flight,
+so the credit rule no longer bounds the PHY's latency as it did in release 1.3. One bound remains
+in release 1.5, where release 1.4 had two.
 
-The first is the discard after a core reset. Each receiver discards everything for 256 cycles
+It is the discard after a core reset. Each receiver discards everything for 256 cycles
 after the reset ends, and a block that the far die sent before its reset must arrive within that
 time. The ``long_flight`` testbench run has PHY delay lines of 200, 185, 170 and 155 words on the
 four channels (200 ns at most at 1.0 GHz) and resets the core in mid-traffic with a 45-cycle reset.
@@ -446,25 +449,32 @@ one-way latency, from ``phy_tx_data_N`` on one die to ``phy_rx_data_N`` on the o
 be at most 200 ns, the delay that the run covers, which leaves about 90 ns to the first failure
 seen at the shortest reset.
 
-The second is the order of reports between channels. Reports of one class come on every channel,
-and a report that arrives after a newer one from a faster channel lies behind the stored count.
-It is refused unless it lies at least 256 less the credits outstanding behind. Outstanding credits
-never exceed the largest ``CLASS_LIMIT_k`` in force since the class last drained (a lowered limit
-leaves the credits already out), and a class is delivered at most once a cycle, so reports that
-arrive out of order by fewer than 256 less that limit cycles are always refused. The return
-latencies of the four partitions, PHY and receive path together, must therefore differ by less
-than 256 - ``CLASS_LIMIT_k`` cycles: 56 cycles at the reset limit of 200. In ``long_flight`` the
-channels differ by 45 cycles, and a late report arrived at most 34 deliveries behind the newest.
-A late report that is taken anyway leaves the class reading 256 fewer credits outstanding than it
-has, so it can number cells beyond its limit until the late channel's reports catch up. No cell
-is lost or repeated, because the window and the receiver's reorder check do not depend on the
-credits. At a limit of 255 a report one cycle late can be taken once every credit is out, which
-takes a long stall of that class at the far switch core. Limits above 200 should therefore be
-used only where the spread of the return latencies is known to be below 256 less the limit.
+The second bound of release 1.4, on the spread between the partitions' return latencies, is gone
+in release 1.5. A class takes its reports from one channel only (channel ``k`` mod 4), and the
+blocks of one channel arrive in the order in which they were built, so no report can arrive behind
+the stored count however much faster another channel is. The testbench's ``late_report`` cases
+(part of the ``long_flight`` run) make channel 0 slower than the others by 12 cycles at a limit of
+255 and by 80 cycles at 200 while the far switch core holds the class back until its credits are
+all out. On release 1.5 the class never has more cells numbered and undelivered than its limit.
 
-Release 1.3 took a count only when it lay 1 to 127 ahead. It refused every late report up to 128
-deliveries behind, at any limit, and bounded the flight time at 120 ns instead, but a class whose
-window of cells was delivered while the return direction was lost stopped for good (run 25).
+Releases 1.3 and 1.4 behave differently. Release 1.4 took the lowest channel's report when it lay
+1 to O ahead (O the credits outstanding), so a report that arrived s deliveries behind a newer one
+from a faster channel was taken once O + s reached 256, and the class then read 256 credits too few
+and numbered cells beyond its limit. With release 1.4 the return latencies of the four partitions
+must differ by less than 256 - ``CLASS_LIMIT_k`` cycles (56 cycles at the reset limit of 200, one
+at 255); the same ``late_report`` cases took 257 undelivered cells at limit 255 and 202 at limit
+200 on release 1.4's RTL (run 28). Release 1.3 took a count only when it lay 1 to 127 ahead. It
+refused every late report up to 128 deliveries behind, at any limit, and bounded the flight time at
+120 ns instead, but a class whose window of cells was delivered while the return direction was lost
+stopped for good (run 25).
+
+The cost of one report channel is the wait for a report. A channel reports class
+(``seq[4:2]`` + 2c) mod 8, so a class comes once in eight cells of its channel, about 37 cycles
+with cells back to back, where any of the four channels served it about every 9 cycles before.
+With idles alone a class comes about every 16.5 cycles. Where every cell on the report channel is
+followed by a single idle, the receive path reports only the idle of each pair, whose class steps
+once every four idles, and a class can wait about 150 cycles (design review, finding 31). A slow
+report channel also adds its whole lag to the credit loop of its two classes.
 
 Full rate needs a far shorter flight, because the 128-cell window must cover the whole
 acknowledgement round trip. The throughput figures (1.1628 cycles per cell in each direction, the
@@ -475,9 +485,14 @@ Configuration
 -------------
 
 Nothing needs to be written before traffic starts. ``CLASS_LIMIT_k`` sets how many cells of class
-``k`` can be in flight. A class that runs alone at full rate needs a limit of about 150, because its
-credits return through delivery on the far die and a control block that reports the class. The reset
-value is 200. ``REPLAY_TIMEOUT`` is 512 core cycles at reset.
+``k`` can be in flight. One class alone reaches full rate (1.165 cycles per cell or less) from a
+limit of 104 in the testbench's ``single_class`` run, against 84 in release 1.4, with the
+testbench's PHY delay of 3 words (run 28). Its credits return through delivery on the far die and a
+control block of the class's report channel, so the limit needed grows with the PHY latency and with
+the report wait above: the plan's credit loop of about 26 cycles, with the report wait of one
+channel, needs about 175 with a busy return direction. Where the report channel carries cells
+evenly spaced near 90% of the line with one idle between them, one class alone needs about 270 and
+does not reach full rate at any limit (design review, finding 31). The reset value is 200. ``REPLAY_TIMEOUT`` is 512 core cycles at reset.
 
 Test
 ----

@@ -100,12 +100,20 @@ channel ``s`` mod 4. Each channel is go-back-N on its own.
   channel sends into an empty window, and when a replay starts.
 * A cell of class ``k`` takes a class-``k`` credit when it is numbered. Retransmissions take
   none. A class has a credit while the cells taken, less the latest cumulative count returned
-  in a ``credit`` field, is below ``CLASS_LIMIT_k`` (mod 256). A returned count is taken only if
-  it lies ahead of the stored one by at least 1 and by no more than the credits outstanding (the
-  cells taken less the stored count, mod 256). The far die never delivers a cell that was not
-  numbered here, so a current report always passes, however long the return direction was lost.
-  Release 1.3 took a count only if it lay 1 to 127 ahead, and a class whose window of cells was
-  delivered while the return direction was lost stopped until a core reset.
+  in a ``credit`` field, is below ``CLASS_LIMIT_k`` (mod 256). Class ``k`` takes its returned
+  counts from channel ``k`` mod 4 only, and ignores its reports on the other three channels. The
+  blocks of one channel arrive in the order in which they were built, so a report from that
+  channel never lies behind the stored count, whatever the spread between the partitions' return
+  latencies. A returned count is taken only if it lies ahead of the stored one by at least 1 and by
+  no more than the credits outstanding (the cells taken less the stored count, mod 256). The far
+  die never delivers a cell that was not numbered here, so a current report always passes, however
+  long the return direction was lost.
+* Release 1.3 took a count from the lowest channel that reported the class, and only if it lay 1
+  to 127 ahead, so a class whose window of cells was delivered while the return direction was lost
+  stopped until a core reset. Release 1.4 took the lowest channel's count when it lay 1 to O ahead
+  (O the credits outstanding), so a report that arrived s deliveries behind a newer one from a
+  faster channel was taken once O + s reached 256, and the class then read 256 credits too few.
+  Release 1.5 takes reports from one channel per class, as above.
 * Cells leave the reorder store in sequence order. ``sw_rx_start`` is set on the first cell after
   a cell with ``last`` set, and on the first cell after a core reset.
 
@@ -176,6 +184,15 @@ floorplan.
        ``sw_rx_class[2:0]``
      - out
      - as on the transmit side
+
+Beats are taken in order into an input register and a two-beat buffer ahead of the segmenter,
+where each waits until it is numbered. A beat whose class has no credit stays at the head of that
+buffer, and the port takes at most one more beat behind it, of any class. ``sw_tx_ready`` is then
+low for every class until the waiting beat's class gets a credit back and the beat is numbered.
+While the waiting beat is the only one held and nothing is offered, ``sw_tx_ready`` is high in
+every second cycle, and a beat offered in such a cycle is taken. One class out of credit therefore
+holds the port for all classes, and a switch core that must keep other classes moving has to hold
+back a class whose credits it knows to be out.
 
 The link keeps packets in order and never splits or merges beats. A packet of ``B`` bytes is
 ``ceil(B/64)`` beats. ``sw_tx_start`` is not carried on the link. A transmit beat whose start
@@ -290,7 +307,7 @@ acknowledged. Writes to read-only registers are ignored. Counters wrap.
      - ``CRC_ERRORS_c``
      - RO
      - 0
-     - [15:0] cells and control blocks of channel ``c`` with a bad CRC
+     - [15:0] cycles in which channel ``c`` found at least one bad block (see below)
    * - ``0x050 + 4c``
      - ``SEQ_DROPS_c``
      - RO
@@ -317,6 +334,12 @@ acknowledged. Writes to read-only registers are ignored. Counters wrap.
      - 0
      - [15:0] transmit beats whose start flag broke the start-after-end rule
 
+``CRC_ERRORS_c`` counts checks, not blocks. The receive path checks a row's blocks two at a
+time, lanes 0 and 1 and then lanes 2 and 3, and a pair counts once if it holds a cell or an idle
+whose CRC fails, or a control block that follows 1 to 7 or more than 8 data blocks. Two bad control
+blocks in one pair therefore count once: in one ``return_outage`` case 5,580 corrupted control
+blocks gave a count of 2,874, exactly the pairs that held one or more.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -326,8 +349,8 @@ Where requests meet
   return. It never cancels a cell already numbered.
 * A write to ``REPLAY_TIMEOUT`` takes effect at the next comparison. A timer already past the new
   value starts a replay at once.
-* Two partitions that report the same class in one cycle: one report is taken and the other is
-  dropped. The counts are cumulative, so the next report covers it.
+* Reports of a class on any channel but its own (``k`` mod 4) are ignored, so two partitions
+  that report one class in a cycle never compete.
 * The four channels' cells meet only in the stores, which are banked and rotated so that every
   bank has at most one read and one write a cycle. The order of cells between channels is free,
   because delivery follows sequence numbers.

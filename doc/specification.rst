@@ -470,3 +470,52 @@ gates are listed by name. Its own goals allow at most 450 added cells (the 386 t
 and one repair buffer for each changed register) and no moved cell. The ECO added 395 cells (run 27)
 and removed 142, so the top places 26,039 cells and the block 133,203, 27 more than the planned size
 above.
+
+Functional ECO of release 1.5
+-----------------------------
+
+Release 1.5 changes where the credit manager takes its returned counts (:doc:`interface`, Link
+protocol): class ``k`` takes them from channel ``k`` mod 4 only, and ignores its reports on the
+other channels. Release 1.4 took the lowest channel's report, so a report from a slow channel could
+arrive behind a newer one from a fast channel and, once it lay 256 less the credits outstanding
+behind, was read as ahead. The acceptance rule of release 1.4 stays. The change is a second
+functional ECO, now on release 1.4's routed top, so the partition and every other cell of the top
+stay as they were signed off.
+
+The frozen RTL and scripts are not edited, and ``make`` rebuilds release 1.3 and then release
+1.4's ECO first, to the same databases. The RTL change is ``eco/report_channel.patch`` and the test
+change ``eco/late_report.patch``, which ``make eco2-copies`` applies after release 1.4's two patches
+to copies of ``rtl/`` and ``tb/`` in ``build/eco2``. The ECO's design description
+(``designs/lichen_eco2.json``) takes the patched ``top_credit.sv`` and testbench from there.
+
+The ECO is built in the steps of release 1.4, with release 1.4's patched synthesis as the frozen
+side and its routed top (``build/pd/lichen_eco1``) as the database:
+
+1. The twice-patched RTL is synthesized with the top's own script and constraints.
+2. ``flow/eco_cone.py`` compares it with release 1.4's patched synthesis by simulation. The changed
+   registers are ``selected_valid[0..7]`` and ``selected_count[0..7]`` of the credit manager (72
+   flops), as the patch intends. Every ``selected_count`` bit now takes the output of a report
+   register that the routed top already has, so only the eight valid bits need new logic: 14 cells
+   (class match and valid gating) are copied from the patched synthesis.
+3. The patch stage (``flow/lichen/eco_function.tcl``, with the prefix ``eco2_``) holds every cell of
+   release 1.4's top, connects the changed registers, and removes release 1.4's report pick (224
+   cells) once nothing reads it. It also moves the readers of an output port's own net to the input
+   of the buffer that drives the port. Release 1.4's ECO stage had taken three such ports
+   (``sw_tx_ready``, ``sw_rx_valid``, ``sw_rx_class[2]``) as bare and put a second buffer in front
+   of each, since seven gates read the port's net behind its buffer. With the readers moved, the
+   top's ECO stage finds no bare port, and the layout rule fails if it buffers a port at all.
+   Release 1.4's second buffers at those three ports stay, since they are released cells and the
+   ECO removes only logic that nothing reads.
+4. The top's own ECO, finish and view stages run on the result as for release 1.4.
+
+No register is added, so the scan chains, clock gates and clock tree are those of release 1.4. The
+ECO's configuration (``signoff/lichen_eco2.toml``) has the same limits and power settings, runs the
+patched testbench on the patched RTL and the ECO's netlist, proves the netlist equal to the
+resynthesized patched RTL and to the patched RTL, and compares the layout with release 1.4's routed
+top in its [frozen] table, with the 224 removed cells listed by name. Its goals, set before the ECO
+ran in the release build, allow at most 86 added cells (the 14 copied and one repair buffer for each
+changed register) and no moved cell.
+
+The bench keeps twelve runs, which sign-off allows at most. The ``late_report`` cases run inside
+``long_flight``, which already holds the return-latency spread, and ``credit_hold`` inside
+``low_credit``; each can also run alone (``+test=late_report``, ``+test=credit_hold``).

@@ -289,3 +289,43 @@ Hold is the worse of SS and FF. Area is the standard-cell area without macros.
      - 0
      - 0
      - 3,927 (lichen ECO)
+   * - :doc:`28_late_report`
+     - top (RTL and model)
+     - 876aa08
+     - simulation and the message model
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`29_second_eco`
+     - top (second ECO)
+     - 760a867, on run 27's build
+     - GDS and sign-off (figures from run 30)
+     - +55.7 (lichen_eco2)
+     - 0
+     - +6.9 (lichen_eco2, FF)
+     - 0
+     - 0
+     - 3,903
+   * - :doc:`30_release_1_5`
+     - both and both ECOs
+     - a93f700 (fresh clone, record 96adeee)
+     - sign-off from a clean checkout and the project's checks
+     - +131.7 (chan), +55.7 (lichen_eco2)
+     - 0
+     - +6.9 (lichen_eco2, FF both modes)
+     - 0
+     - 0
+     - 3,903 (lichen_eco2)
+   * - :doc:`30_release_1_5` (run 31)
+     - both and both ECOs
+     - 876aa08 (fresh clone)
+     - sign-off from a clean checkout, the project's checks, the release bars and the hand-off
+     - +131.7 (chan), +55.7 (lichen_eco2)
+     - 0
+     - +6.9 (lichen_eco2, FF both modes)
+     - 0
+     - 0
+     - 3,903 (lichen_eco2)
