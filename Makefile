@@ -71,6 +71,25 @@ $(ECO2_STAMP): $(ECO2_PATCHES) $(ECO_SOURCES)
 	$(foreach patch_file,$(ECO2_PATCHES),patch -d $(ECO2_DIR) -p1 --no-backup-if-mismatch -i $(abspath $(patch_file)) > /dev/null;)
 	touch $@
 
+# release 1.6: the third functional ECO
+# Partition c's report slots carry only classes c and c + 4. Its copies take release 1.5's patches
+# and then its own, and its layout starts from release 1.5's routed top.
+ECO3_DIR := $(BUILD)/eco3
+ECO3_STAMP := $(ECO3_DIR)/patched
+ECO3_PATCHES := $(ECO2_PATCHES) eco/report_pairs.patch
+ECO3_TOP_RTL = $(patsubst build/eco3/%,$(ECO3_DIR)/%,$(call design_files,lichen_eco3))
+ECO3_NETLIST := $(ECO3_DIR)/synth/lichen.v
+
+.PHONY: eco3-copies
+eco3-copies: $(ECO3_STAMP)
+
+$(ECO3_STAMP): $(ECO3_PATCHES) $(ECO_SOURCES)
+	rm -rf $(ECO3_DIR)/rtl $(ECO3_DIR)/tb $@
+	mkdir -p $(ECO3_DIR)
+	cp -r rtl tb $(ECO3_DIR)/
+	$(foreach patch_file,$(ECO3_PATCHES),patch -d $(ECO3_DIR) -p1 --no-backup-if-mismatch -i $(abspath $(patch_file)) > /dev/null;)
+	touch $@
+
 include tools/tools.mk
 include flow/flow.mk
 
