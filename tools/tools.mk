@@ -65,6 +65,14 @@ $(ECO2_NETLIST): tools/synth.tcl sdc/lichen_func.sdc designs/lichen_eco2.json $(
 	grep -h "FLOW-040" $(@D)/synth.log
 	cat $(@D)/vt.txt
 
+# The top patched three times, for release 1.6's ECO
+$(ECO3_NETLIST): tools/synth.tcl sdc/lichen_func.sdc designs/lichen_eco3.json $(ECO3_STAMP)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl lichen sdc/lichen_func.sdc $(@D) $(ECO3_TOP_RTL) -blackbox chan > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(@D)/synth.log
+	cat $(@D)/vt.txt
+
 # equivalence of a partition netlist with its RTL
 # eqcheck refuses linked paths and inputs in its own folder, so it runs in the real folder with its inputs
 # one level down. Scan is compared in functional mode, with scan_out taken off both sides.
