@@ -12,7 +12,7 @@ ECO_COPY_STAMP = $(ECO_COPY_DIR)/patched
 ECO_RTL ?= $(ECO_COPY_DIR)/rtl
 
 # Each RTL and seed has a folder of its own, so that no run replaces another's log.
-eco_rtl_name = $(if $(filter $(abspath rtl),$(abspath $(1))),frozen,$(if $(filter $(abspath $(ECO_COPY_DIR)/rtl),$(abspath $(1))),patched,$(if $(filter $(abspath $(ECO_DIR)/rtl),$(abspath $(1))),release_1_4,$(subst /,_,$(patsubst /%,%,$(abspath $(1)))))))
+eco_rtl_name = $(if $(filter $(abspath rtl),$(abspath $(1))),frozen,$(if $(filter $(abspath $(ECO_COPY_DIR)/rtl),$(abspath $(1))),patched,$(if $(filter $(abspath $(ECO_DIR)/rtl),$(abspath $(1))),release_1_4,$(if $(filter $(abspath $(ECO2_DIR)/rtl),$(abspath $(1))),release_1_5,$(subst /,_,$(patsubst /%,%,$(abspath $(1))))))))
 ECO_BENCH_DIR = $(ECO_COPY_DIR)/bench/$(call eco_rtl_name,$(ECO_RTL))/seed$(ECO_SEED)
 
 # The design and bench file lists are those of the design description, with the bench from the copy.
@@ -76,6 +76,40 @@ eco-bench-late: $(ECO_COPY_STAMP) $(ECO_STAMP)
 	  || { echo "late_report ends with \"$$(tail -n 1 $(ECO_LATE_LOG))\", not with one failure per case"; exit 1; }
 	! grep -q "^BENCH PASS" $(ECO_LATE_LOG)
 
+# The report_wait cases on release 1.5's RTL with this copy's bench, which reads the credit field
+# as release 1.5 wrote it. Release 1.5 reports a class on its channel once in every 32 cells when
+# each cell is followed by one idle, so that case must fall short of its offered rate, and the run
+# must go on and end with exactly that failure.
+ECO_WAIT_FAILING := one_idle
+ECO_WAIT_DIR = $(ECO_COPY_DIR)/bench/release_1_5/seed$(ECO_SEED)/report_wait
+ECO_WAIT_LOG = $(ECO_WAIT_DIR)/sim.log
+
+.PHONY: eco-bench-wait eco-bench-order
+eco-bench-wait: ECO_PLUSARGS += +report_slots=class
+eco-bench-wait: $(ECO_COPY_STAMP) $(ECO2_STAMP)
+	$(call eco_run,$(ECO_WAIT_DIR),$(ECO2_DIR)/rtl,report_wait)
+	$(foreach case,$(ECO_WAIT_FAILING),grep -q "^BENCH FAIL at .*: report_wait_$(case): class [0-7] at limit [0-9]* delivered one cell every [0-9.]* cycles, offered every [0-9.]*$$" \
+	  $(ECO_WAIT_LOG) || { echo "report_wait_$(case) carried what was offered"; exit 1; };)
+	tail -n 1 $(ECO_WAIT_LOG) | grep -q "^BENCH FAIL: $(words $(ECO_WAIT_FAILING)) failures in test report_wait$$" \
+	  || { echo "report_wait ends with \"$$(tail -n 1 $(ECO_WAIT_LOG))\", not with one failure per failing case"; exit 1; }
+	! grep -q "^BENCH PASS" $(ECO_WAIT_LOG)
+
+# The order check's bad input: partition 1's slot 3 carries class 1's count, so class 5's counts
+# on channel 1 go back to class 1's. The run must report it.
+ECO_ORDER_DIR = $(ECO_COPY_DIR)/bench/report_pairs_other_class/seed$(ECO_SEED)/report_wait
+ECO_ORDER_LOG = $(ECO_ORDER_DIR)/sim.log
+
+eco-bench-order: $(ECO_COPY_STAMP) tests/cases/report_pairs_other_class.patch
+	rm -rf $(ECO_ORDER_DIR)/rtl
+	mkdir -p $(ECO_ORDER_DIR)
+	cp -r $(ECO_COPY_DIR)/rtl $(ECO_ORDER_DIR)/rtl
+	patch -d $(ECO_ORDER_DIR) -p1 -s --no-backup-if-mismatch -i $(abspath tests/cases/report_pairs_other_class.patch)
+	$(call eco_sim,$(ECO_ORDER_DIR),$(ECO_ORDER_DIR)/rtl,report_wait) || true
+	grep -m 3 "^BENCH" $(ECO_ORDER_LOG)
+	grep -q "^BENCH FAIL at .*: link 1 transmit: class 5 reported [0-9]* after [0-9]* on this channel, [0-9]* behind$$" $(ECO_ORDER_LOG) \
+	  || { echo "the order check did not report class 5 going back on channel 1"; exit 1; }
+	! grep -q "^BENCH PASS" $(ECO_ORDER_LOG)
+
 # every run of the ECO configuration, one line each
 eco-bench-all: $(ECO_COPY_STAMP)
 	test $(words $(ECO_RUNS)) -gt 0 || { echo "no runs in designs/lichen_$(ECO_COPY).json"; exit 1; }
@@ -99,9 +133,12 @@ eco-bench-all: $(ECO_COPY_STAMP)
 # line of release 1.4, and on release 1.5's copy its report channel. There the accept line's
 # unbounded and loose mutants differ from the rule only on a report behind the stored count or past
 # the cells numbered, which reports from one channel in order never give, so they survive every run
-# and are left out; ECO_MUTANTS names them to show it.
-ECO_MUTANTS ?= $(if $(filter eco2,$(ECO_COPY)),credit_rule_strict $(addprefix report_channel_,any_channel other_count no_class),\
-  $(addprefix credit_rule_,strict unbounded loose))
+# and are left out; ECO_MUTANTS names them to show it. Release 1.6's copy takes the same mutants
+# rewritten for its slot match (no_parity is no_class there), and mutants of the slot wiring in
+# lichen.sv.
+ECO3_MUTANTS := $(addprefix report_pairs_,credit_rule_strict any_channel other_count no_parity parity_bit swapped other_class)
+ECO_MUTANTS ?= $(if $(filter eco3,$(ECO_COPY)),$(ECO3_MUTANTS),$(if $(filter eco2,$(ECO_COPY)),credit_rule_strict $(addprefix report_channel_,any_channel other_count no_class),\
+  $(addprefix credit_rule_,strict unbounded loose)))
 ECO_MUTANT_DIR = $(ECO_COPY_DIR)/mutants
 ECO_MUTANT_PATCHES = $(patsubst %,tests/cases/%.patch,$(ECO_MUTANTS))
 
