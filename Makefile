@@ -76,7 +76,7 @@ $(ECO2_STAMP): $(ECO2_PATCHES) $(ECO_SOURCES)
 # and then its own, and its layout starts from release 1.5's routed top.
 ECO3_DIR := $(BUILD)/eco3
 ECO3_STAMP := $(ECO3_DIR)/patched
-ECO3_PATCHES := $(ECO2_PATCHES) eco/report_pairs.patch
+ECO3_PATCHES := $(ECO2_PATCHES) eco/report_pairs.patch eco/report_wait.patch
 ECO3_TOP_RTL = $(patsubst build/eco3/%,$(ECO3_DIR)/%,$(call design_files,lichen_eco3))
 ECO3_NETLIST := $(ECO3_DIR)/synth/lichen.v
 
