@@ -232,7 +232,7 @@
      expect_class_credits(4, 200, "after reports reordered between channels");
  
      // A late report last, at a limit that the reorder store holds and at 255, where the late report
-@@ -1894,6 +1920,111 @@
+@@ -1894,6 +1920,113 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -317,7 +317,9 @@
 +    $display("FIGURE %s_reports %0d", name, wait_count[0]);
 +    $display("FIGURE %s_any_channel_wait_max %0.1f", name, wait_max[1]);
 +    $display("FIGURE %s_any_channel_wait_mean %0.1f", name, wait_count[1] > 0 ? wait_sum[1] / wait_count[1] : 0.0);
-+    $display("FIGURE %s_report_channel_gaps_none_one_more %0d %0d %0d", name, gaps[0], gaps[1], gaps[2]);
++    $display("FIGURE %s_report_channel_gaps_no_idle %0d", name, gaps[0]);
++    $display("FIGURE %s_report_channel_gaps_one_idle %0d", name, gaps[1]);
++    $display("FIGURE %s_report_channel_gaps_more_idles %0d", name, gaps[2]);
 +    if (delivered_spacing > 1.01 * offered_spacing)
 +      fail($sformatf("%s: class %0d at limit %0d delivered one cell every %0.4f cycles, offered every %0.4f",
 +                     name, REPORT_WAIT_CLASS, REPORT_WAIT_LIMIT, delivered_spacing, offered_spacing));
@@ -344,7 +346,7 @@
    // Main
  
    task automatic finish_run();
-@@ -1921,6 +2052,7 @@
+@@ -1921,6 +2054,7 @@
      int bubble_gap;
      int bubble_spread;
      int bubble_length_max;
@@ -352,7 +354,7 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1933,6 +2065,14 @@
+@@ -1933,6 +2067,14 @@
      board = new();
      self_check();
  
@@ -367,7 +369,7 @@
      // PHY receive bubbles, in the runs that neither measure the rate nor time the loop
      bubble_run = test_name inside {"low_credit", "credit_limits", "reset_core", "reset_rx", "reset_tx", "reset_cfg", "registers",
                                     "marker_error", "reset_lanes", "register_port"} || $test$plusargs("bubbles");
-@@ -1946,7 +2086,8 @@
+@@ -1946,7 +2088,8 @@
        bubble_length_max = 3;
  
      // PHY delay line, and one shorter for each channel in long_flight
@@ -377,7 +379,7 @@
      if (!$value$plusargs("flight_words=%d", flight_words))
        flight_words = 200;
      if ($value$plusargs("period_ns=%f", period))
-@@ -1981,7 +2122,8 @@
+@@ -1981,7 +2124,8 @@
      rx_ready_mode = 0;
      rx_ready_percent = 100;
      watchdog_ns = test_name == "long_flight" ? 90000.0
@@ -387,7 +389,7 @@
  
      core_rst_n = 1'b0;
      cfg_rst_n = 1'b0;
-@@ -2027,7 +2169,11 @@
+@@ -2027,7 +2171,11 @@
  
      case (test_name)
        "workload":     run_workload();
