@@ -41,9 +41,12 @@ eco-copies: $(ECO_STAMP)
 eco-frozen-except: $(PD_DIR)/lichen_eco1/5_route.odb flow/eco_except.py
 	python3 flow/eco_except.py $(PD_DIR)/lichen_eco1/eco_removed.txt signoff/lichen_eco1.toml
 
-.PHONY: eco2-frozen-except
+.PHONY: eco2-frozen-except eco3-frozen-except
 eco2-frozen-except: $(PD_DIR)/lichen_eco2/5_route.odb flow/eco_except.py
 	python3 flow/eco_except.py $(PD_DIR)/lichen_eco2/eco_removed.txt signoff/lichen_eco2.toml
+
+eco3-frozen-except: $(PD_DIR)/lichen_eco3/5_route.odb flow/eco_except.py
+	python3 flow/eco_except.py $(PD_DIR)/lichen_eco3/eco_removed.txt signoff/lichen_eco3.toml
 
 $(ECO_STAMP): $(ECO_PATCHES) $(ECO_SOURCES)
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $@
@@ -106,7 +109,7 @@ synth-lichen: $(BUILD)/lichen/synth/lichen.v
 equiv-chan: $(BUILD)/chan/equiv/pass
 
 # sign-off
-.PHONY: lock function-chan function-lichen function-lichen-eco1 function-lichen-eco2 early-chan early-lichen
+.PHONY: lock function-chan function-lichen function-lichen-eco1 function-lichen-eco2 function-lichen-eco3 early-chan early-lichen
 lock:
 	signoff lock
 
@@ -123,9 +126,12 @@ early-chan: $(CHAN_PLACED_DEF)
 function-lichen-eco1: $(ECO_STAMP)
 	signoff run signoff/lichen_eco1.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/lichen_eco1.function
 
-# Release 1.5's copies hold release 1.4's patches too, so CI runs this one only.
 function-lichen-eco2: $(ECO2_STAMP)
 	signoff run signoff/lichen_eco2.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/lichen_eco2.function
+
+# Release 1.6's copies hold every earlier patch too, so CI runs this one only.
+function-lichen-eco3: $(ECO3_STAMP)
+	signoff run signoff/lichen_eco3.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/ci/lichen_eco3.function
 
 # The top is not placed in CI, so its constraints are judged on its netlist.
 early-lichen: $(BUILD)/lichen/synth/lichen.v
@@ -135,7 +141,7 @@ early-lichen: $(BUILD)/lichen/synth/lichen.v
 .PHONY: ci
 # The three chains (each level's function checks, and the partition's layout steps) run side by side
 # on five cores each.
-CI_STEPS := lock function-chan function-lichen function-lichen-eco2 synth-chan pd-chan floorplan-check-chan floorplan-check-bad \
+CI_STEPS := lock function-chan function-lichen function-lichen-eco3 synth-chan pd-chan floorplan-check-chan floorplan-check-bad \
   gds-merge-check equiv-chan early-chan synth-lichen early-lichen
 
 ci:
@@ -157,16 +163,16 @@ model:
 SIGNOFF_RECORD ?= --record
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)_work
-# Release 1.5 hands off the second ECO's top, so the routed checks and the hand-off read its layout,
+# Release 1.6 hands off the third ECO's top, so the routed checks and the hand-off read its layout,
 # its sign-off run and the patched RTL.
-HANDOFF_TOP := lichen_eco2
+HANDOFF_TOP := lichen_eco3
 ROUTED_CHECKS = TOP_NETLIST=$(PD_DIR)/$(HANDOFF_TOP)/final.v PARTITION_NETLIST=$(PD_DIR)/chan/final.v \
   TOP_SPEF_ss=$(BUILD)/signoff/$(HANDOFF_TOP)/parasitics/SS.spef TOP_SPEF_ff=$(BUILD)/signoff/$(HANDOFF_TOP)/parasitics/FF.spef \
   PARTITION_SPEF_ss=$(BUILD)/signoff/chan/parasitics/SS.spef PARTITION_SPEF_ff=$(BUILD)/signoff/chan/parasitics/FF.spef \
   TOP_REPORT=$(BUILD)/signoff/$(HANDOFF_TOP)/report.json TOP_LAYOUT_DIR=$(PD_DIR)/$(HANDOFF_TOP) \
-  TOP_SIGNOFF_DIR=$(BUILD)/signoff/$(HANDOFF_TOP) XCHECK_RTL="$(ECO2_TOP_RTL)"
+  TOP_SIGNOFF_DIR=$(BUILD)/signoff/$(HANDOFF_TOP) XCHECK_RTL="$(ECO3_TOP_RTL)"
 
-.PHONY: signoff signoff-levels signoff-chan signoff-lichen signoff-lichen-eco1 signoff-lichen-eco2 routed-checks
+.PHONY: signoff signoff-levels signoff-chan signoff-lichen signoff-lichen-eco1 signoff-lichen-eco2 signoff-lichen-eco3 routed-checks
 signoff:
 	status=0; $(MAKE) signoff-levels || status=1; $(MAKE) -k routed-checks || status=1; exit $$status
 
@@ -191,14 +197,20 @@ ECO2_SIGNOFF_INPUTS = gds-chan gds-lichen gds-lichen-eco1 gds-lichen-eco2 $(ECO2
 signoff-lichen-eco2: $(ECO2_SIGNOFF_INPUTS)
 	signoff run signoff/lichen_eco2.toml -j $(TOP_THREADS) $(SIGNOFF_RECORD)
 
-signoff-levels: signoff-chan $(ECO2_SIGNOFF_INPUTS)
-	signoff run signoff/lichen_eco2.toml -j $(TOP_THREADS) $(SIGNOFF_RECORD)
+# Release 1.6: its top's run compares its layout with release 1.5's, so the four tops are built first.
+ECO3_SIGNOFF_INPUTS = gds-chan gds-lichen gds-lichen-eco1 gds-lichen-eco2 gds-lichen-eco3 $(ECO3_STAMP) $(ECO3_NETLIST)
+signoff-lichen-eco3: $(ECO3_SIGNOFF_INPUTS)
+	signoff run signoff/lichen_eco3.toml -j $(TOP_THREADS) $(SIGNOFF_RECORD)
+
+signoff-levels: signoff-chan $(ECO3_SIGNOFF_INPUTS)
+	signoff run signoff/lichen_eco3.toml -j $(TOP_THREADS) $(SIGNOFF_RECORD)
 
 # The release bars on the same build, after `make signoff` and a commit of the figures that it
 # recorded: every check runs, nothing may stand open, and the figures must lie within 2% of the
 # record. Each level's run has a folder of its own, so the sign-off reports stay as they are.
-.PHONY: signoff-release signoff-release-chan signoff-release-lichen signoff-release-lichen-eco1 signoff-release-lichen-eco2
-signoff-release: signoff-release-chan signoff-release-lichen-eco2
+.PHONY: signoff-release signoff-release-chan signoff-release-lichen signoff-release-lichen-eco1 signoff-release-lichen-eco2 \
+  signoff-release-lichen-eco3
+signoff-release: signoff-release-chan signoff-release-lichen-eco3
 
 signoff-release-chan:
 	signoff run signoff/chan.toml --release -j $(THREADS) --out $(BUILD)/release/chan
@@ -211,6 +223,9 @@ signoff-release-lichen-eco1:
 
 signoff-release-lichen-eco2:
 	signoff run signoff/lichen_eco2.toml --release -j $(TOP_THREADS) --out $(BUILD)/release/lichen_eco2
+
+signoff-release-lichen-eco3:
+	signoff run signoff/lichen_eco3.toml --release -j $(TOP_THREADS) --out $(BUILD)/release/lichen_eco3
 
 # hand-off views
 # GDS, abstract, timing views and netlist come from the layout flow, parasitics from sign-off's own

@@ -439,6 +439,15 @@ def main():
     # changed ends
     frozen_ends = frozen.ends()
     patched_ends = patched.ends()
+
+    # Registers that the patched synthesis drops because nothing reads them stay in the layout as
+    # they are, since taking them out would cut their scan chains. Their old readers go with the
+    # rest of the logic that nothing reads.
+    dropped = sorted({inst for inst, pin in set(frozen_ends) - set(patched_ends)
+                      if frozen.kind(inst) == "register" and inst not in patched.cells})
+    for inst in dropped:
+        print(f"patch: register {inst} kept, which the patched synthesis drops as unread")
+    frozen_ends = {end: net for end, net in frozen_ends.items() if end[0] not in dropped}
     if set(frozen_ends) != set(patched_ends):
         missing = sorted(set(frozen_ends) ^ set(patched_ends))[:10]
         raise SystemExit(f"error: the two syntheses differ in their ends, for example {missing}")

@@ -211,7 +211,8 @@ $(LICHEN_DIR)/place.png: $(LICHEN_DIR)/3_place.odb flow/picture.tcl
 
 # Pictures of the routed levels in the README and the documents
 .PHONY: layout-pictures
-layout-pictures: doc/images/lichen_routed.png doc/images/chan_routed.png doc/images/lichen_eco1_routed.png doc/images/lichen_eco2_routed.png
+layout-pictures: doc/images/lichen_routed.png doc/images/chan_routed.png doc/images/lichen_eco1_routed.png doc/images/lichen_eco2_routed.png \
+  doc/images/lichen_eco3_routed.png
 
 DRAW = taskset -c $(PNR_CPUS) $(KLAYOUT) -zz -r flow/gds_picture.py -rd "lefs=$(CELL_LEFS)"
 
@@ -427,3 +428,79 @@ doc/images/lichen_eco2_routed.png: $(LICHEN_ECO2_DIR)/final.def $(CHAN_DIR)/fina
 	$(DRAW) -rd def=$(LICHEN_ECO2_DIR)/final.def -rd partition_def=$(CHAN_DIR)/final.def -rd "straps=M8 M9" -rd width=1000 \
 	  -rd mark=eco2_ -rd "mark_label=release 1.5 ECO cells" -rd image=$@ > $(LICHEN_ECO2_DIR)/routed_picture.log 2>&1 \
 	  || (tail -20 $(LICHEN_ECO2_DIR)/routed_picture.log; exit 1)
+
+# release 1.6: third functional ECO, on release 1.5's routed top
+# The frozen side of the patch is release 1.5's patched synthesis and the routed side its routed
+# top. The partitions' delivered_count pins are wired to the counts of their own two classes, so
+# most changed ends are partition pins that move to another existing net.
+LICHEN_ECO3_DIR = $(PD_DIR)/lichen_eco3
+LICHEN_ECO3_VIEWS = $(LICHEN_ECO3_DIR)/views
+ECO3_NETLIST ?= build/eco3/synth/lichen.v
+# the changed ends: 7 of the 8 report slots (56 pins) of each partition's delivered_count, and
+# selected_valid[0..7] of the credit manager
+ECO3_EXPECT_ENDS := 232
+
+.PHONY: eco-lichen-eco3 gds-lichen-eco3 views-lichen-eco3
+eco-lichen-eco3: $(LICHEN_ECO3_DIR)/6_final.odb
+
+gds-lichen-eco3: $(LICHEN_ECO3_DIR)/final.gds views-lichen-eco3
+
+views-lichen-eco3: $(foreach corner,$(CORNERS),$(LICHEN_ECO3_VIEWS)/lichen_$(corner).lib) $(LICHEN_ECO3_VIEWS)/lichen.lef
+
+$(LICHEN_ECO3_DIR)/patch.tcl: $(ECO2_NETLIST) $(ECO3_NETLIST) $(LICHEN_ECO2_DIR)/final.v $(LICHEN_ECO2_DIR)/final.def $(PARTITION_LEF) flow/eco_cone.py
+	mkdir -p $(@D)
+	python3 flow/eco_cone.py --frozen $(ECO2_NETLIST) --patched $(ECO3_NETLIST) --routed $(LICHEN_ECO2_DIR)/final.v \
+	  --routed-def $(LICHEN_ECO2_DIR)/final.def --lef $(ECO_CONE_LEFS) --liberty $(ECO_CONE_LIBS) \
+	  --macro fakeregfile_128x64 --macro chan --prefix eco3_ --expect-ends $(ECO3_EXPECT_ENDS) --tcl $@ > $(@D)/patch.log 2>&1 \
+	  || { tail -5 $(@D)/patch.log; exit 1; }
+	grep -v "^patch: end" $(@D)/patch.log
+
+$(LICHEN_ECO3_DIR)/5_route.odb: $(LICHEN_ECO2_DIR)/6_final.odb $(LICHEN_ECO3_DIR)/patch.tcl flow/lichen/eco_function.tcl
+	RESULTS=$(LICHEN_ECO3_DIR) ECO_BASE=$(LICHEN_ECO2_DIR) PATCH=$(LICHEN_ECO3_DIR)/patch.tcl ECO_PREFIX=eco3_ PORT_READERS=move \
+	  SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/eco_function.tcl > $(LICHEN_ECO3_DIR)/5_route.log 2>&1 \
+	  || (tail -20 $(LICHEN_ECO3_DIR)/5_route.log; exit 1)
+	grep -h "^eco:" $(LICHEN_ECO3_DIR)/5_route.log
+
+$(LICHEN_ECO3_DIR)/5_eco.odb: $(LICHEN_ECO3_DIR)/5_route.odb flow/lichen/eco.tcl flow/lichen/modes.tcl flow/extract.tcl flow/slew_check.tcl \
+  flow/lichen/eco_release_hold.tcl $(LICHEN_SHIFT_SDC)
+	RESULTS=$(LICHEN_ECO3_DIR) SDC=$(LICHEN_SDC) SHIFT_SDC=$(LICHEN_SHIFT_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) ECO_FROM=5_route ECO_TO=5_eco \
+	  EXTRACTOR=$(EXTRACTOR) SLEW_TIMER=$(SLEW_TIMER) $(PD_RUN) flow/lichen/eco.tcl > $(LICHEN_ECO3_DIR)/5_eco.log 2>&1 \
+	  || (tail -20 $(LICHEN_ECO3_DIR)/5_eco.log; exit 1)
+	RESULTS=$(LICHEN_ECO3_DIR) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/eco_release_hold.tcl \
+	  > $(LICHEN_ECO3_DIR)/5_eco_release.log 2>&1 || (tail -20 $(LICHEN_ECO3_DIR)/5_eco_release.log; exit 1)
+	grep -h "^eco:" $(LICHEN_ECO3_DIR)/5_eco.log $(LICHEN_ECO3_DIR)/5_eco_release.log
+	! grep -h "^eco: buffer at port" $(LICHEN_ECO3_DIR)/5_eco.log
+
+$(LICHEN_ECO3_DIR)/6_final.odb $(LICHEN_ECO3_DIR)/final.def $(LICHEN_ECO3_DIR)/final.v $(LICHEN_ECO3_DIR)/power_sources.toml &: \
+  $(LICHEN_ECO3_DIR)/5_eco.odb flow/lichen/finish.tcl flow/lichen/bumps.tcl
+	RESULTS=$(LICHEN_ECO3_DIR) SDC=$(LICHEN_SDC) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/finish.tcl \
+	  > $(LICHEN_ECO3_DIR)/6_final.log 2>&1 || (tail -20 $(LICHEN_ECO3_DIR)/6_final.log; exit 1)
+	cmp $(LICHEN_ECO3_DIR)/power_sources.toml $(LICHEN_DIR)/power_sources.toml
+
+$(LICHEN_ECO3_DIR)/final.gds: $(LICHEN_ECO3_DIR)/final.def $(CHAN_VIEWS)/chan.gds flow/stream_gds.py
+	$(STREAM) -rd def_file=$< -rd out_file=$@ -rd "lef_files=$(CELL_LEFS) $(PARTITION_LEF)" -rd "gds_files=$(CELL_GDS)" \
+	  -rd partition_gds=$(CHAN_VIEWS)/chan.gds > $(LICHEN_ECO3_DIR)/gds.log 2>&1 || (tail -20 $(LICHEN_ECO3_DIR)/gds.log; exit 1)
+
+LICHEN_ECO3_VIEW_INPUTS = $(LICHEN_ECO3_DIR)/6_final.odb flow/lichen/views.tcl flow/lichen/abstract.tcl
+lichen_eco3_mode_view = mkdir -p $(@D) && RESULTS=$(LICHEN_ECO3_DIR) SDC=$(LICHEN_VIEWS)/modes/lichen_$(1).sdc MODE=$(1) CORNER=$* \
+  LIBERTY=$@ $(2) PARTITION_VIEWS=$(CHAN_VIEWS) $(PD_RUN) flow/lichen/views.tcl > $(LICHEN_ECO3_VIEWS)/modes/$(1)_$*.log 2>&1 \
+  || (tail -20 $(LICHEN_ECO3_VIEWS)/modes/$(1)_$*.log; exit 1)
+
+$(LICHEN_ECO3_VIEWS)/modes/lichen_func_%.lib: $(LICHEN_VIEWS)/modes/lichen_func.sdc $(LICHEN_ECO3_VIEW_INPUTS)
+	$(call lichen_eco3_mode_view,func,$(if $(filter slow,$*),ABSTRACT=$(LICHEN_ECO3_VIEWS)/lichen.lef))
+
+$(LICHEN_ECO3_VIEWS)/modes/lichen_shift_%.lib: $(LICHEN_VIEWS)/modes/lichen_shift.sdc $(LICHEN_ECO3_VIEW_INPUTS)
+	$(call lichen_eco3_mode_view,shift)
+
+$(LICHEN_ECO3_VIEWS)/lichen_%.lib: $(LICHEN_ECO3_VIEWS)/modes/lichen_func_%.lib $(LICHEN_ECO3_VIEWS)/modes/lichen_shift_%.lib flow/merge_modes.py
+	python3 flow/merge_modes.py --library lichen_$* --pin test_mode --mode 0 $(word 1,$^) --mode 1 $(word 2,$^) -o $@ \
+	  > $(LICHEN_ECO3_VIEWS)/modes/merge_$*.log 2>&1 || (tail -20 $(LICHEN_ECO3_VIEWS)/modes/merge_$*.log; exit 1)
+
+.SECONDARY: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(LICHEN_ECO3_VIEWS)/modes/lichen_$(mode)_$(corner).lib))
+
+$(LICHEN_ECO3_VIEWS)/lichen.lef: $(LICHEN_ECO3_VIEWS)/modes/lichen_func_slow.lib
+
+doc/images/lichen_eco3_routed.png: $(LICHEN_ECO3_DIR)/final.def $(CHAN_DIR)/final.def flow/gds_picture.py
+	$(DRAW) -rd def=$(LICHEN_ECO3_DIR)/final.def -rd partition_def=$(CHAN_DIR)/final.def -rd "straps=M8 M9" -rd width=1000 \
+	  -rd mark=eco3_ -rd "mark_label=release 1.6 ECO cells" -rd image=$@ > $(LICHEN_ECO3_DIR)/routed_picture.log 2>&1 \
+	  || (tail -20 $(LICHEN_ECO3_DIR)/routed_picture.log; exit 1)
