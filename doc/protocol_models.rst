@@ -6,9 +6,11 @@ are checked in two Murphi models with rumur. ``model/link_messages.m`` follows t
 messages between two dies, and ``model/tx_scheduler.m`` follows the top's transmit
 scheduler and retransmit ring cycle by cycle. ``make -C model model`` generates
 each verifier, compiles it with ``-O2 -mcx16`` and runs it on four threads. It also
-runs the message model with the credit handling of releases 1.4 and 1.3, and passes
-only if each of those runs fails in its own way, so the late credit report and the
-return-path outage below are shown on every run. It is not part of CI.
+runs the message model with the report slots of release 1.5, with the credit handling
+of releases 1.4 and 1.3 and with a credit manager that ignores the slot's parity, and
+passes only if each of the last three runs fails in its own way, so the late credit
+report, the return-path outage and a misread slot are shown on every run. It is not
+part of CI.
 
 Both models run at the smallest size at which requests collide: sequence numbers
 modulo 8 with a window of 4 (the design's 256 and 128), and two channels instead of
@@ -26,53 +28,79 @@ Die A numbers cells, sends them on their channel and resends from the oldest
 unacknowledged cell when the channel's replay timer expires. Die B accepts a cell
 only if its CRC is good, its ``seq`` is the channel's expected value and it lies
 less than the window after D, writes it into reorder slot ``seq mod 4`` and delivers
-in sequence order whenever the switch core takes it. Control blocks from B carry
-the cumulative acknowledgement of their channel and one class's delivered count.
-A takes the acknowledgement of every control block, but takes a report of class k
-only from channel k mod 2 (the design's k mod 4) and ignores the class's reports on
-the other channel. Cells and control blocks can be lost (a bad CRC) at any time,
-the switch core can stall at any time and the timer can expire at any tick, so
-every replay timing is covered. A lost control block loses its acknowledgement and
-its credit report together, and any run of them can be lost while B goes on
-accepting and delivering. That is how the model sees an outage of the return path.
+in sequence order whenever the switch core takes it. Control blocks from B carry the
+cumulative acknowledgement of their channel and, in one report slot, one class's
+delivered count. A takes the acknowledgement of every control block, and takes a
+report only for the class that its slot carries on that channel. In release 1.6
+channel c carries class c in its even slots and class c + 4 in its odd ones, so A
+maps the slot's parity back to the class. The model's classes 0 and 1 are such a
+pair on channel 0, with limits 1 and 4. The classes of channel 1 number no cell at
+this size, so its blocks carry only acknowledgements. In release 1.5 slot s carries
+class s on every channel, and A takes a report of class k only from channel k mod 2
+(the design's k mod 4) and ignores the class's reports on the other channel. Cells
+and control blocks can be lost (a bad CRC) at any time, the switch core can stall at
+any time and the timer can expire at any tick, so every replay timing is covered. A
+lost control block loses its acknowledgement and its credit report together, and any
+run of them can be lost while B goes on accepting and delivering. That is how the
+model sees an outage of the return path.
 
 Only A sends cells. B's own cells use the other direction's tables, which share
 nothing with these except the control block that carries both, so a control block
 that may arrive at any time covers every mix of B's cells and idles. The credit
-report's class can be any class, which covers the rotation and its channel offset.
+report's slot can be any slot, which covers the rotation and its channel offset.
 
 With ``HOLD_CONTROL`` set, one control block can be held on its channel while the
 other channel's blocks pass, and later blocks of its channel wait behind it. Its
 acknowledgement is dropped, as a lost one would be, and its credit report arrives
 after newer ones from the other channel. Only a block whose report its class counts
 is held, because holding any other block is the same as losing a run of blocks on
-its channel. Two more constants select the credit handling. ``CREDIT_RULE`` is how
-A judges a report: ``RULE_OUTSTANDING`` is decision 7 below, and ``RULE_HALF_RANGE``
-is the rule of release 1.3, which takes a report 1 to 3 ahead (the design's 1 to
-127). ``CREDIT_SOURCE`` is where a class's reports come from: ``SOURCE_ONE_CHANNEL``
-as above, or ``SOURCE_ANY_CHANNEL`` as in releases 1.3 and 1.4. The model file holds
-the release 1.5 settings, and the make targets write the others into copies of it
-in the build folder:
+its channel. In release 1.6 a block held on channel 0 holds the reports of both
+classes behind it. Three more constants select the report slots and the credit
+handling. ``REPORT_SLOTS`` is ``SLOTS_PAIRED`` for release 1.6 and ``SLOTS_ROTATE``
+for the releases before it. ``CREDIT_RULE`` is how A judges a report:
+``RULE_OUTSTANDING`` is decision 7 below, and ``RULE_HALF_RANGE`` is the rule of
+release 1.3, which takes a report 1 to 3 ahead (the design's 1 to 127).
+``CREDIT_SOURCE`` is where a class's reports come from: ``SOURCE_ONE_CHANNEL`` as
+above, ``SOURCE_ANY_CHANNEL`` as in releases 1.3 and 1.4, or ``SOURCE_ANY_SLOT``, a
+fault in which both classes of a channel take every report of that channel. The
+model file holds the release 1.6 settings, and the make targets write the others
+into copies of it in the build folder:
 
 .. list-table::
    :header-rows: 1
 
    * - run
+     - ``REPORT_SLOTS``
      - ``CREDIT_RULE``
      - ``CREDIT_SOURCE``
      - ``HOLD_CONTROL``
      - expected result
-   * - ``link_messages`` (release 1.5)
+   * - ``link_messages`` (release 1.6)
+     - ``SLOTS_PAIRED``
+     - ``RULE_OUTSTANDING``
+     - ``SOURCE_ONE_CHANNEL``
+     - true
+     - no error
+   * - ``link_messages_any_slot`` (fault)
+     - ``SLOTS_PAIRED``
+     - ``RULE_OUTSTANDING``
+     - ``SOURCE_ANY_SLOT``
+     - true
+     - invariant ``no credit returned before delivery`` fails
+   * - ``link_messages_rotating`` (release 1.5)
+     - ``SLOTS_ROTATE``
      - ``RULE_OUTSTANDING``
      - ``SOURCE_ONE_CHANNEL``
      - true
      - no error
    * - ``link_messages_any_channel`` (release 1.4)
+     - ``SLOTS_ROTATE``
      - ``RULE_OUTSTANDING``
      - ``SOURCE_ANY_CHANNEL``
      - true
      - invariant ``no credit returned before delivery`` fails
    * - ``link_messages_half_range`` (release 1.3)
+     - ``SLOTS_ROTATE``
      - ``RULE_HALF_RANGE``
      - ``SOURCE_ANY_CHANNEL``
      - false
@@ -166,38 +194,54 @@ Results
      - rules fired
      - run time
      - result
-   * - ``link_messages`` (release 1.5)
+   * - ``link_messages`` (release 1.6)
+     - 6,682,541
+     - 59,325,016
+     - 283 s (178 s search, the rest liveness)
+     - no error
+   * - ``link_messages_any_slot`` (fault)
+     - 7
+     - 13
+     - under 1 s
+     - invariant ``no credit returned before delivery`` fails (misread slot)
+   * - ``link_messages_rotating`` (release 1.5)
      - 6,893,212
      - 61,020,581
-     - 177 s (51 s search, the rest liveness)
+     - 311 s (198 s search)
      - no error
    * - ``link_messages_any_channel`` (release 1.4)
-     - 7,117,177
-     - 51,048,230
-     - 51 s
+     - 6,541,777
+     - 46,551,342
+     - 151 s
      - invariant ``no credit returned before delivery`` fails (late credit report)
    * - ``link_messages_half_range`` (release 1.3)
      - 1,419,994
      - 13,041,546
-     - 43 s (13 s search)
+     - 65 s (40 s search)
      - liveness ``link drains`` fails (return-path outage)
    * - ``tx_scheduler``
      - 111,422
      - 1,098,198
-     - 7.2 s
+     - 9.7 s
      - no error
 
-All four rows are one run of ``make -C model model`` at the commit that takes each
-class's credit reports from one channel, on four threads with rumur 2025.02.02 and
-with other jobs on the machine. The release 1.4 run stops at its first error, so
-its size and time vary between runs (6,427,262 states in 41 s in an earlier run of
-the same model). Cover points confirm that the window closes, that the reorder store
-fills so the receiver drops a cell, that a class has a whole window delivered with
-no report taken, and that a replay reads a cell whose acknowledgement arrives during
-the read.
+All six rows are one run of ``make model THREADS=1`` at the commit that pairs the
+report slots, on one core with rumur 2025.02.02 and with other jobs on the machine
+(833 s in all). The release 1.5 and 1.3 runs give the same states and rules fired as
+before the slots were added to the model. The release 1.4 run stops at its first
+error, so its size and time vary between runs (7,117,177 states in 51 s on four
+threads before the slots were added). Cover points confirm that the window closes,
+that the reorder store fills so the receiver drops a cell, that a class has a whole
+window delivered with no report taken, and that a replay reads a cell whose
+acknowledgement arrives during the read.
 
-Each model was also run with one fault at a time seeded into a scratch copy of the
-present model files, and with the release 1.4 target pointed at the release 1.5
+The fault run's counterexample takes three steps. Class 0 numbers a cell, and a
+channel 0 block arrives whose odd slot carries class 1's count, one ahead of class
+0's stored count. A manager that ignores the parity takes it for class 0 as well,
+so class 0 counts no credit outstanding while its cell is undelivered.
+
+Each model was also run with one fault at a time seeded into a scratch copy of
+release 1.5's model files, and with the release 1.4 target pointed at the release 1.5
 model. Every one was caught. The pipeline model is unchanged since its seeded runs,
 so its figures stand. A search that stops at its first error can end a few hundred
 states apart between runs on four threads.
@@ -219,6 +263,9 @@ states apart between runs on four threads.
      - message
      - class stops for good after a return-path outage (liveness), the ``make model`` run above
    * - credit reports taken from every channel (release 1.4)
+     - message
+     - ``no credit returned before delivery``, the ``make model`` run above
+   * - both classes of a channel take every report of that channel (slot parity ignored)
      - message
      - ``no credit returned before delivery``, the ``make model`` run above
    * - far die counts a credit when the cell enters the reorder store instead of at delivery
@@ -350,11 +397,14 @@ except the one block that ``HOLD_CONTROL`` can hold, whose acknowledgement it dr
 Blocks of one channel are never reordered among themselves, which decision 7 relies
 on. An outage of the return path is a run of lost control blocks, so neither its
 cause (resets, block lock and the marker wait) nor its length is modelled. The model
-sends cells one way, holds one cell per channel in flight, and fixes the class limits
-at 1 and 4, so a class with a limit of 2 or 3 is not checked with held blocks. Each
-channel is the source of one class, where each channel of the design is the source
-of two. The model has no time, so how long a class waits for a report on its own
-channel, and what that adds to the credit loop, is not checked here. The pipeline
-model has one class, one cell slot per partition, a timeout of two cycles and an
-abstract far die without a reorder store. Neither model covers resets, register
-writes during traffic, or the partitions' framing and CRC.
+sends cells one way, holds one cell per channel in flight, and fixes the class
+limits at 1 and 4, so a class with a limit of 2 or 3 is not checked with held
+blocks. In the release 1.6 run only channel 0 carries reports, and the release 1.5
+run has one class on each channel, so no run has two channels that both carry the
+reports of a pair. A third class, reported on channel 1, made the release 1.6 run
+too large (a single-thread scratch run had explored 9,000,000 states with 2,491,495
+still queued after 221 s). The model has no time, so how long a class waits for a
+report on its own channel, and what that adds to the credit loop, is not checked
+here. The pipeline model has one class, one cell slot per partition, a timeout of
+two cycles and an abstract far die without a reorder store. Neither model covers
+resets, register writes during traffic, or the partitions' framing and CRC.

@@ -14,6 +14,9 @@
 -- channel's blocks pass, so that a credit report can reach A after a newer one
 -- of its class. Its acknowledgement is dropped, which is the same as a lost one.
 
+-- A control block's credit report is one slot of B's rotation. The slot says
+-- which class's count B put in it, and A maps the slot back to a class.
+
 -- Every counter is kept as a cell index modulo twice the sequence range. The
 -- protocol logic sees only the sequence number (index mod SEQ_MOD), and the
 -- extra bit lets the checks see which wrap a cell belongs to.
@@ -33,9 +36,19 @@ const
   RULE_OUTSTANDING: 1;
   CREDIT_RULE: RULE_OUTSTANDING;
 
-  -- class k takes credit reports from every channel, or from channel k mod CHANNELS only
+  -- Slot s carries class s, or channel c carries class 2c in its even slots and
+  -- class 2c + 1 in its odd ones, which stand for the design's classes c and c + 4.
+  -- Two slots are one per class when they rotate, and even and odd when paired.
+  SLOTS_ROTATE: 0;
+  SLOTS_PAIRED: 1;
+  REPORT_SLOTS: SLOTS_PAIRED;
+  SLOTS: 2;
+
+  -- class k takes the reports of its slots from every channel, or from its report
+  -- channel only, or every report of its report channel whatever the slot
   SOURCE_ANY_CHANNEL: 0;
   SOURCE_ONE_CHANNEL: 1;
+  SOURCE_ANY_SLOT: 2;
   CREDIT_SOURCE: SOURCE_ONE_CHANNEL;
 
   HOLD_CONTROL: true;
@@ -46,6 +59,8 @@ type
   slot_t: 0..WINDOW - 1;
   channel_t: 0..CHANNELS - 1;
   class_t: 0..CLASSES - 1;
+  report_slot_t: 0..SLOTS - 1;
+  slot_class_t: 0..2 * CHANNELS - 1;
   credit_t: 0..CREDIT_MOD - 1;
 
   cell_t: record
@@ -55,7 +70,7 @@ type
 
   report_t: record
     channel: channel_t;
-    class: class_t;
+    slot: report_slot_t;
     credit: credit_t;
   end;
 
@@ -121,9 +136,37 @@ begin
   return (CREDIT_MOD - delivered[class]) % CREDIT_MOD;
 end;
 
-function counts_report(c: channel_t; class: class_t): boolean;
+-- class whose count B puts in a slot, and the class that A maps the slot back to
+function slot_class(c: channel_t; slot: report_slot_t): slot_class_t;
 begin
-  return CREDIT_SOURCE = SOURCE_ANY_CHANNEL | class % CHANNELS = c;
+  if REPORT_SLOTS = SLOTS_ROTATE then
+    return slot;
+  end;
+  return 2 * c + slot % 2;
+end;
+
+function report_channel(class: class_t): channel_t;
+begin
+  if REPORT_SLOTS = SLOTS_ROTATE then
+    return class % CHANNELS;
+  end;
+  return class / 2;
+end;
+
+-- A class left out of the model numbers no cell, so its count never moves and
+-- its slots are left out like lost blocks.
+function reported(c: channel_t; slot: report_slot_t): boolean;
+begin
+  return slot_class(c, slot) < CLASSES;
+end;
+
+function counts_report(c: channel_t; slot: report_slot_t; class: class_t): boolean;
+begin
+  switch CREDIT_SOURCE
+  case SOURCE_ANY_CHANNEL: return slot_class(c, slot) = class;
+  case SOURCE_ONE_CHANNEL: return slot_class(c, slot) = class & report_channel(class) = c;
+  else return report_channel(class) = c;
+  end;
 end;
 
 -- A channel with no numbered cell left unacknowledged has its oldest cell up to
@@ -236,6 +279,18 @@ begin
   end;
 end;
 
+-- Counts are offsets from each class's own cells numbered, so a report taken by
+-- the wrong class reads as if both classes had numbered alike. That is a real
+-- case, because the two classes' counts can start anywhere.
+procedure take_report(c: channel_t; slot: report_slot_t; credit: credit_t; current: boolean);
+begin
+  for k: class_t do
+    if counts_report(c, slot, k) then
+      take_credit(k, credit, current & k = slot_class(c, slot));
+    end;
+  end;
+end;
+
 -- start
 
 startstate
@@ -278,7 +333,7 @@ ruleset k: class_t do
     retransmit[slot].class := k;
     returned[k] := (returned[k] + CREDIT_MOD - 1) % CREDIT_MOD;
     delivered[k] := (delivered[k] + CREDIT_MOD - 1) % CREDIT_MOD;
-    if held_full & held.class = k then
+    if held_full & slot_class(held.channel, held.slot) = k then
       held.credit := (held.credit + CREDIT_MOD - 1) % CREDIT_MOD;
     end;
     next_index := step(next_index, 1);
@@ -354,29 +409,30 @@ ruleset c: channel_t do
   end;
 
   -- control block from die B arrives with good CRC
-  -- The class reported rotates with the block's seq field and is offset by
-  -- channel. Any class may be chosen here, which covers every rotation.
+  -- The slot reported rotates with the block's seq field and is offset by
+  -- channel. Any slot may be chosen here, which covers every rotation.
   -- Blocks behind a held one on its channel wait for it.
-  ruleset k: class_t do
+  ruleset s: report_slot_t do
     rule "receive control"
       !(held_full & held.channel = c)
     ==>
     begin
       take_ack(c, seq(expected[c]));
-      if counts_report(c, k) then
-        take_credit(k, delivered[k], true);
+      if reported(c, s) then
+        take_report(c, s, delivered[slot_class(c, s)], true);
       end;
     end;
 
-    -- A held block whose report its class ignores is no different from a run of
+    -- A held block whose report no class takes is no different from a run of
     -- lost blocks on its channel, so it is left out.
     rule "hold control"
-      HOLD_CONTROL & !held_full & counts_report(c, k)
+      HOLD_CONTROL & !held_full & reported(c, s)
+      & exists k: class_t do counts_report(c, s, k) endexists
     ==>
     begin
       held.channel := c;
-      held.class := k;
-      held.credit := delivered[k];
+      held.slot := s;
+      held.credit := delivered[slot_class(c, s)];
       held_full := true;
     end;
   endruleset;
@@ -392,7 +448,7 @@ begin
   report := held;
   undefine held;
   held_full := false;
-  take_credit(report.class, report.credit, CREDIT_SOURCE = SOURCE_ONE_CHANNEL);
+  take_report(report.channel, report.slot, report.credit, CREDIT_SOURCE != SOURCE_ANY_CHANNEL);
 end;
 
 -- time passes on the replay timers
