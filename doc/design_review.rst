@@ -472,3 +472,248 @@ bound rule out (``stale_blocks``, ``reset_core``). At low limits the rule is exa
 report is taken only when it lies 1 ahead at O 1, and the class runs at one cell per credit loop,
 which 31 lengthens. Case 29 is gone, because each class reads one channel, and case 30 needs a
 report taken wrongly, which can no longer happen.
+
+Review of the release 1.6 report slots
+--------------------------------------
+
+Release 1.6 changes which count a control block carries (:doc:`interface`, Link format). The top
+gives partition c its own copy of the delivered counts, in which slot s holds class
+c + 4 (s mod 2), so the framer's slot (``seq[4:2]`` + 2c) mod 8 carries class c in even slots and
+class c + 4 in odd ones. The credit manager still reads class k from channel k mod 4 only, and
+now matches a report to class k when the slot's lowest bit equals k / 4. The ``credit`` field
+therefore no longer means what it did in earlier releases. The change was reviewed by one reviewer
+who had no part in it and read only the requirements, the architecture and the change, against
+the RTL of releases 1.5 and 1.6 (``make eco2-copies eco3-copies``): the framer's sequencer, the
+receive cell buffer's report pick and the credit manager. Every figure below is a hand
+computation from that RTL, and no simulation was run.
+
+The framer's idle counter ``command_idle_seq`` steps once for every idle sent. An idle pair
+carries n and n + 1 (``fetch_idle_seq`` is n plus ``first_idle``), and a cell's control block
+that shares its cycle with an idle goes out beside idle n. The receiver reports one block a
+cycle: the second idle of a pair, or the idle where a cell end and an idle pass the check
+together. Because 2c is even, the slot's lowest bit is ``seq[2]``, so a class is reported while
+``seq[2]`` has its value and skipped for the next four sequence values. A wait below is the
+longest gap between two reports of one class, in core cycles at the lane rate of 1.939 blocks a
+cycle. Cells are 1.1602 cycles apart at full rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 24 24 10
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - 34
+     - Report wait of one class alone. With cells back to back every cell end is reported and
+       the cells of one channel step ``seq[4:2]`` by one, so the class comes in every second
+       cell, a gap of 18 blocks (9.3 cycles) where release 1.5 had 72 (37.1 cycles). With one
+       idle after each cell (90% of the line) only the idle is reported, the idle count steps
+       once a cell, and the class is reported in four cells and skipped in the next four, a gap
+       of 5 cells or 50 blocks (25.8 cycles) against 29 cells (149.5 cycles). With idles alone
+       the class is reported in two pairs and skipped in two, a gap of 3 pairs (3.1 cycles)
+       against 15 (15.5 cycles). These are release 1.4's gaps with the four channels in step.
+     - none
+     - None needed. Finding 31 is closed (below).
+     - ``report_wait`` (planned, limit 200). The loopback puts the class's own cells on its
+       report channel, so the idle pattern needs a return direction that the PHY model drives
+       apart from them. ``single_class`` covers cells back to back.
+     - no fault
+   * - 35
+     - Late report between channels. With channel 1 late by 73 cycles at limit 200, classes 1
+       and 5 read only channel 1, each in its own slot parity, from counts that only grow, so
+       their reports arrive in the order built and none lies behind the stored count. The other
+       six classes ignore channel 1. The receiver matches on ``seq[2]`` alone, which does not
+       depend on either die's channel number.
+     - none
+     - None needed. 23 and 24 stay closed, and the lag stays in the loop of classes 1 and 5
+       (about 63 credits at 73 cycles).
+     - ``late_report`` (part of ``long_flight``) and the message model with a held control
+       block (``make model``).
+     - no fault
+   * - 36
+     - Return-direction outage. With 269 returned and 397 taken (O 128), class 1's first report
+       after the outage comes in an even slot of channel 1 within one gap, reads 397, lies 128
+       ahead and is taken, so O reads 0. Class 5 takes the next odd slot of the same channel.
+     - none
+     - None needed.
+     - ``return_outage``.
+     - no fault
+   * - 37
+     - Core reset on one die. The slot map is wiring at the top, so the change adds no state,
+       and the taken, returned and delivered counts restart at 0 as before. A block built before
+       the reset still depends on the 256-cycle discard (28 stands). A core reset of one die
+       without the other restarts its sequence numbers and counts while the far die keeps its
+       own, which no release allows.
+     - none
+     - None needed. The integration notes keep the rule that both dies reset together.
+     - ``reset_core`` and ``stale_blocks``, which reset both ends of the loop together. The
+       one-die reset is outside the protocol and is not run.
+     - no fault
+   * - 38
+     - Replayed cell. A replayed control block takes its slot from the resent cell's own
+       ``seq`` (the descriptor's), so it carries the same class as the first send, and its
+       count from ``delivered_q`` as it is sent, so the count is current and follows every older
+       block of the channel. At the rewind two cells of one parity can follow each other, and
+       the other class then waits three cells (13.9 cycles) once.
+     - none
+     - None needed (27 stands).
+     - None. The monitor allows a report to lag, so an old count on a replay would pass.
+     - no fault
+   * - 39
+     - Realignment of one channel. Receive channel 2 stops for up to one marker interval (512
+       blocks a lane, about 1,056 cycles) and resumes. Classes 2 and 6 get no report meanwhile
+       and stop at their limits, the delineator drops everything up to its first control
+       block, and each class's first report afterwards is current and taken within one gap.
+       The window stops the whole direction anyway, because channel 2's acknowledgements are
+       lost with its reports.
+     - none
+     - None needed.
+     - ``return_outage`` (receive resets and lost control blocks).
+     - no fault
+   * - 40
+     - A die of release 1.5 facing one of release 1.6. The release 1.5 die takes slot k of
+       channel k mod 4 as class k, but release 1.6 sends class 0 in slot 4, class 2 in slot 6,
+       class 5 in slot 1 and class 7 in slot 3. Classes 4, 6, 1 and 3 there read the counts of
+       0, 2, 5 and 7 and never their own. Class 4 sent alone from reset reads class 0's count
+       of 0, stops at its limit after 200 cells and holds the segmenter's head, so the whole
+       direction stops for good. With 100 cells of class 0 delivered and the far switch core
+       then stalled, class 4 reaches 200 out, takes the report of 100 (100 ahead, within O)
+       and numbers more cells while 200 are undelivered. The release 1.6 die takes every even
+       slot of channel c as class c and every odd one as class c + 4, so each class reads four
+       classes' counts. Classes 1, 3, 4 and 6 stop in the same way, and every class takes a
+       foreign count that lies 1 to O ahead, so no limit is kept.
+     - serious (mixed releases)
+     - None in the RTL. The link carries no release number, so nothing detects the mix. The
+       Link format and the integration notes must state the new meaning and require both dies
+       of a link to be release 1.6.
+     - None. The testbench loops one die back onto itself, so both ends are one release, and
+       the message model has no slots.
+     - open
+   * - 41
+     - :doc:`integration` (PHY flight time and Configuration) gives one channel's wait as 37
+       and 150 cycles, and says the plan's credit loop of about 26 cycles needs about 175
+       credits with a busy return direction and about 270 with one idle per cell. The README
+       repeats 175. Both figures are release 1.5's and wrong for 1.6. The 26 cycles are only the
+       far die's share from its elastic FIFO to its framer's header stage and would need 23
+       credits. The whole loop is about 83 cycles of both dies' own stages, plus the PHY flight
+       both ways and the report gap (table below). At the longest flight that the window allows
+       at full rate (38 cycles each way) it is 168 cycles with cells back to back (145
+       credits), 185 with one idle per cell (159) and 162 with idles alone (140). The figure of
+       about 150 in this review (23 and 31) is right for a busy return direction. The plan
+       reached it by adding 26 cycles to the whole 148.5-cycle window, which counts the far
+       die's first 8 stages twice.
+     - minor (documents)
+     - The release 1.6 integration notes and README give the loop and limits below, and say
+       that the reset limit of 200 reaches full rate in all three patterns at every flight the
+       window allows.
+     - ``single_class`` and ``workload`` (throughput figures), and ``report_wait``
+       (planned).
+     - open
+   * - 42
+     - The testbench's transmit monitor decodes ``credit`` as class (``seq[4:2]`` + 2c) mod 8,
+       both in its check that a report never leads the deliveries and in the report log that the
+       ``late_report`` cases read, and the change leaves the testbench as in release 1.5. In
+       ``single_class`` (class 5) channel 1's odd slots carry class 5's count, which the monitor
+       compares with the deliveries of classes 1, 3 and 7, so the run fails once class 5 has 1
+       to 128 deliveries (traced by hand). Any run in which two classes that share a channel
+       differ in deliveries fails the same way.
+     - moderate (test)
+     - A release 1.6 test patch maps slot s of channel c to class c + 4 (s mod 2) in the
+       monitor and the report log.
+     - Every run named here, on the patched release 1.6 testbench.
+     - open
+   * - 43
+     - :doc:`interface` (Link format and Link protocol) still defines ``credit`` as the count of
+       class (``seq[4:2]`` + 2c) mod 8 and does not say that release 1.6 cannot face an earlier
+       release. :doc:`specification` and :doc:`integration` still describe release 1.5.
+     - minor
+     - The release 1.6 documents give the slot map, the credit manager's parity match, the
+       release rule of 40 and the figures of 41.
+     - None (documents).
+     - open
+
+The credit loop of one class was counted from the RTL, with the far die's share from its
+elastic FIFO to its framer's header stage taken from the plan's budget (17 cycles). Full lane
+FIFOs hold a block for 8.25 cycles on each die. The acknowledgement round trip is about 72 cycles
+of the same stages plus the flight both ways, so the 148.5-cycle window allows at most 38 cycles
+each way at full rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Stage
+     - Core cycles
+   * - Near die, numbering to the control block at the PHY pins
+     - 29
+   * - Far die, PHY pins to the elastic FIFO read
+     - 7
+   * - Far die, elastic FIFO to the framer's header stage
+     - 17
+   * - Far die, header stage to the PHY pins
+     - 13
+   * - Near die, PHY pins to the report register
+     - 13
+   * - Credit manager to the segmenter's take
+     - 4
+   * - Both dies' own stages
+     - 83
+   * - PHY flight, both ways
+     - 2F
+   * - Report gap
+     - G
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 16 16 16
+
+   * - Report channel
+     - Gap, 1.5
+     - Gap, 1.6
+     - Credits, 1.6, F 3
+     - Credits, 1.5, F 38
+     - Credits, 1.6, F 38
+   * - Cells back to back
+     - 37.1
+     - 9.3
+     - 85
+     - 169
+     - 145
+   * - One idle after each cell
+     - 149.5
+     - 25.8
+     - 99
+     - 266
+     - 159
+   * - Idles alone
+     - 15.5
+     - 3.1
+     - 79
+     - 150
+     - 140
+
+At a flight of 3 cycles, the testbench's PHY delay, the loop gives 85 credits with release 1.4's
+gap and 109 with release 1.5's, against 84 and 104 measured by ``single_class`` (run 28). The
+reset limit of 200 covers a loop of 232 cycles, so one class alone keeps full rate in the
+one-idle pattern up to 61 cycles of flight each way, beyond what the window allows.
+
+The finding of the release 1.5 review that the change closes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 56 28
+
+   * - #
+     - State
+     - Reason
+     - Covered by
+   * - 31
+     - closed
+     - The report wait is bounded: two cells of the report channel with cells back to back
+       (9.3 cycles), five cells with one idle after each (25.8 cycles) and three idle pairs with
+       idles alone (3.1 cycles). One class alone then needs 145, 159 and 140 credits at the
+       longest flight the window allows, all below the reset limit of 200.
+     - ``report_wait`` (planned) and ``single_class``.
