@@ -517,9 +517,10 @@ cycle. Cells are 1.1602 cycles apart at full rate.
        against 15 (15.5 cycles). These are release 1.4's gaps with the four channels in step.
      - none
      - None needed. Finding 31 is closed (below).
-     - ``report_wait`` (planned, limit 200). The loopback puts the class's own cells on its
-       report channel, so the idle pattern needs a return direction that the PHY model drives
-       apart from them. ``single_class`` covers cells back to back.
+     - ``report_wait`` (run 32, limit 200, also at the end of ``single_class``): largest wait
+       13 cycles back to back and 29 with one idle after each cell, mean 9.3 and 9.1. The
+       loopback puts the class's own cells on its report channel, so the idles-only pattern is
+       not run.
      - no fault
    * - 35
      - Late report between channels. With channel 1 late by 73 cycles at limit 200, classes 1
@@ -560,7 +561,8 @@ cycle. Cells are 1.1602 cycles apart at full rate.
        the other class then waits three cells (13.9 cycles) once.
      - none
      - None needed (27 stands).
-     - None. The monitor allows a report to lag, so an old count on a replay would pass.
+     - ``bit_errors`` and ``marker_error`` (replays), with the testbench's per-channel order
+       check, which fails when a class's count on one channel goes back (run 32).
      - no fault
    * - 39
      - Realignment of one channel. Receive channel 2 stops for up to one marker interval (512
@@ -587,11 +589,12 @@ cycle. Cells are 1.1602 cycles apart at full rate.
        foreign count that lies 1 to O ahead, so no limit is kept.
      - serious (mixed releases)
      - None in the RTL. The link carries no release number, so nothing detects the mix. The
-       Link format and the integration notes must state the new meaning and require both dies
-       of a link to be release 1.6.
-     - None. The testbench loops one die back onto itself, so both ends are one release, and
-       the message model has no slots.
-     - open
+       Link format and the integration notes state the new meaning and require both dies of a
+       link to be release 1.6.
+     - None. The testbench loops one die back onto itself, so both ends are one release. The
+       message model's slot-parity fault (``link_messages_any_slot``) shows the same kind of
+       foreign count being taken.
+     - accepted (documented restriction)
    * - 41
      - :doc:`integration` (PHY flight time and Configuration) gives one channel's wait as 37
        and 150 cycles, and says the plan's credit loop of about 26 cycles needs about 175
@@ -609,9 +612,8 @@ cycle. Cells are 1.1602 cycles apart at full rate.
      - The release 1.6 integration notes and README give the loop and limits below, and say
        that the reset limit of 200 reaches full rate in all three patterns at every flight the
        window allows.
-     - ``single_class`` and ``workload`` (throughput figures), and ``report_wait``
-       (planned).
-     - open
+     - ``single_class``, ``workload`` and ``report_wait`` (run 32).
+     - closed
    * - 42
      - The testbench's transmit monitor decodes ``credit`` as class (``seq[4:2]`` + 2c) mod 8,
        both in its check that a report never leads the deliveries and in the report log that the
@@ -622,9 +624,9 @@ cycle. Cells are 1.1602 cycles apart at full rate.
        differ in deliveries fails the same way.
      - moderate (test)
      - A release 1.6 test patch maps slot s of channel c to class c + 4 (s mod 2) in the
-       monitor and the report log.
-     - Every run named here, on the patched release 1.6 testbench.
-     - open
+       monitor and the report log (``eco/report_wait.patch``).
+     - Every run of release 1.6's configuration passes with it (run 32).
+     - closed
    * - 43
      - :doc:`interface` (Link format and Link protocol) still defines ``credit`` as the count of
        class (``seq[4:2]`` + 2c) mod 8 and does not say that release 1.6 cannot face an earlier
@@ -633,7 +635,7 @@ cycle. Cells are 1.1602 cycles apart at full rate.
      - The release 1.6 documents give the slot map, the credit manager's parity match, the
        release rule of 40 and the figures of 41.
      - None (documents).
-     - open
+     - closed
 
 The credit loop of one class was counted from the RTL, with the far die's share from its
 elastic FIFO to its framer's header stage taken from the plan's budget (17 cycles). Full lane
@@ -716,4 +718,4 @@ The finding of the release 1.5 review that the change closes:
        (9.3 cycles), five cells with one idle after each (25.8 cycles) and three idle pairs with
        idles alone (3.1 cycles). One class alone then needs 145, 159 and 140 credits at the
        longest flight the window allows, all below the reset limit of 200.
-     - ``report_wait`` (planned) and ``single_class``.
+     - ``report_wait`` and ``single_class`` (run 32).

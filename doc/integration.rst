@@ -468,31 +468,80 @@ refused every late report up to 128 deliveries behind, at any limit, and bounded
 120 ns instead, but a class whose window of cells was delivered while the return direction was lost
 stopped for good (run 25).
 
-The cost of one report channel is the wait for a report. A channel reports class
-(``seq[4:2]`` + 2c) mod 8, so a class comes once in eight cells of its channel, about 37 cycles
-with cells back to back, where any of the four channels served it about every 9 cycles before.
-With idles alone a class comes about every 16.5 cycles. Where every cell on the report channel is
-followed by a single idle, the receive path reports only the idle of each pair, whose class steps
-once every four idles, and a class can wait about 150 cycles (design review, finding 31). A slow
+The cost of one report channel is the wait for a report. Partition c's control blocks carry only
+the counts of classes c and c + 4, class c in the even report slots and class c + 4 in the odd ones
+(:doc:`interface`, Link protocol). The slot's lowest bit is ``seq[2]``, so with cells back to back
+a class comes in every second cell of its channel, about every 9 cycles. Where every cell on the
+report channel is followed by a single idle, the receive path reports only the idle of each pair,
+and a class waits at most about 26 cycles. The testbench's ``report_wait`` run measured a largest
+wait of 13 cycles back to back and 29 cycles with one idle after each cell, against 40 and 171
+cycles on release 1.5's RTL, which rotated all eight classes through every channel (run 32). A slow
 report channel also adds its whole lag to the credit loop of its two classes.
 
 Full rate needs a far shorter flight, because the 128-cell window must cover the whole
 acknowledgement round trip. The throughput figures (1.1628 cycles per cell in each direction, the
-workload run of the testbench in run 24) were measured with a PHY delay of 3 words.
+workload run of the testbench in run 24) were measured with a PHY delay of 3 words. The same run
+keeps 1.165 cycles per cell or less up to a PHY delay of 38 words (38 ns) each way and falls short
+at 39 (run 32).
 ``REPLAY_TIMEOUT`` must exceed that round trip, including the PHY latency in both directions.
 
 Configuration
 -------------
 
 Nothing needs to be written before traffic starts. ``CLASS_LIMIT_k`` sets how many cells of class
-``k`` can be in flight. One class alone reaches full rate (1.165 cycles per cell or less) from a
-limit of 104 in the testbench's ``single_class`` run, against 84 in release 1.4, with the
-testbench's PHY delay of 3 words (run 28). Its credits return through delivery on the far die and a
-control block of the class's report channel, so the limit needed grows with the PHY latency and with
-the report wait above: the plan's credit loop of about 26 cycles, with the report wait of one
-channel, needs about 175 with a busy return direction. Where the report channel carries cells
-evenly spaced near 90% of the line with one idle between them, one class alone needs about 270 and
-does not reach full rate at any limit (design review, finding 31). The reset value is 200. ``REPLAY_TIMEOUT`` is 512 core cycles at reset.
+``k`` can be in flight, and its reset value is 200. ``REPLAY_TIMEOUT`` is 512 core cycles at reset.
+
+A class's credit comes back through delivery on the far die and a control block of the class's
+report channel, so one class alone keeps full rate when its limit covers that loop in cells:
+
+::
+
+   CLASS_LIMIT_k >= (2F + 83 + G) / 1.16
+
+Here F is the PHY's one-way latency in core cycles, 83 cycles are the two dies' own latencies from
+numbering a cell to taking its returned credit, G is the longest report wait of the traffic pattern
+(9 cycles with cells back to back, 26 with one idle after each cell) and 1.16 cycles is the cell
+spacing at full rate. The 83 cycles are counted from the RTL in the design review (Review of the
+release 1.6 report slots, finding 41), with the far die's path from its elastic FIFO to its framer
+taken from the plan's budget.
+
+At the testbench's flight of 3 cycles the rule gives 85 cells, and the testbench's
+``single_class`` run reaches full rate from a limit of 80 (run 32), so the rule errs a few cells
+on the safe side. At 38 cycles each way, the longest flight at which the link itself keeps full
+rate, it gives 145 cells with cells back to back and 159 with one idle after each cell, so the
+reset limit of 200 carries one class alone at full rate in both patterns at every flight that the
+window allows. The ``report_wait`` run checks exactly that case at a PHY delay of 38 words and
+limit 200 (run 32). A limit below the rule's figure costs that class's rate only, never another
+class's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - One class alone at full rate, smallest limit
+     - Release 1.4
+     - Release 1.5
+     - Release 1.6
+   * - ``single_class``, PHY delay 3 words (run 32)
+     - 84
+     - 104
+     - 80
+   * - Largest report wait, cells back to back, 38 words (run 32)
+     - 12.6 cycles (any channel)
+     - 40 cycles
+     - 13 cycles
+   * - Largest report wait, one idle after each cell, 38 words (run 32)
+     - 40.8 cycles (any channel)
+     - 171 cycles
+     - 29 cycles
+   * - ``report_wait`` at limit 200, one idle after each cell (run 32)
+     - passes
+     - fails (1.3844 cycles per cell against 1.2916 offered)
+     - passes
+
+Both dies of a link must run release 1.6. An earlier release reads slot s of every channel as class
+s, so facing a die of release 1.6 some of its classes would never read their own count and stop at
+their limits, and others would take another class's count (design review, finding 40). Nothing in
+the link detects the mix.
 
 Test
 ----

@@ -60,7 +60,7 @@ The control payload holds these fields, bit 0 first:
      - traffic class of the packet
    * - 31:24
      - ``credit``
-     - cells of class (``seq[4:2]`` + 2c) mod 8 delivered to this side's switch core, mod 256
+     - cells of class c + 4 ``seq[2]`` delivered to this side's switch core, mod 256
    * - 63:32
      - ``crc``
      - CRC32 of the cell
@@ -101,8 +101,10 @@ channel ``s`` mod 4. Each channel is go-back-N on its own.
 * A cell of class ``k`` takes a class-``k`` credit when it is numbered. Retransmissions take
   none. A class has a credit while the cells taken, less the latest cumulative count returned
   in a ``credit`` field, is below ``CLASS_LIMIT_k`` (mod 256). Class ``k`` takes its returned
-  counts from channel ``k`` mod 4 only, and ignores its reports on the other three channels. The
-  blocks of one channel arrive in the order in which they were built, so a report from that
+  counts from channel ``k`` mod 4 only. Channel ``c`` carries the counts of classes ``c`` and
+  ``c`` + 4 alone, class ``c`` in the blocks whose ``seq[2]`` is 0 and class ``c`` + 4 in those
+  whose ``seq[2]`` is 1, so with cells back to back a class is reported in every second cell of
+  its channel. The blocks of one channel arrive in the order in which they were built, so a report from that
   channel never lies behind the stored count, whatever the spread between the partitions' return
   latencies. A returned count is taken only if it lies ahead of the stored one by at least 1 and by
   no more than the credits outstanding (the cells taken less the stored count, mod 256). The far
@@ -113,7 +115,12 @@ channel ``s`` mod 4. Each channel is go-back-N on its own.
   stopped until a core reset. Release 1.4 took the lowest channel's count when it lay 1 to O ahead
   (O the credits outstanding), so a report that arrived s deliveries behind a newer one from a
   faster channel was taken once O + s reached 256, and the class then read 256 credits too few.
-  Release 1.5 takes reports from one channel per class, as above.
+  Release 1.5 took reports from one channel per class, as above, but every channel carried the
+  eight classes in turn (class (``seq[4:2]`` + 2c) mod 8 on channel ``c``), so a class's own
+  channel reported it once in eight cells.
+* Both dies of a link must run release 1.6. An earlier release reads the ``credit`` field as the
+  count of class (``seq[4:2]`` + 2c) mod 8, so it would take other classes' counts from a die of
+  release 1.6, and nothing in the link detects the mix.
 * Cells leave the reorder store in sequence order. ``sw_rx_start`` is set on the first cell after
   a cell with ``last`` set, and on the first cell after a core reset.
 

@@ -519,3 +519,51 @@ changed register) and no moved cell.
 The bench keeps twelve runs, which sign-off allows at most. The ``late_report`` cases run inside
 ``long_flight``, which already holds the return-latency spread, and ``credit_hold`` inside
 ``low_credit``; each can also run alone (``+test=late_report``, ``+test=credit_hold``).
+
+Functional ECO of release 1.6
+-----------------------------
+
+Release 1.6 changes which counts a channel's control blocks carry (:doc:`interface`, Link format
+and Link protocol). Partition ``c``'s framer still puts the count of report slot
+(``seq[4:2]`` + 2c) mod 8 into each block, but the top now gives each partition its own wiring of
+``delivered_count``, in which every even slot holds class ``c`` and every odd slot class ``c`` + 4.
+The credit manager keeps release 1.5's rule that class ``k`` reads channel ``k`` mod 4 only, and
+matches a report to class ``k`` when the slot's lowest bit equals ``k`` / 4. A class is then
+reported in every second cell of its channel, where release 1.5 reported it once in eight, and the
+counts that no one read are no longer sent. Nothing in the partitions changes.
+
+The frozen RTL and every earlier patch stay, and ``make`` rebuilds release 1.3 and the first two
+ECOs to the same databases before this one. The RTL change is ``eco/report_pairs.patch`` (the
+slot wiring in ``lichen.sv`` and the match in ``top_credit.sv``) and the test change
+``eco/report_wait.patch``, which ``make eco3-copies`` applies after release 1.5's patches in
+``build/eco3``. The ECO's design description is ``designs/lichen_eco3.json``.
+
+The ECO is built in the steps of release 1.5, with release 1.5's patched synthesis as the frozen
+side and its routed top (``build/pd/lichen_eco2``) as the database:
+
+1. The patched RTL is synthesized with the top's own script and constraints.
+2. ``flow/eco_cone.py`` finds 232 changed ends: 56 ``delivered_count`` pins of each partition
+   (seven of the eight slots, since one slot of each partition keeps its class) and the credit
+   manager's ``selected_valid[0..7]``. Every partition pin moves to a buffered copy of its class's
+   count that the routed top already has, the nearest to the partition, so the rewiring adds no
+   cell. The valid bits take 12 cells copied from the patched synthesis.
+3. Synthesis drops the credit manager's ``report_class`` registers of slot bits 2:1 (eight flops),
+   since nothing reads them now. The patch keeps them in the layout as they are, because taking them
+   out would cut their scan chains, and their old readers go with the other logic that nothing
+   reads. Sign-off's equivalence and RTL checks compare them in functional mode only, where no
+   output sees them.
+4. The patch stage removes release 1.5's report match and the buffered copies of counts that fed
+   other partitions' slots (149 cells), and the top's own ECO, finish and view stages run on the
+   result as for release 1.5.
+
+No register is added, so the scan chains, clock gates and clock tree are those of release 1.5. The
+ECO's configuration (``signoff/lichen_eco3.toml``) has the same limits and power settings, runs the
+patched testbench on the patched RTL and the ECO's netlist, proves the netlist equal to the
+resynthesized patched RTL and to the patched RTL, and compares the layout with release 1.5's routed
+top in its [frozen] table, with the 149 removed cells listed by name. Its goals, set before the
+ECO's layout ran, allow at most 84 added cells (the 12 copied, and one repair buffer for each of the
+64 rewired count nets and the 8 changed registers) and no moved cell.
+
+The ``report_wait`` cases run inside ``single_class`` and alone (``+test=report_wait``). The
+testbench reads the ``credit`` field as release 1.6 writes it, and as release 1.5 did with
+``+report_slots=class``, so that the same testbench runs on release 1.5's RTL for the failing case.

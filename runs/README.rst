@@ -329,3 +329,13 @@ Hold is the worse of SS and FF. Area is the standard-cell area without macros.
      - 0
      - 0
      - 3,903 (lichen_eco2)
+   * - :doc:`32_report_wait`
+     - top (RTL and model)
+     - 58d6ed1 (model at d1f71e2)
+     - simulation and the message model
+     -
+     -
+     -
+     -
+     -
+     -
