@@ -33,7 +33,8 @@ TIMING = CORNER=$(1) MODE=$(2) SDC=$(TIMING_SDC_DIR)/lichen_$(2).sdc TOP_NETLIST
   TOP_SPEF=$(TOP_SPEF_$(1)) PARTITION_SPEF=$(PARTITION_SPEF_$(1))
 TIMING_INPUTS = scripts/timing_setup.tcl $(TIMING_SDC_DIR)/lichen_func.sdc $(TIMING_SDC_DIR)/lichen_shift.sdc
 
-.PHONY: checks checks-bad flat-timing clock-report lane-report vt-share ir-sum xcheck scan-shift eco-parasitics
+.PHONY: checks checks-bad flat-timing clock-report lane-report vt-share ir-sum xcheck scan-shift eco-parasitics wiring-report \
+  wiring-report-bad
 
 checks: flat-timing clock-report lane-report vt-share ir-sum xcheck scan-shift eco-parasitics
 
@@ -61,6 +62,16 @@ flat-timing-%: $(TIMING_INPUTS) scripts/flat_timing.tcl
 	  $(TIMER) -threads $(TIMER_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat/$*.log 2>&1 \
 	  || { grep -h "^FAIL\|^PASS\|rror" $(CHECKS)/flat/$*.log; exit 1; }
 	grep -h "^PASS" $(CHECKS)/flat/$*.log
+
+# paths through the partitions' delivered_count pins, which release 1.6 rewired
+wiring-report: wiring-report-ss wiring-report-ff
+
+wiring-report-%: $(TIMING_INPUTS) scripts/wiring_report.tcl
+	mkdir -p $(CHECKS)/wiring
+	$(call TIMING,$*,func) REPORT=$(CHECKS)/wiring/$*.rpt \
+	  $(TIMER) -threads $(TIMER_THREADS) -exit scripts/wiring_report.tcl > $(CHECKS)/wiring/$*.log 2>&1 \
+	  || { grep -h "^FAIL\|^PASS\|rror" $(CHECKS)/wiring/$*.log; exit 1; }
+	grep -h "^PASS" $(CHECKS)/wiring/$*.log
 
 # clock trees and receive lanes, functional mode at each corner
 clock-report: clock-report-ss clock-report-ff
@@ -151,7 +162,7 @@ scan-shift: $(CHECKS)/models/asap7_cells.v tb/scan_shift_tb.sv scripts/scan_chai
 .PHONY: vt-share-bad ir-sum-cases ir-sum-bad xcheck-bad scan-shift-bad flat-timing-bad clock-report-bad lane-report-bad \
   timing-parasitics-bad
 checks-bad: vt-share-bad ir-sum-cases ir-sum-bad xcheck-bad scan-shift-bad flat-timing-bad clock-report-bad lane-report-bad \
-  timing-parasitics-bad eco-parasitics-bad
+  timing-parasitics-bad eco-parasitics-bad wiring-report-bad
 
 vt-share-bad:
 	! python3 scripts/vt_share.py tests/cases/vt_share_slvt_heavy.v > $(CHECKS)/vt_share_bad.log
@@ -191,6 +202,12 @@ flat-timing-bad: $(TIMING_INPUTS) scripts/flat_timing.tcl tests/cases/flat_timin
 	! $(call TIMING,ff,func) EXTRA_SDC=tests/cases/flat_timing_hold_margin.sdc REPORT=$(CHECKS)/bad/flat.rpt \
 	  $(TIMER) -threads $(TIMER_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/bad/flat.log 2>&1
 	grep -h "^FAIL flat func  ff hold" $(CHECKS)/bad/flat.log
+
+wiring-report-bad: $(TIMING_INPUTS) scripts/wiring_report.tcl tests/cases/flat_timing_hold_margin.sdc
+	mkdir -p $(CHECKS)/bad
+	! $(call TIMING,ff,func) EXTRA_SDC=tests/cases/flat_timing_hold_margin.sdc REPORT=$(CHECKS)/bad/wiring.rpt \
+	  $(TIMER) -threads $(TIMER_THREADS) -exit scripts/wiring_report.tcl > $(CHECKS)/bad/wiring.log 2>&1
+	grep -h "^FAIL wiring func  ff hold" $(CHECKS)/bad/wiring.log
 
 clock-report-bad: $(TIMING_INPUTS) scripts/clock_report.tcl tests/cases/clock_report_late_tx_clock.sdc
 	mkdir -p $(CHECKS)/bad
