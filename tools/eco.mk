@@ -134,9 +134,9 @@ eco-bench-all: $(ECO_COPY_STAMP)
 # unbounded and loose mutants differ from the rule only on a report behind the stored count or past
 # the cells numbered, which reports from one channel in order never give, so they survive every run
 # and are left out; ECO_MUTANTS names them to show it. Release 1.6's copy takes the same mutants
-# rewritten for its slot match (no_parity is no_class there), and mutants of the slot wiring in
-# lichen.sv.
-ECO3_MUTANTS := $(addprefix report_pairs_,credit_rule_strict any_channel other_count no_parity parity_bit swapped other_class)
+# rewritten for its slot match (no_parity is no_class there), mutants of the slot wiring in
+# lichen.sv, and sign-off's survivor in class 6's accept test (bit 0 of the returned count stuck at 0).
+ECO3_MUTANTS := $(addprefix report_pairs_,credit_rule_strict any_channel other_count no_parity parity_bit swapped other_class ahead_bit)
 ECO_MUTANTS ?= $(if $(filter eco3,$(ECO_COPY)),$(ECO3_MUTANTS),$(if $(filter eco2,$(ECO_COPY)),credit_rule_strict $(addprefix report_channel_,any_channel other_count no_class),\
   $(addprefix credit_rule_,strict unbounded loose)))
 ECO_MUTANT_DIR = $(ECO_COPY_DIR)/mutants
