@@ -163,7 +163,7 @@
  
 --- a/tb/lichen_tb.sv
 +++ b/tb/lichen_tb.sv
-@@ -49,6 +49,15 @@
+@@ -49,6 +49,22 @@
    // limit of the class that runs out of credit in the credit_hold run
    localparam int CREDIT_HOLD_LIMIT = 8;
  
@@ -176,10 +176,17 @@
 +  localparam real LINE_CELL_CYCLES        = 594.0 / 511.0;
 +  localparam real ONE_IDLE_LOAD           = 0.9;
 +
++  // The credit return check runs every class at limit 1 for a few cells, and then at a low limit
++  // with the switch core holding off.
++  localparam int CREDIT_RETURN_ROUNDS  = 3;
++  localparam int CREDIT_RETURN_TIMEOUT = 2000;
++  localparam int CREDIT_RETURN_LIMIT   = 4;
++  localparam int CREDIT_RETURN_CYCLES  = 200;
++
    // beats that a class must get numbered after an outage to count as resumed
    localparam int RESUME_BEATS = 500;
  
-@@ -201,6 +210,8 @@
+@@ -201,6 +217,8 @@
    bit           tx_offered;
    int           tx_taken;
    int           tx_budget = -1;
@@ -188,7 +195,7 @@
    longint       last_take_cycle;
    longint       first_take_cycle;
    bit           first_take_armed;
-@@ -267,8 +278,17 @@
+@@ -267,8 +285,17 @@
      if (!tx_offered) begin
        if (tx_packet.size() == 0 && tx_enabled)
          make_packet();
@@ -207,7 +214,91 @@
          if (tx_budget > 0)
            tx_budget--;
          if (tx_flip_start > 0) begin
-@@ -1586,7 +1606,8 @@
+@@ -676,6 +703,75 @@
+     drain(6000);
+   endtask
+ 
++  // Once traffic stops, every credit of every class must come back. At limit 1 each cell of a class
++  // waits for the report of the one before, which returns exactly the credit outstanding, and within
++  // two cells that report meets an odd returned count. The switch core then holds off, and every class
++  // at a low limit must get exactly that many cells numbered.
++  task automatic expect_credits_back(string name);
++    logic [31:0] limits[8];
++    int          ready_mode;
++    int          ready_percent;
++    int          delivered[8];
++    int          cycles;
++    bit          stopped;
++    logic [31:0] sent_first;
++    logic [31:0] sent_last;
++    int          numbered;
++
++    tx_enabled = 0;
++    drain(6000);
++    for (int k = 0; k < 8; k++) begin
++      cfg_read(CLASS_LIMIT_ADDRESS + 16'(4 * k), limits[k]);
++      cfg_write_word(CLASS_LIMIT_ADDRESS + 16'(4 * k), 32'd1);
++      delivered[k] = board.delivered_cells[k];
++    end
++
++    // a few cells of every class at limit 1
++    for (int round = 0; round < CREDIT_RETURN_ROUNDS; round++)
++      for (int k = 0; k < 8; k++)
++        queue_beats(k, 1);
++    cycles = 0;
++    while (board.total_delivered - delivered.sum() < 8 * CREDIT_RETURN_ROUNDS && cycles < CREDIT_RETURN_TIMEOUT) begin
++      @(posedge core_clk);
++      cycles++;
++    end
++    $display("FIGURE %s_limit_one_cycles %0d", name, cycles);
++
++    // The first cell in queue order that did not get through holds up every cell behind it.
++    stopped = 0;
++    for (int round = 0; round < CREDIT_RETURN_ROUNDS && !stopped; round++)
++      for (int k = 0; k < 8 && !stopped; k++)
++        if (board.delivered_cells[k] - delivered[k] <= round) begin
++          fail($sformatf("%s: class %0d at limit 1 stopped after %0d of %0d cells for %0d cycles", name, k,
++                         board.delivered_cells[k] - delivered[k], CREDIT_RETURN_ROUNDS, CREDIT_RETURN_TIMEOUT));
++          stopped = 1;
++        end
++
++    // every class at the low limit with the switch core holding off
++    for (int k = 0; k < 8; k++)
++      cfg_write_word(CLASS_LIMIT_ADDRESS + 16'(4 * k), 32'(CREDIT_RETURN_LIMIT));
++    ready_mode = rx_ready_mode;
++    ready_percent = rx_ready_percent;
++    rx_ready_mode = 1;
++    rx_ready_percent = 0;
++    cfg_read(CELLS_SENT_ADDRESS, sent_first);
++    for (int k = 0; k < 8; k++)
++      queue_beats(k, CREDIT_RETURN_LIMIT);
++    wait_core(CREDIT_RETURN_CYCLES);
++    cfg_read(CELLS_SENT_ADDRESS, sent_last);
++    numbered = int'(sent_last - sent_first);
++    $display("FIGURE %s_credit_return_cells %0d", name, numbered);
++    if (numbered != 8 * CREDIT_RETURN_LIMIT)
++      fail($sformatf("%s: %0d cells numbered with the switch core holding off and every class at limit %0d, %0d expected",
++                     name, numbered, CREDIT_RETURN_LIMIT, 8 * CREDIT_RETURN_LIMIT));
++
++    for (int k = 0; k < 8; k++)
++      cfg_write_word(CLASS_LIMIT_ADDRESS + 16'(4 * k), limits[k]);
++    rx_ready_mode = ready_mode;
++    rx_ready_percent = ready_percent;
++    drain(6000);
++  endtask
++
+   // ---------------------------------------------------------------------------
+   // Runs
+ 
+@@ -712,6 +808,7 @@
+     read_counters(last);
+     check_quiet(first, last, "in error-free traffic");
+     drain(3000);
++    expect_credits_back("workload");
+   endtask
+ 
+   // class 5 alone, at limit 255 unless +single_limit names another
+@@ -1586,7 +1683,8 @@
      $display("FIGURE %s_report_before %0d", name, count_before);
      $display("FIGURE %s_report_newest %0d", name, newest);
      $display("FIGURE %s_report_last %0d", name, last_count);
@@ -217,7 +308,7 @@
        fail($sformatf("%s: the last report (%0d) does not lie behind the newest (%0d)", name, last_count, newest));
  
      // Class 4 takes its reports from channel 0 alone, so the newer counts of the other channels
-@@ -1668,8 +1689,13 @@
+@@ -1668,8 +1766,13 @@
        $display("FIGURE long_flight_words_%0d %0d", channel, links[channel].flight_words);
      $display("FIGURE long_flight_reports %0d", report_log.size());
      $display("FIGURE long_flight_report_behind_max %0d", behind);
@@ -232,7 +323,7 @@
      expect_class_credits(4, 200, "after reports reordered between channels");
  
      // A late report last, at a limit that the reorder store holds and at 255, where the late report
-@@ -1894,6 +1920,113 @@
+@@ -1894,6 +1997,113 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -346,7 +437,7 @@
    // Main
  
    task automatic finish_run();
-@@ -1921,6 +2054,7 @@
+@@ -1921,6 +2131,7 @@
      int bubble_gap;
      int bubble_spread;
      int bubble_length_max;
@@ -354,7 +445,7 @@
  
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -1933,6 +2067,14 @@
+@@ -1933,6 +2144,14 @@
      board = new();
      self_check();
  
@@ -369,7 +460,7 @@
      // PHY receive bubbles, in the runs that neither measure the rate nor time the loop
      bubble_run = test_name inside {"low_credit", "credit_limits", "reset_core", "reset_rx", "reset_tx", "reset_cfg", "registers",
                                     "marker_error", "reset_lanes", "register_port"} || $test$plusargs("bubbles");
-@@ -1946,7 +2088,8 @@
+@@ -1946,7 +2165,8 @@
        bubble_length_max = 3;
  
      // PHY delay line, and one shorter for each channel in long_flight
@@ -379,7 +470,7 @@
      if (!$value$plusargs("flight_words=%d", flight_words))
        flight_words = 200;
      if ($value$plusargs("period_ns=%f", period))
-@@ -1981,7 +2124,8 @@
+@@ -1981,7 +2201,8 @@
      rx_ready_mode = 0;
      rx_ready_percent = 100;
      watchdog_ns = test_name == "long_flight" ? 90000.0
@@ -389,7 +480,7 @@
  
      core_rst_n = 1'b0;
      cfg_rst_n = 1'b0;
-@@ -2027,7 +2171,11 @@
+@@ -2027,7 +2248,11 @@
  
      case (test_name)
        "workload":     run_workload();
