@@ -8,21 +8,24 @@ face the PHY with straight stubs. The ports, the registers and the link format a
 :doc:`interface`, and the floorplan and the power grid are derived in :doc:`floorplan` and
 :doc:`power`.
 
-Release 1.5 is release 1.3 with two functional ECOs on the top, both in the credit manager.
+Release 1.6 is release 1.3 with three functional ECOs on the top, all in the credit path.
 Release 1.4's takes a returned count that lies ahead of the stored one by at least 1 and by no more
 than the credits outstanding, where release 1.3 took it only when it lay 1 to 127 ahead. Release
 1.5's takes the counts of class ``k`` from channel ``k`` mod 4 only, where release 1.4 took the
-lowest channel's (PHY flight time and Configuration, below). Outline, pins, pin order, clock tree,
-power grid and the partition are those of release 1.3, and no released cell of the top moved in
-either ECO. Figures below come from the run of release 1.3 (run 24), which rebuilt both levels from
-a clean checkout of commit dad747d (the design at cd9b0db), ran sign-off on each and then the
-project's own checks on the routed netlists with sign-off's extraction and the hand-off
-constraints. The release run of 1.5 (run 31) rebuilt the same layouts and then both ECOs, and read
-the figures of these notes on release 1.5's top as run 24 read them or within a few tenths: the
-top's latest register at 315.9 ps at SS, as in run 24, the skew across the hierarchy at 73.4 ps
-against 73.1 ps, and the top's drop at 2.20% and 2.22%, as in run 24. The partition and release
-1.5's top pass their sign-off in that run, and every one of the project's own checks passes on
-release 1.5's top. Where these notes measured a figure themselves, they say so.
+lowest channel's. Release 1.6's makes partition ``c``'s control blocks carry only the counts of
+classes ``c`` and ``c`` + 4, so a class is reported in every second cell of its channel (PHY flight
+time and Configuration, below), and both dies of a link must run it. Outline, pins, pin order,
+clock tree, power grid and the partition are those of release 1.3, and no released cell of the top
+moved in any ECO. Figures below come from the run of release 1.3 (run 24), which rebuilt both
+levels from a clean checkout of commit dad747d (the design at cd9b0db), ran sign-off on each and
+then the project's own checks on the routed netlists with sign-off's extraction and the hand-off
+constraints. The release run of 1.6 (run 34) rebuilt the same layouts and then the three ECOs, and
+read the figures of these notes on release 1.6's top as run 24 read them or within a few tenths:
+the top's latest register at 316.0 ps at SS against 315.9 ps, the skew across the hierarchy at
+72.7 ps against 73.1 ps, and the top's drop at 2.20% and 2.22%, as in run 24. The partition and
+release 1.6's top pass their sign-off in that run, and every one of the project's own checks passes
+on release 1.6's top. Where these notes measured a figure themselves, they say so.
+
 
 Outline and pins
 ----------------
@@ -437,7 +440,7 @@ The credit manager takes a class's returned counts from the class's report chann
 one when it lies ahead of the stored one by at least 1 and by no more than the credits outstanding
 (:doc:`interface`, Link protocol). A current report always passes, however long it was in flight,
 so the credit rule no longer bounds the PHY's latency as it did in release 1.3. One bound remains
-in release 1.5, where release 1.4 had two.
+since release 1.5, where release 1.4 had two.
 
 It is the discard after a core reset. Each receiver discards everything for 256 cycles
 after the reset ends, and a block that the far die sent before its reset must arrive within that
@@ -450,12 +453,13 @@ be at most 200 ns, the delay that the run covers, which leaves about 90 ns to th
 seen at the shortest reset.
 
 The second bound of release 1.4, on the spread between the partitions' return latencies, is gone
-in release 1.5. A class takes its reports from one channel only (channel ``k`` mod 4), and the
+since release 1.5. A class takes its reports from one channel only (channel ``k`` mod 4), and the
 blocks of one channel arrive in the order in which they were built, so no report can arrive behind
 the stored count however much faster another channel is. The testbench's ``late_report`` cases
 (part of the ``long_flight`` run) make channel 0 slower than the others by 12 cycles at a limit of
 255 and by 80 cycles at 200 while the far switch core holds the class back until its credits are
-all out. On release 1.5 the class never has more cells numbered and undelivered than its limit.
+all out. On releases 1.5 and 1.6 the class never has more cells numbered and undelivered than its
+limit (runs 28 and 32).
 
 Releases 1.3 and 1.4 behave differently. Release 1.4 took the lowest channel's report when it lay
 1 to O ahead (O the credits outstanding), so a report that arrived s deliveries behind a newer one

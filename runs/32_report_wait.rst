@@ -154,6 +154,14 @@ report of the class's channel without its slot's parity, ``parity_bit`` reads th
 bit 1, ``swapped`` puts class 2 in partition 2's odd slots and class 6 in its even ones, and
 ``other_class`` is the order check's bad input above.
 
+Release 1.4's unbounded and loose mutants of the accept line, run the same way (``ECO_MUTANTS=
+"credit_rule_unbounded credit_rule_loose"``), survive all twelve runs on release 1.6's RTL, as on
+release 1.5's: they differ from the rule only on a report behind the stored count or past the cells
+numbered, which reports from one channel in order never give, so they stay out of the list::
+
+   SURVIVED credit_rule_unbounded: all 12 runs pass
+   SURVIVED credit_rule_loose: all 12 runs pass
+
 The message model
 -----------------
 

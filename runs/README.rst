@@ -339,3 +339,23 @@ Hold is the worse of SS and FF. Area is the standard-cell area without macros.
      -
      -
      -
+   * - :doc:`33_third_eco`
+     - top (third ECO)
+     - 58d6ed1, on its own build
+     - GDS and sign-off (figures from run 34)
+     - +56.6 (lichen_eco3)
+     - 0
+     - +6.9 (lichen_eco3, FF)
+     - 0
+     - 0
+     - 3,892
+   * - :doc:`34_release_1_6` (run 34)
+     - both and the three ECOs
+     - e5085c4 (fresh clone); release bars and hand-off at 2292a2f
+     - sign-off from a clean checkout, the project's checks, the release bars and the hand-off
+     - +131.7 (chan), +56.6 (lichen_eco3)
+     - 0
+     - +6.9 (lichen_eco3, FF both modes)
+     - 0
+     - 0
+     - 3,892 (lichen_eco3)
