@@ -240,7 +240,7 @@ lichen_eco3,bench_credit_hold_beats_taken,10
 lichen_eco3,bench_credit_hold_delivery_to_take_cycles,171
 lichen_eco3,bench_credit_hold_limit,8
 lichen_eco3,bench_credit_hold_ready_high_of_100,50
-lichen_eco3,bench_cycles,7855
+lichen_eco3,bench_cycles,11018
 lichen_eco3,bench_late_report_200_lag,80
 lichen_eco3,bench_late_report_200_limit,200
 lichen_eco3,bench_late_report_200_report_behind_max,0
@@ -348,6 +348,8 @@ lichen_eco3,bench_single_class_tx_cycles_per_cell,1.1623
 lichen_eco3,bench_steady_end_ns,6775
 lichen_eco3,bench_steady_start_ns,2775
 lichen_eco3,bench_tx_cycles_per_cell,1.1628
+lichen_eco3,bench_workload_credit_return_cells,32
+lichen_eco3,bench_workload_limit_one_cycles,234
 lichen_eco3,cell_area_um2,3892.47
 lichen_eco3,core_area_um2,68873.6
 lichen_eco3,die_area_um2,68873.6
@@ -356,7 +358,7 @@ lichen_eco3,exceptions,12
 lichen_eco3,hold_slack_ns,0.006861
 lichen_eco3,max_delays_ns,1
 lichen_eco3,period_ns,1
-lichen_eco3,power_mw,252.04
+lichen_eco3,power_mw,249.85
 lichen_eco3,setup_slack_ns,0.056644
 lichen_eco3,synth_cells,17570
 lichen_eco3,timed_endpoints,35829
