@@ -154,6 +154,10 @@ report of the class's channel without its slot's parity, ``parity_bit`` reads th
 bit 1, ``swapped`` puts class 2 in partition 2's odd slots and class 6 in its even ones, and
 ``other_class`` is the order check's bad input above.
 
+Sign-off's mutants of release 1.6's top later showed a survivor in class 6's accept test (run 34),
+and the testbench now kills it. Run 35 repeats the mutants with it as the eighth
+(``tests/cases/report_pairs_ahead_bit.patch``), at 56dc69d.
+
 Release 1.4's unbounded and loose mutants of the accept line, run the same way (``ECO_MUTANTS=
 "credit_rule_unbounded credit_rule_loose"``), survive all twelve runs on release 1.6's RTL, as on
 release 1.5's: they differ from the rule only on a report behind the stored count or past the cells

@@ -1,6 +1,9 @@
 Release 1.6: the third functional ECO
 =====================================
 
+Release 1.6 is signed off by run 35. Run 34 made the same release from an earlier commit and passed
+too, but showed one more sign-off mutant surviving than release 1.5, which run 35 has the test for.
+
 Run 34
 ------
 
@@ -87,6 +90,43 @@ ECO_COPY=eco3`` with ``tests/cases/report_pairs_ahead_bit.patch``) the run fails
 gets its credits back after an odd number of cells did not catch it, because the class takes the
 refused report as soon as it numbers another cell. Release 1.6 was therefore signed off again with
 this testbench (run 35).
+
+Run 35
+------
+
+The same command started in another fresh clone with an empty ``build/`` at 56dc69d, which adds
+the credit-return check at the end of ``workload`` (``eco/report_wait.patch``), its hand mutant and
+the records of runs 33 and 34. It started at 19:45 and ended at 20:43 (UTC), 58 minutes. It rebuilt
+the partition and the four tops to the same DEFs as run 34, byte for byte, and gave SIGNOFF PASS for
+``chan`` (27 checks) and ``lichen_eco3`` (30 checks); ``make routed-checks`` passed every script on
+``lichen_eco3``. Nothing was committed while it ran. Its figures were committed (02163e3): for
+``lichen_eco3`` the workload's length (11,018 cycles against 7,855), its two new figures and the
+power changed, and ``chan``'s were unchanged.
+
+On the same build at 02163e3: ``make -j 2 signoff-release THREADS=4 TOP_THREADS=6`` gave SIGNOFF
+PASS for ``chan`` (28 checks, record 31 of 31) and ``lichen_eco3`` (31 checks, record 131 of 131),
+ending at 21:14, and ``make handoff`` on the clean tree wrote 24 files and ``MANIFEST.txt`` (commit
+02163e3, clean work tree, both SIGNOFF PASS runs named). ``make lane-report-doc layout-pictures``
+then wrote the lane report, with the figures of run 34, and the same picture.
+
+Sign-off's mutants of ``lichen_eco3`` now catch 28 of 30 (93.3%) and 19 of 20 control mutants
+(95.0%), as in release 1.5; survivor 11 of run 34 is caught, and the survivors left are the partition's
+clock gate and reset synchronizer and, among control mutants, its gearbox, as before. The power of the block reads
+249.85 mW, 2.2 mW below run 34, because ``workload`` now ends with about 3,200 quiet cycles over
+which sign-off averages its activity; the top's drop follows it to 2.19% on VDD and 2.20% on VSS,
+2.517% over both levels. Every other figure of run 34 above is unchanged.
+
+The testbench runs of run 32 were repeated at 56dc69d (``ECO_COPY=eco3``): ``eco-bench-all`` 0 of
+12 runs failed; ``eco-rule-mutants`` 0 of 8 mutants survived, ``report_pairs_ahead_bit`` killed by
+``workload``; ``eco-rule-mutants-bad`` failed on the comment-only patch as it must;
+``eco-bench-wait`` gave its one failure on release 1.5's RTL (1.3844 cycles per cell against 1.2916
+offered) and ``eco-bench-order`` its order failure. ``workload`` on release 1.6's RTL::
+
+   FIGURE tx_cycles_per_cell 1.1628
+   FIGURE rx_cycles_per_cell 1.1631
+   FIGURE workload_limit_one_cycles 234
+   FIGURE workload_credit_return_cells 32
+   BENCH PASS
 
 Not checked
 -----------

@@ -359,3 +359,13 @@ Hold is the worse of SS and FF. Area is the standard-cell area without macros.
      - 0
      - 0
      - 3,892 (lichen_eco3)
+   * - :doc:`34_release_1_6` (run 35)
+     - both and the three ECOs
+     - 56dc69d (fresh clone); release bars and hand-off at 02163e3
+     - sign-off from a clean checkout, the project's checks, the release bars and the hand-off
+     - +131.7 (chan), +56.6 (lichen_eco3)
+     - 0
+     - +6.9 (lichen_eco3, FF both modes)
+     - 0
+     - 0
+     - 3,892 (lichen_eco3)
