@@ -125,7 +125,7 @@ must also refuse a partition merged as a plain library), proves the placed netli
 RTL, and runs the early sign-off of both levels. It also runs the lock, design and bench groups of
 release 1.6's configuration, on the patched copies of the RTL and the testbench (which hold the
 earlier releases' patches too, so their configurations are no longer in CI). A clean-clone run of `.ci/run`
-with an empty HOME took 480 s at 2292a2f.
+with an empty HOME took 445 s at b2cb768 (13 steps passed), on the machine with nothing else running.
 
 Other targets: `make synth`, `make pd`, `make gds`, `make model` (protocol models, outside CI) and
 `make signoff`, which rebuilds the partition and release 1.3's top to GDS from a clean checkout,
