@@ -605,7 +605,8 @@ netlists and reads it back unchanged (60 chains shift 64 bits each through 846 c
 In mode ``shift`` the top's sign-off reads setup +3.07 ns and hold +16.4 ps at SS and setup +4.54 ns
 and hold +6.9 ps at FF.
 
-Flat timing of the whole block in mode ``shift``, with the hand-off constraints, reads setup
+Flat timing of the whole block in mode ``shift``, with the hand-off constraints and the
+partitions' crossing bounds (Hand-off views, below), reads setup
 +3.08 ns and hold +16.8 ps at SS, and setup +4.55 ns and hold +6.9 ps at FF (run 24). The worst
 hold at FF is a path into a register file, from the write crossbar's ``write_data[1]`` to the data
 input ``wdata_in[1]`` of the reorder store's bank 0, the same path as in mode ``func``, so the
@@ -647,6 +648,15 @@ differs from the routed layout, or if a constraint file does not read cleanly on
    * - ``MANIFEST.txt``
      - each file's level, view, modes or corner, source and sign-off run, the commit and whether
        the work tree was clean, the bump feed points, and SHA-256 sums
+
+A flat analysis of the whole block adds the partition's crossing bounds for each copy: between
+``core_clk`` and each ``rx_clk_N`` and ``tx_clk_N``, in both directions, a maximum delay of 1,000 ps
+without clock latency and no hold check. The top's functional constraints, and so
+``lichen_func.sdc``, bound only ``cfg_clk`` against ``core_clk``, because the top sees the partition
+as a timing view. The partition's own constraints carry these bounds, but a flat analysis reads only
+the top's, and without them it times every crossing of the four copies (the lane FIFOs' pointers and
+blocks, and the lanes' status flags) as a same-phase 1 GHz path with a hold check. The project's
+flat timing script (``scripts/flat_timing.tcl``) adds them in both modes.
 
 The memories have no layout in the kit, so they are empty cells in the top's GDS, and the chip
 team must replace them with production memories of the same size and port arrangement.

@@ -87,8 +87,10 @@ channel ``s`` mod 4. Each channel is go-back-N on its own.
 
 * The receiver of channel ``c`` accepts a cell only if its CRC is good, its ``seq`` equals the
   expected value (which starts at ``c`` and grows by 4 for every accepted cell), and
-  (``seq`` - D) mod 256 is less than 128, where D is the next sequence number that the top will
-  deliver to the switch core. Every other cell is dropped and counted.
+  (``seq`` - D) mod 256 is less than 128, where D is the next sequence number that the delivery
+  unit reads from the reorder store, as it stood a cycle before. The delivery unit reads a cell as
+  soon as the cell is stored and fewer than three cells wait for the switch core, so D is at most
+  three past the beat offered on ``sw_rx``. Every other cell is dropped and counted.
 * Every control block carries the channel's expected value (bits 7:2) as ``ack``. The
   transmitter of channel ``c`` takes an acknowledgement ``{ack, c}`` only if it lies after its
   oldest unacknowledged cell and no later than one past the last cell it sent; any other value is
@@ -96,7 +98,8 @@ channel ``s`` mod 4. Each channel is go-back-N on its own.
 * The segmenter numbers a new cell only while it lies less than 128 after the oldest
   unacknowledged cell of all channels, and only while the cell's class has a credit.
 * A channel resends from its oldest unacknowledged cell when its replay timer passes
-  ``REPLAY_TIMEOUT``. The timer restarts when the oldest unacknowledged cell advances, when the
+  ``REPLAY_TIMEOUT``: a replay starts ``REPLAY_TIMEOUT`` + 2 cycles after the timer last
+  restarted. The timer restarts when the oldest unacknowledged cell advances, when the
   channel sends into an empty window, and when a replay starts.
 * A cell of class ``k`` takes a class-``k`` credit when it is numbered. Retransmissions take
   none. A class has a credit while the cells taken, less the latest cumulative count returned
@@ -137,9 +140,10 @@ The transmit scheduler keeps these rules, which the protocol models fixed:
   so the segmenter never writes a slot in the cycle that it is read.
 
 The receive side of every lane finds block lock by sync fields (32 valid sync fields in a row
-lock a lane; 8 invalid ones within 32 blocks lose it), waits for a marker row on all four lanes,
-and then drops the markers by their counted position. A marker missing at its counted row on any
-lane in two successive intervals restarts the marker wait.
+lock a lane; 8 invalid ones within one window of 32 blocks, the windows counted back to back
+from lock, lose it), waits for a marker row on all four lanes, and then drops the markers by their
+counted position. A marker missing at its counted row on any lane, not necessarily the same one,
+in two successive intervals restarts the marker wait.
 
 Ports
 -----
@@ -155,7 +159,7 @@ floorplan.
      - Meaning
    * - ``sw_tx_valid``
      - in
-     - a beat is offered
+     - a beat is offered; the switch core may withdraw or change a beat that has not been taken
    * - ``sw_tx_ready``
      - out
      - the beat is taken in a cycle with valid and ready both high
@@ -204,7 +208,8 @@ back a class whose credits it knows to be out.
 The link keeps packets in order and never splits or merges beats. A packet of ``B`` bytes is
 ``ceil(B/64)`` beats. ``sw_tx_start`` is not carried on the link. A transmit beat whose start
 flag disagrees with the rule above (start after end) is counted in ``FRAMING_ERRORS`` and sent
-as it is. A ``sw_tx_bytes`` value of 0 or above 64 is illegal.
+as it is. After a core reset the rule starts as if a packet had just ended, so the first beat
+must carry ``sw_tx_start``. A ``sw_tx_bytes`` value of 0 or above 64 is illegal.
 
 .. list-table:: PHY, per partition ``N`` = 0 to 3 (south edge)
    :header-rows: 1
@@ -214,17 +219,18 @@ as it is. A ``sw_tx_bytes`` value of 0 or above 64 is illegal.
      - Meaning
    * - ``rx_clk_N``
      - in
-     - forwarded receive clock, 1.0 GHz, phase unknown
+     - forwarded receive clock, 1.0 GHz within 300 ppm of ``core_clk``, phase unknown
    * - ``phy_rx_data_N[127:0]``
      - in
      - lane ``L`` in bits ``32L+31:32L``, launched on the rising edge of ``rx_clk_N``, changing
-       100 to 550 ps after it at the pins
+       100 to 550 ps after it at the pins; the four lanes of a partition may arrive up to 132 bit
+       times (two blocks) apart at ``ELASTIC_DEPTH`` 6
    * - ``phy_rx_valid_N[3:0]``
      - in
      - per lane; a word with valid low is not taken in
    * - ``tx_clk_N``
      - in
-     - transmit clock, 1.0 GHz, asynchronous
+     - transmit clock, 1.0 GHz within 300 ppm of ``core_clk``, asynchronous
    * - ``phy_tx_data_N[127:0]``
      - out
      - lane ``L`` in bits ``32L+31:32L``, captured by the PHY on ``tx_clk_N`` with 450 ps setup and
@@ -273,6 +279,10 @@ as it is. A ``sw_tx_bytes`` value of 0 or above 64 is illegal.
 
 Every reset is asserted asynchronously and released through a synchronizer in its own domain.
 Resets must be held for at least four cycles of the slower clock of the domains they reach.
+``core_rst_n`` reaches ``core_clk``, every lane clock and ``cfg_clk``; ``rx_rst_n_N`` and
+``tx_rst_n_N`` reach their lane clock and ``core_clk``; ``cfg_rst_n`` reaches ``cfg_clk`` only. So
+``core_rst_n`` and ``cfg_rst_n`` must be held for at least 40 ns and the lane resets for at least
+4 ns.
 
 Registers
 ---------
@@ -280,7 +290,8 @@ Registers
 The registers are 32 bits wide at byte addresses. They live in ``core_clk``, and an access
 crosses from ``cfg_clk`` by a synchronized request and acknowledge with held data, so an access
 takes a few ``cfg_clk`` cycles. Unmapped addresses read 0 and ignore writes, and are still
-acknowledged. Writes to read-only registers are ignored. Counters wrap.
+acknowledged. An address that is not a multiple of 4 is unmapped. Bits above a register's field
+read 0 and ignore writes. Writes to read-only registers are ignored. Counters wrap.
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +366,7 @@ Where requests meet
   Lowering a limit below the credits in use stops new cells of that class until enough credits
   return. It never cancels a cell already numbered.
 * A write to ``REPLAY_TIMEOUT`` takes effect at the next comparison. A timer already past the new
-  value starts a replay at once.
+  value starts a replay two cycles after the write.
 * Reports of a class on any channel but its own (``k`` mod 4) are ignored, so two partitions
   that report one class in a cycle never compete.
 * The four channels' cells meet only in the stores, which are banked and rotated so that every
@@ -369,7 +380,8 @@ A reset of ``core_clk`` restarts the link from sequence number 0. It must be app
 dies together, with the two assertions overlapping. For 256 cycles after it ends, each receiver
 discards everything that arrives before it waits for a marker row.
 
-The lane FIFOs of a partition form one reset unit. ``rx_rst_n_N`` and ``tx_rst_n_N`` are also
+``rx_rst_n_N`` resets only partition ``N``'s receive lanes and ``tx_rst_n_N`` only its transmit
+lanes. ``rx_rst_n_N`` and ``tx_rst_n_N`` are also
 synchronized into ``core_clk``, and ``core_rst_n`` into every lane clock, and both pointer sets of
 every lane FIFO stay in reset until both of their domains are released.
 
@@ -386,12 +398,15 @@ every lane FIFO stay in reset until both of their domains are released.
        the far transmitter's replay resends them. No packet is lost or repeated at the switch core.
    * - ``tx_rst_n_N``
      - Partition ``N``'s transmit lanes restart together from one stream row; cells in flight are
-       lost and resent by replay after the far receiver realigns.
+       lost and resent by replay after the far receiver realigns. While held in reset the lanes
+       send zeros, and they restart with a marker row.
    * - ``cfg_rst_n``
      - The register handshake restarts. Registers keep their values, because they live in
-       ``core_clk``. An access in progress is dropped with no acknowledgement.
+       ``core_clk``. An access in progress is dropped with no acknowledgement; a write in progress
+       may still take effect.
 
 No port accepts a transfer while the logic behind it is in reset: ``sw_tx_ready`` and
 ``sw_rx_valid`` are low while ``core_clk`` logic is in reset, and ``cfg_ack`` stays low while
-either the ``cfg_clk`` or the ``core_clk`` logic is in reset. The first cycle after a reset ends
+either the ``cfg_clk`` or the ``core_clk`` logic is in reset. An access that a core reset catches
+is carried out after the reset ends and acknowledged then. The first cycle after a reset ends
 is an ordinary cycle: a beat or a request offered then is taken as usual.

@@ -392,6 +392,10 @@ Decisions for the specification
 What the models leave out
 -------------------------
 
+The message model delivers straight from the reorder store and has no delivery queue: in the
+design the delivery unit frees a cell's slot when it reads the cell, up to three cells before the
+switch core takes it, and its read pointer is the D of the window check.
+
 The message model takes a control block at die A in the step that die B builds it,
 except the one block that ``HOLD_CONTROL`` can hold, whose acknowledgement it drops.
 Blocks of one channel are never reordered among themselves, which decision 7 relies

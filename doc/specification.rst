@@ -129,7 +129,7 @@ In ``core_clk`` the reader waits for a marker at the head of all four FIFOs, dro
 row, and then pops a whole row once all four lanes hold a block. It passes lanes 0 and 1 on in
 that cycle and lanes 2 and 3 in the next, read from the entry just released, which the writer
 cannot reuse for two more ``rx_clk`` edges. That gives two blocks a cycle. From then on markers are dropped by their counted row position. A marker missing at its
-row on any lane in two successive intervals, a FIFO overflow, a lost lane lock or a receive reset
+row on any lane, not necessarily the same one, in two successive intervals, a FIFO overflow, a lost lane lock or a receive reset
 restarts the marker wait. After a core reset the reader discards all blocks for 256 cycles first,
 because blocks sent before the reset may still be in the PHYs.
 
@@ -206,7 +206,10 @@ The read crossbar is rotating. In cycle ``t`` bank pair ``p`` (words 2p and 2p+1
 channel (``p`` - ``t``) mod 4, so each bank has one read a cycle with no arbitration, and a
 channel gets its cell in four cycles. The descriptor bank is read for a channel in its pair-0
 cycle. The write crossbar into the reorder store rotates the same way, driven by a phase that the
-top sends to each partition. The delivery unit reads the reorder store in sequence order and
+top sends to each partition. The delivery unit reads the reorder store in sequence order, as
+soon as a cell is stored and fewer than three cells wait for the switch core (the output register,
+a skid register and the memory's read register), and frees the cell's slot as it reads it. Its
+read pointer is the D of the receivers' window check (:doc:`interface`, Link protocol). It also
 keeps the per-class delivered counts that go back to the far side in the ``credit`` fields. The
 credit manager keeps, for eight classes, the limits, the cells taken and the counts returned.
 

@@ -61,9 +61,10 @@ doc/specification.rst, Functional ECO of release 1.6): 224 partition pins moved 
 dies of a link must run release 1.6 (doc/interface.rst, Link protocol).
 
 Run 35's sign-off passed 30 checks for `lichen_eco3` and 27 for `chan`, and `make routed-checks`
-passed on the ECO's top (flat timing in both modes at SS and FF with the hand-off constraints, the
-clock report, the lane report, SLVT, the IR sum, the four-state check on the patched RTL, the scan
-shift simulation and the ECO's parasitics against sign-off's).
+passed on the ECO's top (flat timing in both modes at SS and FF with the hand-off constraints and
+the partitions' crossing bounds, the clock report, the lane report, SLVT, the IR sum, the
+four-state check on the patched RTL, the scan shift simulation and the ECO's parasitics against
+sign-off's).
 
 The table gives release 1.6's figures (run 35; the layout figures are the same in run 34). The partition's are those of release 1.3 (run 24),
 which the run rebuilt to the same layout, and the top's are those of release 1.6's ECO.
@@ -77,7 +78,7 @@ which the run rebuilt to the same layout, and the top's are those of release 1.6
 | Outline | near 4:1; chan at most 8,600 um2, lichen at most 69,000 um2 | die 522.72 by 131.76 um (68,874 um2); partition 121.824 by 70.2 um (8,552 um2) | sign-off goals |
 | Setup and hold, partition | 0, both modes, SS and FF; hold at least +2 ps at FF | func setup +131.7 ps (SS), hold +13.5 ps (FF); shift setup +4.96 ns (SS), hold +7.1 ps (FF) | sign-off, chan |
 | Setup and hold, top | 0, both modes, SS and FF; hold at least +2 ps at FF | func setup +56.6 ps (SS), hold +6.9 ps (FF); shift setup +3.07 ns (SS), hold +15.2 ps (SS) and +6.9 ps (FF); release 1.5: +55.7 and +6.9 ps | sign-off, lichen_eco3 |
-| Flat timing, whole block | 0, both modes, SS and FF | func setup +56.6 ps, hold +33.8 ps (SS), +260.1 and +6.9 ps (FF); shift setup +3.08 ns, hold +16.1 ps (SS), setup +4.55 ns, hold +6.9 ps (FF); with the hand-off constraints | `make routed-checks` |
+| Flat timing, whole block | 0, both modes, SS and FF | func setup +56.6 ps, hold +33.8 ps (SS), +260.1 and +6.9 ps (FF); shift setup +3.08 ns, hold +16.1 ps (SS), setup +4.55 ns, hold +6.9 ps (FF); with the hand-off constraints and the partitions' crossing bounds (doc/integration.rst, Hand-off views) | `make routed-checks` |
 | Throughput, each direction | at most 1.165 cycles per cell | 1.1628 transmit, 1.1628 receive; single class 1.1623 at limit 255 and 1.1628 at 200 | testbench `workload`, `single_class` |
 | One class at full rate | at the reset limit of 200, what is offered, back to back or with one idle after each cell, at every PHY delay at which `workload` keeps full rate | `report_wait` at 38 words (the longest; 39 fails `workload`): 1.1632 cycles per cell delivered against 1.1624 offered back to back, 1.2920 against 1.2916 with one idle; release 1.5 1.3844 (fails). `single_class` at 3 words from a limit of 80 (84 in release 1.4, 104 in release 1.5) | [runs/32](runs/32_report_wait.rst) |
 | Report wait of one class | bounded in every traffic pattern | largest 13 cycles back to back and 29 with one idle after each cell (release 1.5: 40 and 171) | [runs/32](runs/32_report_wait.rst) |
@@ -105,8 +106,8 @@ Release tags do not reach the repository's main branch, so each release is recor
 | Version | Commit | Run | What it closed |
 |---|---|---|---|
 | 1.0 | 2512d6c | run 17 | Released not signed off: `chan` SIGNOFF PASS (at e145a85); `lichen` failing ir, drc, lvs and slack (at 637d6c7). Run 17 printed `SIGNOFF FAIL lichen (not signed off)`, before those misses were on the pending list; with them listed, as at 2512d6c, the verdict is SIGNOFF OPEN, which the command gives when all that fails is on the pending list. |
-| 1.1 | 907320f (design at 2b71b1f) | run 19 | Both levels SIGNOFF PASS from one fresh clone at one commit, and the release bars: the GDS merge that dropped 352 via landings (drc, lvs), the port band's drop (ir, IR sum), mode `shift` hold on the PHY inputs (slack), the `core_clk` skew across the hierarchy, the top's views in both modes and its abstract with the bus stripes open and M9 supply pins. Not signed off as the specification defines it, since one of the project's scripts failed on that run: flat timing in mode `shift` at FF with the hand-off constraints read hold -1.1 ps on six ends of the top. |
-| 1.2 | 8b81d15 (design at 312ea9c) | run 20 | Signed off as the specification defines it: both levels SIGNOFF PASS from one fresh clone at one commit, every one of the project's scripts passing on that build, and the release bars. Flat shift hold with the hand-off constraints (their reference pin now chosen with SS and FF loaded, and port paths padded to 10 ps), and the top's latest registers from 349.8 to 325.9 ps at SS with the skew across the hierarchy at 84.9 ps (the trunk's delay buffer replaced by a floor on the early branches and a smaller root, faster gate copies). |
+| 1.1 | 907320f (design at 2b71b1f) | run 19 | Both levels SIGNOFF PASS from one fresh clone at one commit, and the release bars: the GDS merge that dropped 352 via landings (drc, lvs), the port band's drop (ir, IR sum), mode `shift` hold on the PHY inputs (slack), the `core_clk` skew across the hierarchy, the top's views in both modes and its abstract with the bus stripes open and M9 supply pins. Not signed off as the specification defines it, since one of the project's scripts failed on that run: flat timing in mode `shift` at FF with the hand-off constraints and the partitions' crossing bounds read hold -1.1 ps on six ends of the top. |
+| 1.2 | 8b81d15 (design at 312ea9c) | run 20 | Signed off as the specification defines it: both levels SIGNOFF PASS from one fresh clone at one commit, every one of the project's scripts passing on that build, and the release bars. Flat shift hold with the hand-off constraints and the partitions' crossing bounds (the constraints' reference pin now chosen with SS and FF loaded, and port paths padded to 10 ps), and the top's latest registers from 349.8 to 325.9 ps at SS with the skew across the hierarchy at 84.9 ps (the trunk's delay buffer replaced by a floor on the early branches and a smaller root, faster gate copies). |
 | 1.3 | 4d10323 (design at cd9b0db) | run 24 | Signed off as the specification defines it, as 1.2, with the placed block from 168,651 to 132,950 cells: the top's repair buffers from 19,060 to 3,065 (no buffering inside timed placement, no noise cures, wires capped at 100 um and slew repaired in the ECO as sign-off's timer reads it), tie cells shared (1,279 to 29), the partition's scan chains ordered by clock leaf and delay cells for hold (its hold buffers from 5,453 to 1,105); power from 262.6 to 252.1 mW; hold at FF from +0.4 to +6.9 ps, with the ECO timing on sign-off's extraction; the timing scripts stop on nets without parasitics. |
 | 1.4 | a8fea41 (design at 725db03) | run 27 | The functional ECO of the credit rule on release 1.3's routed top, signed off as the specification defines it: `chan`, `lichen` and `lichen_eco1` SIGNOFF PASS from one fresh clone, every one of the project's scripts passing on the ECO's top, and the release bars for all three. A class no longer stops for good when its window of cells is delivered while the return direction is lost (`return_outage`); 395 cells added, 142 removed, none moved; setup +55.2 ps and hold +6.9 ps at the top. |
 | 1.5 | 96adeee (design at a93f700; release bars and hand-off at 876aa08) | runs 30 and 31 | The second functional ECO, on release 1.4's routed top, signed off as the specification defines it: `chan` and `lichen_eco2` SIGNOFF PASS from one fresh clone at one commit, every one of the project's scripts passing on release 1.5's top, and the release bars for both. A class takes its credit reports from one channel, so no late report is taken at any limit or latency spread (`late_report`); 14 cells added, 224 removed, none moved; setup +55.7 ps and hold +6.9 ps at the top. |
@@ -238,10 +239,10 @@ Known weaknesses, found by tests, probes or review:
   partition has no such pass (its nets are short, and sign-off's electrical check passes).
 - The tree step raises the early branches and the taps' leaves to its floor on placement
   estimates, which sign-off has read up to about 11 ps earlier and 21 ps later; the skew across the
-  hierarchy (73.4 ps at SS) has 16.6 ps to the 90 ps aimed at.
+  hierarchy at SS (run 35, target table) has 17.3 ps to the 90 ps aimed at.
 - The top's hand-off constraints give the register port's 5 ns budgets against a register clock
-  pin ahead of the mean arrival, where sign-off counts from the mean; flat timing with them passes
-  (doc/integration.rst, Hand-off views).
+  pin ahead of the mean arrival, where sign-off counts from the mean; flat timing with them and the
+  partitions' crossing bounds passes (doc/integration.rst, Hand-off views).
 - The router reports 94 spacing markers on M5 and M6 between the band's VDD stubs and stack
   landings and the partitions' abstract obstruction along their south edge; sign-off's drc on the
   merged GDS passes, so they are the abstract's margin, not the layout's.
@@ -251,7 +252,9 @@ Known weaknesses, found by tests, probes or review:
   release 1.5's removes 210 and release 1.6's 125, so the block (132,868 placed) is 308 cells below
   the plan.
 - The transmit lane FIFOs (depth 4) refill with about one cycle of margin per crossing: with an
-  extra synchronizer stage and a core clock 1% slow, the lanes underrun in a block-level test.
+  extra synchronizer stage and a core clock 1% slow, the lanes underrun in a block-level test. The
+  interface asks for lane clocks within 300 ppm of `core_clk`; the testbench runs every clock at one
+  frequency, so no committed run covers an offset.
 - A class's credit comes back through a control block of one channel, so its limit must cover the
   PHY flight both ways, the two dies' own 83 cycles and the report wait of its traffic
   (doc/integration.rst, Configuration). At the longest flight at which the link keeps full rate
